@@ -1,0 +1,22 @@
+// Reset synchronizer
+module clc_reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  logic meta;
+  logic held;
+
+  // Both edges of the reset pass two flops, so that running logic and the
+  // ready pins see assertion and release only just after a clock edge.
+  always_ff @(posedge clk) begin
+    meta <= ~reset_n;
+    held <= meta;
+  end
+
+  // scan takes the reset from the pin
+  assign reset = test_mode ? ~reset_n : held;
+
+endmodule
