@@ -8,7 +8,7 @@ package clc_pkg;
     logic       read;
     logic [6:0] address;
     logic       invert;
-    logic       checker;
+    logic       checkerboard;
     logic       clear;
   } mbist_port_t;
 

@@ -23,36 +23,41 @@ module clc_sram_test
   input  logic [63:0]             macro_read_data
 );
 
+  logic        in_range;
   logic [63:0] test_pattern;
   logic        compare_pending;
   logic        expect_invert;
-  logic        expect_checker;
+  logic        expect_checkerboard;
   logic        expect_odd_row;
   logic [63:0] expected;
   logic        fail;
 
   // background for the addressed row
-  assign test_pattern = ({32{2'b10}} & {64{mbist.checker}})
-                      ^ {64{mbist.checker & mbist.address[0]}}
+  assign test_pattern = ({32{2'b10}} & {64{mbist.checkerboard}})
+                      ^ {64{mbist.checkerboard & mbist.address[0]}}
                       ^ {64{mbist.invert}};
 
+  // A smaller macro skips the rows past its end, since the engine walks the
+  // address space of the largest one.
+  assign in_range = (mbist.address >> ADDRESS_BITS) == '0;
+
   // select the port owner
-  assign macro_read_enable   = mbist.active ? mbist.read : read_enable;
+  assign macro_read_enable   = mbist.active ? (mbist.read & in_range) : read_enable;
   assign macro_read_address  = mbist.active ? mbist.address[ADDRESS_BITS-1:0] : read_address;
-  assign macro_write_enable  = mbist.active ? mbist.write : write_enable;
+  assign macro_write_enable  = mbist.active ? (mbist.write & in_range) : write_enable;
   assign macro_write_address = mbist.active ? mbist.address[ADDRESS_BITS-1:0] : write_address;
   assign macro_write_data    = mbist.active ? test_pattern : write_data;
 
   // remember what the read must return
   always_ff @(posedge clk) begin
-    compare_pending <= mbist.active & mbist.read;
+    compare_pending <= mbist.active & mbist.read & in_range;
     expect_invert   <= mbist.invert;
-    expect_checker  <= mbist.checker;
+    expect_checkerboard <= mbist.checkerboard;
     expect_odd_row  <= mbist.address[0];
   end
 
-  assign expected = ({32{2'b10}} & {64{expect_checker}})
-                  ^ {64{expect_checker & expect_odd_row}}
+  assign expected = ({32{2'b10}} & {64{expect_checkerboard}})
+                  ^ {64{expect_checkerboard & expect_odd_row}}
                   ^ {64{expect_invert}};
 
   // Fail is sticky and has no core reset, because a core reset must not
