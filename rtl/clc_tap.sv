@@ -10,7 +10,139 @@ module clc_tap (
   input  logic [15:0] mbist_status         // clk domain, from clc_mbist
 );
 
-  assign tdo       = 1'b0;
-  assign mbist_run = 1'b0;
+  localparam logic [3:0]  IDCODE        = 4'h1;
+  localparam logic [3:0]  MBIST_CONTROL = 4'h8;
+  localparam logic [3:0]  MBIST_STATUS  = 4'h9;
+  localparam logic [31:0] IDCODE_VALUE  = 32'h0574_3001;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR_SCAN,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR_SCAN,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t  state;
+  tap_state_t  next_state;
+  logic [3:0]  instruction;
+  logic [3:0]  instruction_shift;
+  logic [31:0] data_shift;
+  logic [3:0]  status_sync;
+  logic        done_sync;
+
+  // step the controller
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: next_state = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    next_state = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      SELECT_DR_SCAN:   next_state = tms ? SELECT_IR_SCAN   : CAPTURE_DR;
+      CAPTURE_DR:       next_state = tms ? EXIT1_DR         : SHIFT_DR;
+      SHIFT_DR:         next_state = tms ? EXIT1_DR         : SHIFT_DR;
+      EXIT1_DR:         next_state = tms ? UPDATE_DR        : PAUSE_DR;
+      PAUSE_DR:         next_state = tms ? EXIT2_DR         : PAUSE_DR;
+      EXIT2_DR:         next_state = tms ? UPDATE_DR        : SHIFT_DR;
+      UPDATE_DR:        next_state = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      SELECT_IR_SCAN:   next_state = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       next_state = tms ? EXIT1_IR         : SHIFT_IR;
+      SHIFT_IR:         next_state = tms ? EXIT1_IR         : SHIFT_IR;
+      EXIT1_IR:         next_state = tms ? UPDATE_IR        : PAUSE_IR;
+      PAUSE_IR:         next_state = tms ? EXIT2_IR         : PAUSE_IR;
+      EXIT2_IR:         next_state = tms ? UPDATE_IR        : SHIFT_IR;
+      default:          next_state = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= next_state;
+    end
+  end
+
+  // shift and update the instruction
+  always_ff @(posedge tck) begin
+    if (state == CAPTURE_IR) begin
+      instruction_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
+    end
+  end
+
+  // bring the MBIST state into tck
+  clc_sync #(
+    .WIDTH (4)
+  ) u_status_sync (
+    .clk   (tck),
+    .reset (1'b0),
+    .d     (mbist_status[3:0]),
+    .q     (status_sync)
+  );
+
+  assign done_sync = status_sync[0];
+
+  // Capture and shift the selected data register. The fail bits are taken
+  // only while the synchronized done bit is high, because MBIST holds them
+  // stable from done until the next run clears it.
+  always_ff @(posedge tck) begin
+    if (state == CAPTURE_DR) begin
+      case (instruction)
+        IDCODE:        data_shift <= IDCODE_VALUE;
+        MBIST_CONTROL: data_shift <= {31'd0, mbist_run};
+        MBIST_STATUS:  data_shift <= {16'd0, done_sync ? mbist_status[15:4] : 12'd0, status_sync};
+        default:       data_shift <= 32'd0;
+      endcase
+    end else if (state == SHIFT_DR) begin
+      case (instruction)
+        IDCODE:       data_shift <= {tdi, data_shift[31:1]};
+        MBIST_STATUS: data_shift <= {16'd0, tdi, data_shift[15:1]};
+        default:      data_shift <= {31'd0, tdi};
+      endcase
+    end
+  end
+
+  // update the run bit
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      mbist_run <= 1'b0;
+    end else if (state == UPDATE_DR && instruction == MBIST_CONTROL) begin
+      mbist_run <= data_shift[0];
+    end
+  end
+
+  // drive tdo on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
+      tdo <= instruction_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tdo <= data_shift[0];
+    end else begin
+      tdo <= 1'b0;
+    end
+  end
 
 endmodule
