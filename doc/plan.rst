@@ -1,0 +1,830 @@
+WESTPORT-CLC design plan
+========================
+
+WESTPORT-CLC is the credit controller of one egress pipeline. It keeps a
+signed credit balance and a flow state for each of 4,096 VOQs and turns the
+grants of the egress port schedulers into credit messages for the ingress
+devices. Each grant and each flow status message is one read-modify-write
+of one VOQ entry. Two grants arrive each cycle on the north edge and two
+status messages on the south edge, so the block applies four updates per
+cycle at 800 MHz. Credit messages leave on the south edge through four
+plane queues, one for each fabric plane.
+
+The block is one flat level, ``westport_clc``, built in ASAP7 as a strip of
+about 318 x 64 um with twelve SRAM macros. What you see at its ports and in
+its registers is specified in *WESTPORT-CLC interface*, which governs
+wherever it is more precise than this plan.
+
+Data flow
+---------
+
+Edge 0 is the accepting edge, the rising edge of ``clk`` at which valid and
+ready are both high. Cycle n is the clock period that ends at edge n. Each
+stage below ends in a register at its edge, and the crossbar and return
+buses have a cycle of their own with registers at both ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 22 62
+
+   * - Cycle
+     - Stage
+     - Unit
+     - Work
+   * - 0
+     - Accept
+     - ``clc_accept``
+     - The four input ports share one ready register. Each port with valid
+       high transfers at edge 0, and the transferred requests are written
+       together as one four-lane row into the shared skid buffer.
+   * - 1
+     - Dispatch
+     - ``clc_dispatch``
+     - Bank hash, class ceiling lookup, credit check against the eight
+       banks and lane order. The whole row moves, or the whole row holds.
+   * - 2
+     - Cross
+     - crossbar
+     - Wire only, from the lane registers at dispatch to the input register
+       of each bank.
+   * - 3
+     - Issue
+     - ``clc_bank`` (8)
+     - The oldest request leaves the conflict queue, or bypasses an empty
+       one, and drives the SRAM read address.
+   * - 4
+     - Update
+     - ``clc_bank`` (8)
+     - Read data or forwarded word, balance check, write back, credit
+       message onto the return bus.
+   * - 5
+     - Return
+     - return buses
+     - Wire only, into the bank's return buffer at the collector.
+   * - 6
+     - Select
+     - ``clc_collector``, ``clc_plane_select``
+     - Up to two messages from the eight return buffers, taken in rotating
+       order, are each given a plane. Plane depths are updated.
+   * - 7
+     - Enqueue
+     - ``clc_plane_queue`` (4)
+     - The selected message is registered at the input of its plane queue.
+   * - 8
+     - Queue
+     - ``clc_plane_queue`` (4)
+     - An empty queue passes the message straight to the output register.
+       Otherwise it is written behind the messages already waiting.
+
+A grant that meets no other request in its bank and finds its plane queue
+empty raises credit valid just after edge 8. The limit is 10 edges. The
+enqueue register takes the wire to the queue macros and the queue's bypass
+multiplexer out of the selection cycle, which already holds the 600 ps of
+plane selection. Without the empty-queue bypass the SRAM write and read
+would add two edges and use up the whole limit, so the bypass is required.
+
+Order of updates
+~~~~~~~~~~~~~~~~
+
+Requests of one row are applied in lane order ``status0``, ``status1``,
+``grant0``, ``grant1``, so a grant sees the flow state reported at the same
+edge. Requests to one VOQ from different rows are applied in the order of
+their rows. Both rules follow from the structure: the four ports share one
+ready and one skid buffer, dispatch takes a whole row at a time and writes
+its lanes into a bank queue in lane order, and each bank queue is first in,
+first out. A skid buffer for each port would let the lanes drift apart
+during a dispatch hold and break both rules. The rules as seen at the ports
+are given in *WESTPORT-CLC interface*, section Order of updates. Credit
+messages keep their order within one plane only.
+
+VOQ table and banks
+-------------------
+
+A VOQ number is {source device[4:0], egress port[3:0], class[2:0]}. Each
+entry holds a 14-bit two's complement balance and a 2-bit flow state, and
+four entries share one 64-bit SRAM word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Taken from
+   * - word
+     - 10
+     - ``voq[11:2]``
+   * - lane in the word
+     - 2
+     - ``voq[1:0]``
+   * - row
+     - 7
+     - ``word[9:3]``
+   * - bank
+     - 3
+     - ``word[2:0] ^ word[5:3] ^ word[8:6]``
+
+Given the row, the bank fixes ``word[2:0]``, so the hash is a bijection. For
+one egress port and class, the bank is a constant XORed with
+{source[0] ^ source[3], source[2], source[1]}, so the grants of one scheduler
+to all 32 sources of one class fall on all eight banks, four on each.
+
+Each bank holds one fakeregfile_128x64 behind ``clc_sram_128x64``. The kit's
+models of the fakeregfiles are single-port and OR each write into the old
+word, so the project models them as two-port memories with the pins of
+their Liberty view (``rclk``, ``wclk``, ``ren_in``, ``wen_in``,
+``wmask_in``). A read of the row that is written at the same edge returns a
+corrupted word in the model, so a missing bypass fails the testbench.
+
+Forwarding
+~~~~~~~~~~
+
+The update stage reads the word addressed in the issue cycle. If the update
+one cycle ahead wrote the same row, that write and the read address meet at
+one edge and the read is stale. The bank then takes the whole 64-bit word
+from its forwarding register instead. Writes are always whole words, so one
+forwarding register covers all cases, and back-to-back updates to one VOQ
+need no stall.
+
+Balance check
+~~~~~~~~~~~~~
+
+A grant passes when the flow state is not OFF and the balance plus the
+amount does not exceed the ceiling of its class. Dispatch looks the ceiling
+up and carries it with the request. A passing grant raises the balance and
+becomes a credit message. A status subtracts the consumed amount, saturating
+at both ends, and may set the flow state. Ceilings are 13 bits (at most
+8,191), so a passing grant cannot saturate. Malformed status messages are
+dropped at dispatch. The fields and counters are given in *WESTPORT-CLC
+interface*, sections Grant and Flow status.
+
+After a core reset and after MBIST the banks clear the table. All eight
+write one row each per cycle, so the clear takes 128 cycles, and the input
+ports stay closed until it ends.
+
+Credit flow control
+-------------------
+
+Three credit loops keep the queues from overflowing, and nothing that has
+been accepted is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Credits held by
+     - Place counted
+     - Returned
+   * - conflict queue
+     - ``clc_dispatch``, one counter per bank
+     - entry of the bank's conflict queue
+     - one per issued request, over a two-cycle pipelined wire
+   * - return buffer
+     - ``clc_bank``
+     - entry of its four-entry return buffer at the collector
+     - when the collector takes the message
+   * - plane queue
+     - ``clc_plane_select``
+     - one of the 67 places of a plane
+     - when the message transfers on its credit port
+
+When every eligible plane is full, the collector stops, the return buffers
+fill, the banks stop issuing grants, dispatch runs out of credits, the skid
+buffer fills and the input ports drop ready.
+
+Conflict queue depth
+~~~~~~~~~~~~~~~~~~~~
+
+The conflict queue (``clc_conflict_queue``) takes up to four writes and one
+read per cycle and holds CONFLICT_DEPTH entries. A request dispatched in
+cycle 1 takes a credit, reaches the bank's input register at edge 2 and is
+issued in cycle 3 at the earliest. Its credit leaves the bank at edge 3 and
+reaches dispatch at edge 5, so the entry can be given out again in cycle 6.
+A credit is therefore held for at least five cycles, and a bank that is fed
+one request every cycle, its full issue rate, keeps five credits in the loop
+with an empty queue.
+
+At the sustained rate each bank receives 0.5 requests per cycle on average,
+but in bursts of up to four in one row. Dispatch moves all four lanes or
+none, so one bank that runs short holds the whole block. The entries beyond
+the five of the loop absorb these bursts. A cycle model of this dispatch
+with uniformly random VOQs gives the following rates (design review, R2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - CONFLICT_DEPTH
+     - 4
+     - 5
+     - 6
+     - 8
+     - 10 to 12
+   * - updates per cycle
+     - 2.69
+     - 3.37
+     - 3.77
+     - 3.98
+     - 4.00
+
+The sustained run must reach 3.96 updates per cycle, so only depths of 8 to
+16 are allowed. Within that range the depth is set from the first synthesis,
+as given in `Cell estimate`_.
+
+Return path
+~~~~~~~~~~~
+
+Each bank's return buffer of four entries stands at the collector end of
+its bus, and the bank issues a grant only against a credit for a place in
+it. With the buffer at the bank end, a bank would wait for the collector-end
+register to empty and for its free signal to come back, and could send only
+one message every four cycles. The collector serves the eight buffers in a
+rotating order and takes up to two messages per cycle, which matches the
+two grant lanes.
+
+Plane selection and queues
+--------------------------
+
+Each cycle ``clc_plane_select`` computes a cost for each plane, its depth
+plus its registered 4-bit congestion level times ``CONGESTION_WEIGHT``. A
+plane that is disabled or holds 67 messages is not eligible. The first
+message goes to the eligible plane of lowest cost and the second to the
+next, and ties go to the lower plane number. A message counts in its plane's
+depth from the cycle in which it is selected, so the selector always sees
+current depths and does not give a plane a message that it has no place for.
+Each message gets the next 5-bit sequence number of its plane at selection.
+The rules are given in *WESTPORT-CLC interface*, section Plane selection.
+
+Each plane queue holds one fakeregfile_64x64 behind ``clc_sram_64x64``. Its
+67 places are the 64 SRAM rows, a two-entry output buffer and the output
+register. The output buffer covers the SRAM's read cycle, so a plane sends
+one message per cycle while its ready stays high.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in ``func``
+     - Period in ``shift``
+     - Logic
+   * - ``clk``
+     - north edge, centre
+     - 1.25 ns
+     - 10 ns
+     - traffic, SRAMs, registers, core side of the bridge, MBIST
+   * - ``ring_clk``
+     - west edge
+     - 10 ns, asynchronous
+     - 10 ns
+     - ring node, ring side of the bridge
+   * - ``tck``
+     - west edge
+     - 20 ns, asynchronous
+     - 20 ns
+     - test access port
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` holds
+``test_mode`` at 1 and times ``scan_en`` as an input, so shift and capture
+are both checked at 100 MHz. Setup is checked at SS (0.63 V, 100 C) and hold
+at SS and FF, with 40 ps of setup and 8 ps of hold uncertainty on every clock
+in both modes, 5% derates on cells and nets, and 10% on the SRAM macros,
+whose Liberty is typical only.
+
+Resets
+~~~~~~
+
+ASAP7 has no scan flop with an asynchronous reset, so all logic outside the
+test access port uses synchronous resets. Each reset pin is synchronized by
+``clc_reset_sync``, two flops in the clock that it reaches, in assertion as
+well as release, so logic enters and leaves reset just after a clock edge.
+In test mode the synchronizers pass the pin straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Synchronized into
+     - Resets
+   * - ``rst_n``
+     - ``clk``
+     - traffic logic, configuration, counters. Also gates the ready pins.
+   * - ``ring_rst_n``
+     - ``ring_clk`` and ``clk``
+     - ring node and both sides of the register bridge
+   * - ``trst_n``
+     - ``clk``, and asynchronous at the test access port
+     - test access port, MBIST results
+
+Each ready pin is the shared ready register ANDed with the inverse of the
+synchronized core reset, so ready falls at the edge at which the logic
+behind it enters reset. A synchronous reset needs clock edges, so the
+functional clock gates are forced open (``clock_force``) while the core is in
+reset, while the table is cleared and while MBIST runs. What each reset does
+alone, and the minimum pulse widths, are given in *WESTPORT-CLC interface*,
+section Resets.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Structure
+   * - ``ring_clk``
+     - ``clk``
+     - bridge request
+     - four-phase handshake through ``clc_sync``. Address, write flag and
+       write data are held while the request is high.
+   * - ``clk``
+     - ``ring_clk``
+     - bridge acknowledge
+     - through ``clc_sync``. Read data and status are held while the
+       acknowledge is high.
+   * - ``tck``
+     - ``clk``
+     - MBIST run bit
+     - ``clc_sync``
+   * - ``clk``
+     - ``tck``
+     - MBIST ``done``, ``not_started``, ``aborted``, ``busy``
+     - two-flop synchronizers in the test access port. The twelve fail bits
+       are data qualified by ``done``.
+   * - pins
+     - each domain
+     - ``rst_n``, ``ring_rst_n``, ``trst_n``
+     - ``clc_reset_sync``
+   * - pins
+     - ``clk``, ``ring_clk``
+     - ``ring_node_id``, ``test_mode``
+     - static straps
+
+The core side of the bridge is reset only by ``ring_rst_n``, so a core reset
+cannot drop an acknowledge or its data while the ring side still sees them.
+While the core is in reset that side answers with status ERROR and writes
+nothing. Each crossing and each asynchronous input is bounded by
+``set_max_delay`` of 1.25 ns with ``-ignore_clock_latency``, and its hold
+check is cut. The three clocks are asynchronous to each other.
+
+Register ring
+-------------
+
+The ring moves one 64-bit flit per ``ring_clk`` cycle from the west edge to
+the east edge. The node (``clc_ring_node``) takes a request for its node
+number off the ring, holds at most one open request, and sends the response
+in the first slot that is idle or holds a new request for this node. A
+request that arrives while the open one is still being served is turned into
+a RETRY response in place. The access crosses to ``clk`` through
+``clc_ring_bridge`` and is served in ``clc_regs``, which holds the
+configuration registers and the 32-bit counters. The flit, the node's rules
+and the register map are given in *WESTPORT-CLC interface*, sections
+Register ring and Registers.
+
+Test access and MBIST
+---------------------
+
+``clc_tap`` implements IEEE 1149.1 with BYPASS, IDCODE and two MBIST data
+registers, one for control and one for status. ``clc_mbist`` runs March C-
+on a solid and then a checkerboard background, on all twelve macros at once
+at the ``clk`` rate. Each SRAM wrapper contains the test multiplexers and
+comparator (``clc_sram_test``) and keeps one sticky fail bit. The engine
+walks the 128 rows of the larger macro, and the plane queue wrappers skip
+rows 64 to 127.
+
+A run first closes the input ports and waits until everything accepted has
+left through the plane queues. After the March the table is cleared and the
+ports reopen. If the run bit falls during the drain, no March runs, the
+status shows ``not_started`` and the ports reopen without a clear. The
+instructions, status fields and the run sequence are given in *WESTPORT-CLC
+interface*, sections Test access port and MBIST.
+
+Scan and clock gating
+---------------------
+
+Every flop outside the test access port and the reset synchronizers is a
+scan flop. Fifteen chains of balanced length cover the ``clk`` domain and
+one covers ``ring_clk``. Chains run from ``scan_in`` on the west edge to
+``scan_out`` on the east edge and are stitched by location after the first
+global placement. No chain ends on the first stage of a synchronizer.
+ASAP7's SDFHx1 has only a QN output, so a chain inverts when it holds an odd
+number of flops. The flow writes each chain's order, length and polarity to
+the chain list, and the scan shift simulation takes the polarity from
+there.
+
+Clock gates are ``clc_clock_gate`` around ICGx1_ASAP7_75t_R with SE on
+``scan_en``. They stop each idle bank with its SRAM clock, each idle plane
+queue, the counter groups and the MBIST engine. Each enable is ORed with
+``clock_force``.
+
+Floorplan
+---------
+
+The die is 5:1 at 52% starting utilization, counted as the netlist's cell
+area after scan insertion, with taps and macros, over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Figure
+   * - cell area after scan insertion, with taps (planned estimate)
+     - 7,300 um²
+   * - 8 bank macros, 8.36 x 33.6 um
+     - 2,247 um²
+   * - 4 plane queue macros, 8.36 x 28 um
+     - 936 um²
+   * - core area, (7,300 + 3,183) / 0.52
+     - 20,160 um²
+   * - height, √(20,160 / 5)
+     - 63.5 um
+   * - width, 5 x 63.5
+     - 317.5 um
+
+The planned die is therefore about 318 x 64 um. The first synthesis gives
+the real cell area, and the floorplan stage computes the outline from it.
+The later figures in this section and in `Power grid`_ that depend on the
+width is recomputed then.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - four banks, west group
+     - against the north edge, west of the central 60 um
+     - MY, pins facing east
+   * - four banks, east group
+     - against the north edge, east of the central 60 um
+     - R0, pins facing west
+   * - two plane queues
+     - against the south edge, in the central 60 um, west of the centre line
+     - MY, pins facing east
+   * - two plane queues
+     - against the south edge, in the central 60 um, east of the centre line
+     - R0, pins facing west
+
+All macro pins are on M4 on one edge, and each macro faces the centre. Each
+bank's logic sits in the channel in front of its pin edge and below the
+macro. With four banks in about 129 um of each half, the bank macros stand at
+a pitch of about 32 um, which leaves a channel of about 24 um in front of
+each. The plane queue macros also need a channel in front of their pins.
+Dispatch, collector, plane selector, registers, bridge, ring node, test
+access port and MBIST fill the centre. No bank macro stands above a plane
+queue macro, because 33.6 um and 28 um of macro in a 64 um die would leave a
+gap of about 2 um, and the macro obstructions reach M4.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Place
+   * - north
+     - ``clk``, ``rst_n``, ``grant0_*``, ``grant1_*``
+     - 70
+     - centre of the edge
+   * - south
+     - ``status0_*``, ``status1_*``, ``plane_congestion``, ``credit0_*`` to
+       ``credit3_*``
+     - 348
+     - centre of the edge
+   * - west
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_node_id``,
+       ``tck``, ``tms``, ``tdi``, ``trst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``
+     - 97
+     - below the bank macro
+   * - east
+     - ``ring_out_*``, ``tdo``, ``scan_out``
+     - 82
+     - below the bank macro
+
+Grant pins at the centre of the north edge and status, congestion and credit
+pins at the centre of the south edge put all traffic port registers near
+dispatch and the plane queues, in one region of the clock tree. At a pin
+pitch of 0.096 um (every second M5 track) the 348 south pins take about
+33 um of edge. The plane queue macros stand against the same edge, so the south pins
+are placed in the channels between those macros and just beyond them, not
+under a macro.
+
+Bus corridor
+~~~~~~~~~~~~
+
+The crossbar and the return buses run the length of each half below the
+bank macros, and each crosses in a cycle of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus, per half, at its densest section
+     - Wires
+   * - crossbar, 4 lanes of about 50 bits with the class ceiling
+     - 200
+   * - return buses, 4 banks of about 48 bits
+     - 192
+   * - credit returns, counter events and control
+     - about 90
+   * - total
+     - about 480
+
+Below the bank macros about 30 um of height remains, which holds about 630
+M4 and 470 M6 tracks. The 480 wires then take under half of the horizontal
+tracks on those layers, and the rest serve the bank logic and the via
+stacks of the power grid. The via stacks are placed where the floorplan
+leaves routing channels. The congestion map at global route gives the real
+figure.
+
+Power grid
+----------
+
+The package places one row of bumps along the die's horizontal centre line
+at a 50 um pitch, alternating VDD and VSS. The row is centred, so the outer
+columns lie the same distance from each edge. A width W between 300 and
+350 um holds seven columns, with the outer ones (W - 300) / 2 from the
+edges. For W = 318 um the columns are at 9 um from each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column x (um)
+     - 9
+     - 59
+     - 109
+     - 159
+     - 209
+     - 259
+     - 309
+   * - Rail
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+Each bump lands on a 16 um square, and the sign-off power sources are
+points on the M9 straps under each landing. M8 and M9 carry only power.
+
+Drop budget
+~~~~~~~~~~~
+
+The limit is 3% per rail at 1.25 times peak power. Static drop is
+proportional to current, so this equals 2.4% at the workload's power,
+which is 16.8 mV of the 0.7 V typical supply. Sign-off measures the drop at
+the power of the sustained run, which is the peak workload.
+
+Peak power is estimated at 82 mW: 52 mW in the macros (5 mW for each of the
+eight 128x64 macros and 3 mW for each of the four 64x64) and about 30 mW of
+logic. The SRAM models carry no power data, so the macro figures are fixed
+by the requirements and all drop figures are estimates. The first power
+run on the final netlist, with the activity of the sustained run, replaces
+the logic figure. 82 mW is 117 mA per rail, or j = 0.368 mA per um of
+strip. Sign-off takes 0.401 ohm per square for M7, M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Where
+     - Plan
+   * - 8.0 mV
+     - lengthwise on M8
+     - horizontal straps of 0.48 um at a 0.56 um pitch, which fill 86% of
+       M8, split between the rails by segment as below. M6 is kept whole
+       in the end segments.
+   * - 6.0 mV
+     - down to the rails
+     - M9 over the full height and the full 16 um under each landing, in
+       straps narrower than 0.5 um. M7 and M5 straps every few um, via
+       arrays at every crossing, M1 and M2 followpins.
+   * - 2.8 mV
+     - macros and local
+     - M5 straps across the M4 supply pins of each macro
+
+Lengthwise drop
+~~~~~~~~~~~~~~~
+
+For a strip that draws j per um through a conductor of r ohm per um, a
+segment of length L fed from one end drops j r L²/2 at its open end, and a
+segment fed at both ends drops j r L²/8 at its middle. The width of metal
+that keeps a segment within 8 mV follows from r = 0.401 / width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - L
+     - Drop
+     - r for 8 mV
+     - M8 width
+   * - VSS open end, beyond the outer VSS bumps
+     - 59 um
+     - j r L²/2
+     - 0.0125 ohm/um
+     - 32 um
+   * - between two bumps of one rail
+     - 100 um
+     - j r L²/8
+     - 0.0174 ohm/um
+     - 23 um
+
+At a 0.56 um pitch a 63.5 um die holds 113 straps, 54 um of metal. The
+straps are therefore split by segment, and each strap is cut where it
+changes rail, under a VSS landing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - VSS straps
+     - VDD straps
+     - VSS drop
+     - VDD drop
+   * - 0 to 59 and 259 to 318
+     - 67 (32 um)
+     - 46 (22 um)
+     - 8.0 mV
+     - 7.0 mV (span 9 to 109, 22 um and then 31 um wide)
+   * - 59 to 259
+     - 48 (23 um)
+     - 65 (31 um)
+     - 8.0 mV
+     - 6.0 mV
+
+The end segments use the whole of M8, and M6 kept whole there is their only
+margin. Each um added to the die width adds half an um to each VSS open end,
+so you must recompute the split once the first synthesis fixes the width,
+from L = 50 + (W - 300) / 2 and j = I / W.
+
+Down to the rails
+~~~~~~~~~~~~~~~~~
+
+The outer VSS bump feeds 59 um of open end and half of the next span, 109 um
+of strip or 40 mA. The current spreads up and down M9 from the 16 um landing
+to the rows, 23.75 um above and below it, and 15 mA of it is drawn evenly
+over each of those stretches. With the landing filled by straps below 0.5 um
+(86% of its width, 13.7 um of metal), j r L²/2 gives about 5.2 mV,
+and the vias and the M7 and M5 straps down to the rails take the remaining
+0.8 mV. Straps of 2 um would need 1 um of spacing, fill only 67% of the
+landing and cost 6.7 mV, over the share.
+
+Timing budget at SS
+-------------------
+
+The cycle leaves 1,210 ps after the 40 ps setup uncertainty. The estimates
+below include the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+   * - bank update: SRAM clock to data (218 ps plus the 10% derate of a
+       typical-only view), forward and lane multiplexers, 14-bit add and
+       saturate, ceiling compare, merge, SRAM write setup
+     - 700 ps
+   * - dispatch: hash, four-way bank count against eight credit counters,
+       hold fanout to 150 register bits
+     - 550 ps
+   * - crossbar or return wire, 150 um buffered, with clock to output and
+       setup
+     - 350 ps
+   * - plane select: four costs, two smallest, depth update
+     - 600 ps
+   * - grant input (500 ps outside) to its pin register
+     - 560 ps available
+   * - credit output register to its pin (625 ps outside)
+     - 450 ps available
+
+SRAM inputs need about 50 ps of hold at every corner. The SRAM clock pins
+hang on the register tree rather than on a macro tree of their own. The
+port registers sit in one region of the tree, which keeps the clock skew
+between them small. At most 35% of the cells may be SLVT.
+
+Cell estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Cells each
+     - Total
+   * - ``clc_bank`` with its queue at depth 8, update stage, SRAM wrapper
+       and test logic
+     - 8
+     - 3,300
+     - 26,400
+   * - ``clc_collector`` with the return buffers
+     - 1
+     - 4,500
+     - 4,500
+   * - ``clc_accept``, ``clc_dispatch``
+     - 1
+     - 3,000
+     - 3,000
+   * - ``clc_plane_select``, ``clc_plane_queue``
+     - 1, 4
+     - 800, 900
+     - 4,400
+   * - ``clc_regs``, ``clc_ring_bridge``, ``clc_ring_node``
+     - 1
+     - 5,500
+     - 5,500
+   * - ``clc_tap``, ``clc_mbist``
+     - 1
+     - 3,000
+     - 3,000
+   * - total
+     -
+     -
+     - 46,800
+
+Each step of CONFLICT_DEPTH moves about 1,100 cells over the eight banks.
+CONFLICT_DEPTH is set from the first synthesis to the depth from 8 to 16
+that brings the design nearest 48,000 cells. On the estimate that is depth
+9, at about 47,900 cells. If depth 8 already exceeds 48,000 cells, the depth
+stays at 8 and the planned size is corrected.
+
+Measured at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above that are marked as planned estimates are replaced by
+these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned estimate
+     - Measured
+     - Run
+   * - synthesized cells
+     - 46,800 at depth 8
+     - to be measured
+     - first synthesis, counted by unit
+   * - cell area after scan insertion, with taps
+     - 7,300 um²
+     - to be measured
+     - first synthesis, then the floorplan stage
+   * - die width and height
+     - 318 x 64 um
+     - to be measured
+     - floorplan stage
+   * - CONFLICT_DEPTH
+     - 8 planned, 9 on the cell estimate
+     - to be measured
+     - chosen from the synthesized cell count
+
+Figures and runs
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run
+   * - updates per cycle
+     - at least 3.96
+     - bench run test=sustained (``FIGURE updates_per_cycle``)
+   * - grant latency
+     - 8 edges, limit 10
+     - bench run test=latency (``FIGURE grant_latency_cycles``)
+   * - logic power
+     - 30 mW (estimate)
+     - sign-off power on the final netlist, with the activity of the
+       sustained run
+   * - static drop per rail
+     - 2.4% at the workload's power
+     - ``signoff`` ir
+   * - corridor use
+     - about 480 wires
+     - congestion map at global route
+   * - SLVT share
+     - at most 35% of cells
+     - count on the final netlist
+   * - scan chains
+     - 16, balanced
+     - scan shift simulation on the final netlist
+   * - memory test
+     - twelve macros pass
+     - MBIST run on the final netlist
+
+The bank pipeline and the ring node with its bridge are also checked as two
+small Murphi models (``make model``), at the smallest size at which requests
+collide.
