@@ -1,0 +1,167 @@
+WESTPORT-CLC design review
+==========================
+
+The architecture plan was reviewed before design work by reviewers who had
+no part in it. They were given the requirements and the plan only, worked
+concrete cases through the plan step by step, recomputed its budgets and
+kept only the faults that they could show with a failing case. Cases A and B
+came from a second reading of the plan. Each fix is now part of the
+*WESTPORT-CLC design plan* or the *WESTPORT-CLC interface*, and a later
+change to the architecture is reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a skid buffer for each port, a dispatch hold lets the lanes drift
+       apart. A grant accepted one edge before an OFF status for the same
+       VOQ is then applied after it and refused, and a grant can overtake a
+       status of its own edge.
+     - serious
+     - One ready register for all four ports and one shared skid buffer of
+       four-lane rows. Dispatch moves a whole row or holds it.
+     - bench run test=ordering, bench run test=random, the Murphi models
+       (make model)
+   * - R2
+     - At CONFLICT_DEPTH 4 one bank that runs short holds all lanes for the
+       five-cycle credit loop. Random VOQs give 2.69 updates per cycle, and
+       one lane on one VOQ gives 2.91.
+     - serious
+     - CONFLICT_DEPTH from 8 to 16 (3.98 updates per cycle at 8), set
+       nearest 48,000 cells. The sustained run must reach 3.96.
+     - bench run test=sustained, bench run test=hotspot
+   * - R3
+     - With the return buffer at the bank end, a bank sends one message
+       every four cycles, so eight banks carry 2.0 messages per cycle and
+       the block reaches 3.25 updates per cycle at depth 8.
+     - serious
+     - The four-entry return buffer stands at the collector end, and the
+       bank issues a grant only against a credit for a place in it.
+     - bench run test=sustained
+   * - R4
+     - On the planned M8 the 59 um VSS open end drops 12.2 mV, and spreading
+       from the end bump on M9 adds 4.5 to 6.8 mV. The corner reaches about
+       19.4 mV against 16.8 mV, and 2 um M8 straps fill only 67% of the
+       layer.
+     - serious
+     - M8 straps below 0.5 um (86% fill) split so that VSS has more width
+       at the open ends, M9 over each whole landing, M6 whole in the end
+       segments, a budget of 8, 6 and 2.8 mV, and the grid recomputed for
+       the synthesized width.
+     - signoff ir on both rails
+   * - R5
+     - A core reset in mid-traffic with ``credit1_ready`` low leaves idle
+       units unclocked. Counters keep old values and stale messages leave
+       plane 1 after the reset. Idle banks also miss the table clear, and
+       macros may stay unclocked during MBIST.
+     - serious
+     - Each functional clock gate is forced open during core reset, the
+       table clear and MBIST.
+     - bench run test=core_reset on RTL and on the final netlist, the MBIST
+       run on the final netlist
+   * - R6
+     - When ``rst_n`` falls within a cycle while ready is high, the
+       scheduler counts a transfer that the reset then clears, up to four
+       per reset.
+     - serious
+     - Each ready pin is the ready register gated by the synchronized core
+       reset, so it falls at the edge at which the logic behind it enters
+       reset (see also case A).
+     - bench run test=core_reset
+   * - R7
+     - With the core side of the bridge and the MBIST results on ``rst_n``,
+       a core reset during an open read returns OK with data 0, a write
+       reported as ERROR still acts, and a failing macro reads as a pass.
+     - serious
+     - The core side of the bridge is reset only by ``ring_rst_n`` and
+       answers ERROR, writing nothing, while the core is in reset. MBIST
+       results are reset by ``trst_n`` and cleared only at a run start.
+     - bench run test=core_reset, bench run test=ring_reset, bench run
+       test=mbist, the Murphi models (make model)
+   * - R8
+     - Depth counted at the push, a cycle after selection, lets two messages
+       in successive cycles go to a plane with one place left, and its SRAM
+       overwrites the unread head.
+     - serious
+     - A message counts in its plane's depth from the cycle in which it is
+       selected, and a plane with 67 messages is not eligible.
+     - bench run test=planes
+   * - R9
+     - The plan's latency of 7 edges did not match a count from the
+       accepting edge to the first edge with credit valid high. Without the
+       empty-queue bypass the path takes the whole limit of 10.
+     - minor
+     - Latency is counted edge by edge from the accepting edge, and the
+       pipeline gives 8 with an enqueue register after plane selection
+       (*WESTPORT-CLC design plan*, section Data flow). The empty-queue
+       bypass is required.
+     - bench run test=latency
+   * - R10
+     - The kit's fakeregfile models are single-port and OR each write into
+       the old word. The netlist cannot bind the read address, a status
+       that takes 5 to 4 stores 5, and March C- fails every macro.
+     - minor
+     - Two-port models with the Liberty pins. A read of the row written at
+       the same edge returns a corrupted word, so a missing bypass fails.
+     - bench run test=hotspot, bench run test=mbist, the MBIST run on the
+       final netlist
+   * - R11
+     - SDFHx1 has only QN, so a chain inverts only when its flop count is
+       odd, and a fixed expected polarity fails some chains.
+     - minor
+     - The shift test takes each chain's polarity from the stitched
+       netlist's chain list.
+     - the scan shift simulation on the final netlist
+   * - R12
+     - A ceiling above 8,191 lets a grant pass and then clip at the balance
+       limit, and the clipped credit is lost.
+     - minor
+     - Ceilings are 13 bits, so only status can saturate.
+     - bench run test=saturation
+   * - R13
+     - With ``credit2_ready`` held low the MBIST drain does not end, and an
+       abort by ``trst_n`` then clears the table although no March ran, so
+       queued credits leave against zero balances.
+     - minor
+     - A run stopped during the drain reports ``not_started`` and the ports
+       reopen with no clear. The table is cleared only once the March has
+       begun.
+     - bench run test=mbist
+   * - R14
+     - The crossbar and return buses alone are 336 wires per half, and with
+       ceilings, credit returns and counter events the densest section
+       carries about 480.
+     - minor
+     - Dispatch looks up the ceiling and carries it with the request, and
+       the corridor below the bank macros is sized for 480 wires.
+     - the congestion map at global route
+   * - A
+     - The core reset synchronizer asserted its output at once into running
+       ``clk`` logic. The core side of the bridge chooses between a normal
+       access and ERROR from it, so a reset edge just before a clock edge
+       can leave its flops disagreeing or metastable, and the ready pins
+       passed the same edge to running schedulers.
+     - serious
+     - Each reset synchronizer whose output reaches running logic passes
+       assertion as well as release through two flops, so ready and the
+       internal reset change together just after a clock edge. Minimum reset
+       pulse widths are stated (*WESTPORT-CLC interface*, section Resets).
+     - bench run test=core_reset (reset at several phases, ring access
+       open), the crossing check of sign-off
+   * - B
+     - Each request for this node that arrived while one was open became a
+       RETRY in place. With the ring controller sending more requests than
+       there were idle slots, the waiting response never found an idle
+       slot, and the node blocked.
+     - serious
+     - A waiting response leaves in the slot of an arriving request for this
+       node, which becomes the new open request (*WESTPORT-CLC interface*,
+       section Node behaviour).
+     - bench run test=ring (a continuous stream with resends), the Murphi
+       models (make model)
