@@ -27,6 +27,7 @@ module clc_mbist
   } mbist_state_t;
 
   mbist_state_t state;
+  logic [1:0]   reset_history;
   logic         run_previous;
   logic         start_pending;
   logic         start;
@@ -63,9 +64,19 @@ module clc_mbist
   logic         port_checkerboard;
   logic         port_clear;
 
-  // detect a new rise of the run bit
+  // Take the run bit as high during a core reset and for two cycles after it,
+  // because a run synchronizer on the core reset shows 0 for those cycles and
+  // its true value would then look like a new rise.
   always_ff @(posedge clk) begin
-    run_previous <= run;
+    reset_history <= {reset_history[0], reset};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || reset_history != 2'b00) begin
+      run_previous <= 1'b1;
+    end else begin
+      run_previous <= run;
+    end
   end
 
   // A rise that falls while the table is still being cleared would be lost,
