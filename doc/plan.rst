@@ -157,9 +157,9 @@ at both ends, and may set the flow state. Ceilings are 13 bits (at most
 dropped at dispatch. The fields and counters are given in *WESTPORT-CLC
 interface*, sections Grant and Flow status.
 
-After a core reset and after MBIST the banks clear the table. All eight
-write one row each per cycle, so the clear takes 128 cycles, and the input
-ports stay closed until it ends.
+After a core reset and after an MBIST March the banks clear the table. The
+eight banks write one row each per cycle, so the clear takes 128 cycles, and
+the input ports stay closed until it ends.
 
 Credit flow control
 -------------------
@@ -207,7 +207,8 @@ At the sustained rate each bank receives 0.5 requests per cycle on average,
 but in bursts of up to four in one row. Dispatch moves all four lanes or
 none, so one bank that runs short holds the whole block. The entries beyond
 the five of the loop absorb these bursts. A cycle model of this dispatch
-with uniformly random VOQs gives the following rates (design review, R2).
+with uniformly random VOQs gives the following rates (*WESTPORT-CLC design
+review*, R2).
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +448,7 @@ area after scan insertion, with taps and macros, over the core area.
 The planned die is therefore about 318 x 64 um. The first synthesis gives
 the real cell area, and the floorplan stage computes the outline from it.
 The later figures in this section and in `Power grid`_ that depend on the
-width is recomputed then.
+width are recomputed then.
 
 Macros
 ~~~~~~
@@ -553,7 +554,7 @@ The package places one row of bumps along the die's horizontal centre line
 at a 50 um pitch, alternating VDD and VSS. The row is centred, so the outer
 columns lie the same distance from each edge. A width W between 300 and
 350 um holds seven columns, with the outer ones (W - 300) / 2 from the
-edges. For W = 318 um the columns are at 9 um from each edge.
+edges. For W = 318 um the outer columns are 9 um from each edge.
 
 .. list-table::
    :header-rows: 1
@@ -676,8 +677,8 @@ The outer VSS bump feeds 59 um of open end and half of the next span, 109 um
 of strip or 40 mA. The current spreads up and down M9 from the 16 um landing
 to the rows, 23.75 um above and below it, and 15 mA of it is drawn evenly
 over each of those stretches. With the landing filled by straps below 0.5 um
-(86% of its width, 13.7 um of metal), j r L²/2 gives about 5.2 mV,
-and the vias and the M7 and M5 straps down to the rails take the remaining
+(86% of its width, 13.7 um of metal), j r L²/2 gives about 5.2 mV, and
+the vias and the M7 and M5 straps down to the rails take the remaining
 0.8 mV. Straps of 2 um would need 1 um of spacing, fill only 67% of the
 landing and cost 6.7 mV, over the share.
 
