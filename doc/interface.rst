@@ -671,8 +671,9 @@ Test access port
 The test access port follows IEEE 1149.1 with a 4-bit instruction
 register. Capture-IR loads 0b0001. ``trst_n`` low, or five ``tck`` cycles
 with ``tms`` high, selects Test-Logic-Reset and the instruction IDCODE.
-``tdo`` changes on the falling edge of ``tck`` and is driven only in
-Shift-IR and Shift-DR.
+``tdo`` changes on the falling edge of ``tck``. It carries data only in
+Shift-IR and Shift-DR and is 0 in every other state, because the pin has
+no high-impedance state.
 
 .. list-table::
    :header-rows: 1
@@ -694,8 +695,7 @@ Shift-IR and Shift-DR.
      - BYPASS
      - 1 bit, captures 0
 
-Outside Shift-IR and Shift-DR ``tdo`` is 0. Every data register shifts
-least significant bit first.
+Every data register shifts least significant bit first.
 
 MBIST_STATUS:
 
@@ -744,8 +744,10 @@ If the run bit falls during the March, or ``trst_n`` falls, the March
 stops with ``aborted`` at 1 (or with all results cleared, for
 ``trst_n``), the table is cleared and ready rises again. A run bit that
 stays high starts nothing further: lower it and raise it again for a new
-run. A core reset stops a run; afterwards ``busy`` and ``done`` are 0 and
-a run starts only on a new rise of the run bit.
+run. A core reset stops a run. ``busy`` falls, and ``done``, ``not_started``,
+``aborted`` and ``fail`` keep their values, so a run stopped by a core
+reset shows none of the three result bits. After the reset a run starts
+only on a new rise of the run bit.
 
 Scan
 ----
