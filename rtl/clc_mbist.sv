@@ -14,7 +14,7 @@ module clc_mbist
   output logic        active,         // MBIST owns the macro ports; opens every clock gate
   output mbist_port_t mbist_port,     // broadcast to all twelve SRAM wrappers
   input  logic [11:0] fail,           // mbist_fail of bank 0..7 wrappers, then plane queue 0..3
-  output logic [15:0] status          // MBIST_STATUS layout of doc/interface.rst, clk domain
+  output logic [15:0] status          // MBIST_STATUS layout, clk domain
 );
 
   localparam int SETTLE_CYCLES = 64;
@@ -79,8 +79,8 @@ module clc_mbist
     end
   end
 
-  // A rise that falls while the table is still being cleared would be lost,
-  // so it is kept until the controller is idle again.
+  // Keep a rise of the run bit that comes while the table is still being
+  // cleared, so that the run starts once the controller is idle.
   always_ff @(posedge clk) begin
     if (reset || !run || start) begin
       start_pending <= 1'b0;
@@ -93,7 +93,7 @@ module clc_mbist
 
   // The fail bits are cleared only after SETTLE_CYCLES, so that the test
   // access port sees done fall before the fail bits it qualifies can change.
-  // 64 cycles cover three tck periods at the functional clock rates.
+  // 64 cycles are 80 ns, four tck periods at the functional clock rates.
   assign settled  = settle_count == 6'(SETTLE_CYCLES - 1);
   assign march_go = settled && drained && !clear_active;
 
