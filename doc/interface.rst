@@ -670,7 +670,8 @@ Test access port
 
 The test access port follows IEEE 1149.1 with a 4-bit instruction
 register. Capture-IR loads 0b0001. ``trst_n`` low, or five ``tck`` cycles
-with ``tms`` high, selects Test-Logic-Reset and the instruction IDCODE.
+with ``tms`` high, selects Test-Logic-Reset, which loads the instruction
+IDCODE and clears the MBIST run bit.
 ``tdo`` changes on the falling edge of ``tck``. It carries data only in
 Shift-IR and Shift-DR and is 0 in every other state, because the pin has
 no high-impedance state.
@@ -734,13 +735,15 @@ first on a solid background and then on a checkerboard.
    credit messages leave through the plane queues. This needs
    ``creditN_ready`` on every plane that holds messages.
 3. When everything is empty, the March runs on all macros. It takes
-   fewer than 2,000 ``clk`` cycles.
+   fewer than 3,000 ``clk`` cycles, because every read and every write of
+   March C- takes a cycle of its own.
 4. At the end ``done`` rises, the VOQ table is cleared, ``busy`` falls
    and ready rises again.
 
 If the run bit falls while the block drains, the run ends with
 ``not_started`` at 1, the table keeps its contents and ready rises again.
-If the run bit falls during the March, or ``trst_n`` falls, the March
+If the run bit falls during the March (also through Test-Logic-Reset),
+or ``trst_n`` falls, the March
 stops with ``aborted`` at 1 (or with all results cleared, for
 ``trst_n``), the table is cleared and ready rises again. A run bit that
 stays high starts nothing further: lower it and raise it again for a new

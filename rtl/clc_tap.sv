@@ -127,6 +127,8 @@ module clc_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_run <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      mbist_run <= 1'b0;
     end else if (state == UPDATE_DR && instruction == MBIST_CONTROL) begin
       mbist_run <= data_shift[0];
     end
