@@ -1,0 +1,17 @@
+# Functional mode
+
+set sdc_mode func
+set sdc_dir [file dirname [file normalize [info script]]]
+
+set clk_period 1250
+set ring_clk_period 10000
+set tck_period 20000
+source [file join $sdc_dir clocks.sdc]
+
+# Hold scan and the test bypasses off, as functional operation requires
+set_case_analysis 0 [get_ports test_mode]
+# Keep the scan chains out of functional timing
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $sdc_dir ports.sdc]
+source [file join $sdc_dir crossings.sdc]
