@@ -1,0 +1,56 @@
+# WESTPORT-CLC build
+
+BUILD ?= build/westport_clc
+THREADS ?= 4
+
+# Leave empty to build the depth that the RTL sets
+CONFLICT_DEPTH ?=
+
+TOP := westport_clc
+RTL := rtl/clc_pkg.sv $(filter-out rtl/clc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC := $(sort $(wildcard constraints/*.sdc))
+
+# ASAP7 slow corner in three threshold flavours, register files last
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_SS := $(foreach vt,RVT LVT SLVT,\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+  $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_HIER_NETLIST := $(SYNTH_DIR)/$(TOP).hier.v
+EQCHECK_DIR := $(BUILD)/eqcheck
+
+.PHONY: all synth eqcheck cells FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+synth: $(SYNTH_NETLIST)
+
+eqcheck: $(EQCHECK_DIR)/synth.pass
+
+# Count cells by unit and hold the SLVT share to 35%
+cells: $(SYNTH_HIER_NETLIST)
+	python3 scripts/count_cells.py $(SYNTH_HIER_NETLIST) --top $(TOP) --max-slvt 35 --liberty $(LIB_SS)
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# $(call content_stamp,STAMP,FILES,WORDS) writes the hash of the files and
+# of the words (settings, tool versions) into STAMP, and rewrites STAMP only
+# when that hash differs. A stage takes its stamp as prerequisite, and the
+# stamp takes FORCE and the built files among its inputs, so that make looks
+# at their content on every run after building them.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@echo '$(3)' >> $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+endef
+FORCE:
+
+-include tools/*.mk
+-include flow/flow.mk
+-include murphi/model.mk
