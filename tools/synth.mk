@@ -1,0 +1,72 @@
+# Synthesis and equivalence rules
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+TOOL_VERSIONS := $(shell $(GATESYN) --version) $(shell $(EQCHECK) --version)
+SYNTH_PARAMETERS := $(if $(CONFLICT_DEPTH),CONFLICT_DEPTH=$(CONFLICT_DEPTH))
+
+# Synthesize at the slow corner
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(RTL) $(SDC) tools/synth.tcl /opt/signoff/sdc.tcl $(LIB_SS),$(TOOL_VERSIONS) $(SYNTH_PARAMETERS))
+
+$(SYNTH_NETLIST) $(SYNTH_HIER_NETLIST) &: $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(TOP) $(SYNTH_PARAMETERS), log in $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)/stages
+	@$(GATESYN) tools/synth.tcl out=$(SYNTH_DIR) threads=$(THREADS) sdc=$(SDC_FUNC) top=$(TOP) \
+	  files=$(subst $(space),$(comma),$(RTL)) libs=$(subst $(space),$(comma),$(strip $(LIB_SS))) \
+	  $(addprefix parameter=,$(SYNTH_PARAMETERS)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]|FLOW-046|Warning|PROOF-001" $(SYNTH_DIR)/synth.log || true
+
+# Write the RTL as the reference for equivalence
+$(EQCHECK_DIR)/reference.sha256: FORCE
+	$(call content_stamp,$@,$(RTL) $(LIB_SS),$(TOOL_VERSIONS) $(SYNTH_PARAMETERS))
+
+$(EQCHECK_DIR)/synth/in/reference.v: $(EQCHECK_DIR)/reference.sha256
+	@mkdir -p $(@D)
+	@echo "equivalence: reference from the RTL"
+	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(LIB_SS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
+	  --findings $@.findings -o $@ $(RTL) > $(@D)/reference.log 2>&1 || { cat $(@D)/reference.log; exit 1; }
+
+# Job for the checker: $(call eqcheck_job,HINTS)
+define eqcheck_job
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(LIB_SS))))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'ring_clk', 'tck']
+control_rule: off
+constants: {scan_en: 0}
+hints: [$(1)]
+threads: $(THREADS)
+budget_wall_s: 3600
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
+# Prove the synthesized netlist equal to the RTL. The checker refuses paths
+# through a link and inputs in its working folder, so it runs in the real
+# folder with its inputs one level below.
+$(EQCHECK_DIR)/synth.sha256: $(SYNTH_NETLIST) $(EQCHECK_DIR)/synth/in/reference.v FORCE
+	$(call content_stamp,$@,$(SYNTH_NETLIST) $(EQCHECK_DIR)/synth/in/reference.v tools/synth.mk,$(TOOL_VERSIONS))
+
+$(EQCHECK_DIR)/synth.pass: $(EQCHECK_DIR)/synth.sha256
+	@rm -f $@
+	@echo "equivalence: $(SYNTH_NETLIST) against the RTL"
+	@rm -rf $(EQCHECK_DIR)/synth/in/stages
+	@cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/synth/in/netlist.v
+	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/synth/in/stages
+	$(file >$(EQCHECK_DIR)/synth/job.yaml,$(call eqcheck_job,'in/stages'))
+	@cd -P $(EQCHECK_DIR)/synth && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep Verdict run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL, exit $$status"; exit 1; fi
+	@echo "equivalence: PASS" && touch $@
