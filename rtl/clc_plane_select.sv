@@ -1,0 +1,144 @@
+// Plane selection
+module clc_plane_select (
+  input  logic             clk,
+  input  logic             reset,
+
+  input  logic [15:0]      plane_congestion,
+
+  // configuration
+  input  logic [3:0]       plane_enable,
+  input  logic [3:0]       congestion_weight,
+  input  logic [7:0]       device_id,
+  input  logic             pipeline_id,
+
+  // a transfer on each credit port at the last edge
+  input  logic [3:0]       plane_sent,
+
+  // collector handshake
+  output logic [1:0]       take_limit,
+  input  logic [1:0]       pick_valid,
+  input  logic [1:0][47:0] pick_message,
+
+  // enqueue registers at the plane queues
+  output logic [3:0]       queue_valid,
+  output logic [3:0][63:0] queue_message,
+
+  output logic             idle
+);
+
+  localparam logic [6:0] PLANE_PLACES = 7'd67;
+
+  logic [3:0][3:0] level;
+  logic [3:0][6:0] depth;
+  logic [1:0]      first_plane;
+  logic [1:0]      second_plane;
+  logic [3:0][4:0] sequence_number;
+
+  logic [3:0]      given_first;
+  logic [3:0]      given;
+  logic [3:0][6:0] depth_now;
+  logic [3:0]      eligible;
+  logic [3:0][8:0] cost;
+  logic [3:0][3:0] beaten_by;
+  logic [3:0]      first;
+  logic [3:0]      second;
+  logic [2:0]      eligible_count;
+  logic [1:0]      first_next;
+  logic [1:0]      second_next;
+
+  // Register the congestion pins
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      level <= '0;
+    end else begin
+      level <= plane_congestion;
+    end
+  end
+
+  // Count the messages given at the last edge and those that left. Adding
+  // them here rather than before the register keeps the credit ready pins
+  // off the depth adders.
+  always_comb begin
+    for (int plane = 0; plane < 4; plane++) begin
+      given_first[plane] = pick_valid[0] & (first_plane == 2'(plane));
+      given[plane]       = given_first[plane] | (pick_valid[1] & (second_plane == 2'(plane)));
+      depth_now[plane]   = depth[plane] + 7'(given[plane]) - 7'(plane_sent[plane]);
+      eligible[plane]    = plane_enable[plane] & (depth_now[plane] < PLANE_PLACES);
+      cost[plane]        = 9'(depth_now[plane]) + 9'(level[plane] * congestion_weight);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      depth <= '0;
+    end else begin
+      depth <= depth_now;
+    end
+  end
+
+  // Rank the eligible planes by cost, the lower number first on a tie
+  always_comb begin
+    for (int plane = 0; plane < 4; plane++) begin
+      for (int other = 0; other < 4; other++) begin
+        if (other < plane) begin
+          beaten_by[plane][other] = eligible[other] & (cost[other] <= cost[plane]);
+        end else if (other > plane) begin
+          beaten_by[plane][other] = eligible[other] & (cost[other] < cost[plane]);
+        end else begin
+          beaten_by[plane][other] = 1'b0;
+        end
+      end
+      first[plane]  = eligible[plane] & (beaten_by[plane] == 4'd0);
+      second[plane] = eligible[plane] & ($countones(beaten_by[plane]) == 1);
+    end
+  end
+
+  assign eligible_count = 3'($countones(eligible));
+  assign take_limit     = (eligible_count >= 3'd2) ? 2'd2 : eligible_count[1:0];
+
+  always_comb begin
+    first_next  = 2'd0;
+    second_next = 2'd0;
+    for (int plane = 3; plane >= 0; plane--) begin
+      if (first[plane]) begin
+        first_next = 2'(plane);
+      end
+      if (second[plane]) begin
+        second_next = 2'(plane);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_plane  <= 2'd0;
+      second_plane <= 2'd0;
+    end else begin
+      first_plane  <= first_next;
+      second_plane <= second_next;
+    end
+  end
+
+  // Stamp each message and register it at its plane queue
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_valid     <= '0;
+      sequence_number <= '0;
+    end else begin
+      queue_valid <= given;
+      for (int plane = 0; plane < 4; plane++) begin
+        sequence_number[plane] <= sequence_number[plane] + 5'(given[plane]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int plane = 0; plane < 4; plane++) begin
+      queue_message[plane] <= {given_first[plane] ? pick_message[0] : pick_message[1],
+                               device_id, pipeline_id, 2'(plane), sequence_number[plane]};
+    end
+  end
+
+  assign idle = ~|queue_valid;
+
+endmodule
