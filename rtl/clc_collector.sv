@@ -74,9 +74,9 @@ module clc_collector (
   end
 
   always_comb begin
-    for (int place = 0; place < 8; place++) begin
-      first[3'(start + 3'(place))]  = first_rotated[place];
-      second[3'(start + 3'(place))] = second_rotated[place];
+    for (int bank = 0; bank < 8; bank++) begin
+      first[bank]  = first_rotated[3'(3'(bank) - start)];
+      second[bank] = second_rotated[3'(3'(bank) - start)];
     end
   end
 
