@@ -2,7 +2,7 @@
 
 # Read the settings given as name=value words
 foreach word $argv {
-  lassign [split $word =] name value
+  regexp {^([^=]+)=(.*)$} $word -> name value
   dict lappend setting $name $value
 }
 set out [dict get $setting out]
