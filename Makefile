@@ -35,7 +35,7 @@ eqcheck: $(EQCHECK_DIR)/synth.pass
 
 # Count cells by unit and hold the SLVT share to 35%
 cells: $(SYNTH_HIER_NETLIST)
-	python3 scripts/count_cells.py $(SYNTH_HIER_NETLIST) --top $(TOP) --max-slvt 35 --liberty $(LIB_SS)
+	@python3 scripts/count_cells.py $(SYNTH_HIER_NETLIST) --top $(TOP) --max-slvt 35 --liberty $(LIB_SS)
 
 # A stage reruns when the content of its inputs changes, not their dates.
 # $(call content_stamp,STAMP,FILES,WORDS) writes the hash of the files and
@@ -49,6 +49,7 @@ define content_stamp
 	@echo '$(3)' >> $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
+
 FORCE:
 
 -include tools/*.mk
