@@ -26,8 +26,12 @@ module clc_plane_queue
   logic             clock_enable;
   logic             busy;
 
-  logic [2:0]       stage_valid;
-  logic [2:0][63:0] stage_message;
+  logic             output_valid;
+  logic [63:0]      output_message;
+  logic [1:0][63:0] buffer;
+  logic [1:0]       buffer_count;
+  logic             buffer_read;
+  logic             buffer_write;
   logic [1:0]       stage_count;
   logic [5:0]       read_pointer;
   logic [5:0]       write_pointer;
@@ -40,14 +44,14 @@ module clc_plane_queue
   logic             read;
   logic             fill_valid;
   logic [63:0]      fill;
-  logic             pop;
-  logic [2:0]       hold_valid;
-  logic [2:0]       shift_valid;
-  logic [2:0][63:0] hold_message;
-  logic [2:0][63:0] shift_message;
+  logic             load;
+  logic             from_buffer;
+  logic             into_buffer;
+  logic             next_valid;
+  logic [63:0]      next_message;
 
   // Gate the queue clock, SRAM included
-  assign busy = (|stage_valid) | (stored != 7'd0) | in_flight | sent;
+  assign busy = output_valid | (buffer_count != 2'd0) | (stored != 7'd0) | in_flight | sent;
 
   assign clock_enable = clock_force | mbist_port.clear | busy | in_valid;
 
@@ -60,10 +64,7 @@ module clc_plane_queue
 
   // The output register and the two-entry buffer behind it hold the oldest
   // messages. A message goes straight there while the SRAM holds none.
-  assign stage_count = stage_valid[2] ? 2'd3
-                     : stage_valid[1] ? 2'd2
-                     : stage_valid[0] ? 2'd1
-                     : 2'd0;
+  assign stage_count = 2'(output_valid) + buffer_count;
 
   assign bypass  = in_valid & (stored == 7'd0) & ~in_flight & (stage_count != 2'd3);
   assign to_sram = in_valid & ~bypass;
@@ -75,35 +76,49 @@ module clc_plane_queue
   assign fill_valid = bypass | in_flight;
   assign fill       = in_flight ? read_data : in_message;
 
-  // Work out both next states, then let the ready pin choose
-  always_comb begin
-    for (int place = 0; place < 3; place++) begin
-      hold_valid[place]   = stage_valid[place] | (fill_valid & (stage_count == 2'(place)));
-      hold_message[place] = stage_valid[place] ? stage_message[place] : fill;
-      if (place < 2) begin
-        shift_valid[place]   = stage_valid[place + 1] | (fill_valid & (stage_count == 2'(place + 1)));
-        shift_message[place] = stage_valid[place + 1] ? stage_message[place + 1] : fill;
-      end else begin
-        shift_valid[place]   = fill_valid & (stage_count == 2'd3);
-        shift_message[place] = fill;
-      end
-    end
-  end
-
-  assign pop = stage_valid[0] & credit_ready;
+  // Only the output register waits on the ready pin. The buffer is written
+  // whether or not the message also went straight to the output, and only
+  // its pointers follow the pin.
+  assign load         = ~output_valid | credit_ready;
+  assign next_valid   = (buffer_count != 2'd0) | fill_valid;
+  assign next_message = (buffer_count != 2'd0) ? buffer[buffer_read] : fill;
+  assign from_buffer  = load & (buffer_count != 2'd0);
+  assign into_buffer  = fill_valid & ~(load & (buffer_count == 2'd0));
 
   always_ff @(posedge queue_clk) begin
     if (reset) begin
-      stage_valid <= '0;
-      sent        <= 1'b0;
+      output_valid <= 1'b0;
+      sent         <= 1'b0;
     end else begin
-      stage_valid <= pop ? shift_valid : hold_valid;
-      sent        <= pop;
+      if (load) begin
+        output_valid <= next_valid;
+      end
+      sent <= output_valid & credit_ready;
     end
   end
 
   always_ff @(posedge queue_clk) begin
-    stage_message <= pop ? shift_message : hold_message;
+    if (load) begin
+      output_message <= next_message;
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    if (fill_valid) begin
+      buffer[buffer_write] <= fill;
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    if (reset) begin
+      buffer_count <= 2'd0;
+      buffer_read  <= 1'b0;
+      buffer_write <= 1'b0;
+    end else begin
+      buffer_count <= buffer_count + 2'(into_buffer) - 2'(from_buffer);
+      buffer_read  <= buffer_read ^ from_buffer;
+      buffer_write <= buffer_write ^ into_buffer;
+    end
   end
 
   // Queue the rest in the SRAM
@@ -134,9 +149,9 @@ module clc_plane_queue
   );
 
   // Valid falls at once when the core reset asserts
-  assign credit_valid = stage_valid[0] & ~reset;
-  assign credit_data  = stage_message[0];
+  assign credit_valid = output_valid & ~reset;
+  assign credit_data  = output_message;
 
-  assign idle = ~|stage_valid & (stored == 7'd0) & ~in_flight;
+  assign idle = ~output_valid & (buffer_count == 2'd0) & (stored == 7'd0) & ~in_flight;
 
 endmodule
