@@ -1,0 +1,127 @@
+# Power grid
+
+source $::env(FLOW_DIR)/setup.tcl
+open_stage 5_taps
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Centre the bump row on the die, VDD on even columns
+set bump_pitch 50.0
+set landing 16.0
+set columns [expr {int(floor($die_width / $bump_pitch)) + 1}]
+set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set bumps {}
+for {set column 0} {$column < $columns} {incr column} {
+  set net [expr {$column % 2 ? "VSS" : "VDD"}]
+  lappend bumps [list $net [expr {$first_column + $column * $bump_pitch}] [expr {$die_height / 2}]]
+}
+
+# Record the bumps for the grid analysis
+set bump_file [open $results/bumps.txt w]
+foreach bump $bumps {
+  puts $bump_file [format "%s %.3f %.3f %.1f" {*}$bump $landing]
+}
+close $bump_file
+puts "pdn: [llength $bumps] bumps from x = [format %.3f $first_column] um at a $bump_pitch um pitch"
+
+# Core grid with the M9 landings as pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# Keep M5 dense, because a rail that ends at a macro halo hangs from the
+# last M5 strap before it, and cells there see the drop of the whole stub.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16
+
+# Fill each landing with M9 straps over the whole core height. Straps under
+# 0.5 um keep the 0.04 um spacing rule, so 0.48 at 0.56 fills 86% of M9.
+set strap_width 0.48
+set strap_pitch 0.56
+foreach bump $bumps {
+  lassign $bump net x
+  set left [expr {max($core_left, $x - $landing / 2)}]
+  set right [expr {min($core_right, $x + $landing / 2)}]
+  set count [expr {int(floor(($right - $left - $strap_width) / $strap_pitch)) + 1}]
+  set offset [expr {$left + ($right - $left - ($count - 1) * $strap_pitch - $strap_width) / 2 - $core_left}]
+  add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width \
+    -spacing [expr {$strap_pitch - $strap_width}] -pitch $strap_pitch \
+    -offset [format %.3f $offset] -number_of_straps $count
+}
+
+# Draw the M8 straps across the strip. Beyond the outer VSS bumps VSS is fed
+# from one side only, so there two straps in three are VSS; between them the
+# nets alternate. Straps break under the VSS landings, where M9 joins them.
+proc m8_strap {net x1 x2 y} {
+  global block tech dbu strap_width
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  odb::dbSBox_create $wire [$tech findLayer M8] \
+    [expr {round($x1 * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round(($y + $strap_width) * $dbu)}] STRIPE
+}
+
+set vss_columns [lmap bump $bumps {
+  if {[lindex $bump 0] ne "VSS"} continue
+  lindex $bump 1
+}]
+set west_break [lindex $vss_columns 0]
+set east_break [lindex $vss_columns end]
+set gap 0.1
+set rows [expr {int(floor(($core_top - $core_bottom - $strap_width) / $strap_pitch)) + 1}]
+set first_row [expr {$core_bottom + ($core_top - $core_bottom - ($rows - 1) * $strap_pitch - $strap_width) / 2}]
+set end_pattern {VSS VSS VDD}
+set middle_pattern {VSS VDD}
+set count {VDD 0 VSS 0}
+for {set row 0} {$row < $rows} {incr row} {
+  set y [expr {$first_row + $row * $strap_pitch}]
+  set end_net [lindex $end_pattern [expr {$row % 3}]]
+  set middle_net [lindex $middle_pattern [expr {$row % 2}]]
+  m8_strap $end_net $core_left [expr {$west_break - $gap}] $y
+  m8_strap $middle_net [expr {$west_break + $gap}] [expr {$east_break - $gap}] $y
+  m8_strap $end_net [expr {$east_break + $gap}] $core_right $y
+  dict incr count $end_net
+}
+puts "pdn: $rows M8 straps, in the end segments [dict get $count VSS] VSS and [dict get $count VDD] VDD"
+
+# Cross every macro's M4 supply bars with M5
+define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -halo 0 -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.84 -pitch 1.92 -offset 0.5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+# Join the layers. V6 and V8 need wider cut pitches than pdngen picks, or
+# the deck's via spacing fails.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
+
+# The platform leaves M8 and M9 without resistance
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 6_pdn
