@@ -13,7 +13,7 @@ endif
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_DIR=$(CURDIR)/flow \
   THREADS=$(THREADS) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
 
-.PHONY: floorplan place layout_pictures ir check_floorplan
+.PHONY: floorplan place place_checks layout_pictures ir check_floorplan
 
 floorplan: $(PNR_DIR)/6_pdn.odb
 place: $(PNR_DIR)/7_place.odb
@@ -38,6 +38,13 @@ $(eval $(call pnr_stage,4_pins,pins.tcl,$(PNR_DIR)/3_macros.odb))
 $(eval $(call pnr_stage,5_taps,tapcells.tcl,$(PNR_DIR)/4_pins.odb))
 $(eval $(call pnr_stage,6_pdn,pdn.tcl,$(PNR_DIR)/5_taps.odb))
 $(eval $(call pnr_stage,7_place,place.tcl scan_stitch.tcl,$(PNR_DIR)/6_pdn.odb))
+
+# Stop on an illegal macro or cell, an unconnected supply, an untimed
+# endpoint, or a constraint that named nothing in any stage
+place_checks: $(PNR_DIR)/7_place.odb
+	$(call pnr_run,flow/place_checks.tcl,$(PNR_DIR)/place_checks.log)
+	@if grep -H "not found" $(PNR_DIR)/[1-7]_*.log; then echo "place checks: a constraint names nothing"; exit 1; fi
+	@tail -1 $(PNR_DIR)/place_checks.log
 
 # Static IR drop of both rails at the placement, from the bump landings
 $(PNR_DIR)/ir.sha256: $(PNR_DIR)/7_place.odb FORCE
