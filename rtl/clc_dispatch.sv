@@ -56,7 +56,7 @@ module clc_dispatch #(
       offered[lane] = head_valid & head_lane_valid[lane];
       bank[lane]    = word[2:0] ^ word[5:3] ^ word[8:6];
 
-      // grant: amount, tag, and how far the balance may be below the ceiling
+      // grant: amount, tag, and the highest balance at which it passes
       if (lane >= 2) begin
         logic [12:0] ceiling;
         ceiling = class_ceiling[data[22:20]];
