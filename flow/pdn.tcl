@@ -66,9 +66,10 @@ foreach bump $bumps {
     -offset [format %.3f $offset] -number_of_straps $count
 }
 
-# Draw the M8 straps across the strip. Beyond the outer VSS bumps VSS is fed
-# from one side only, so there two straps in three are VSS; between them the
-# nets alternate. Straps break under the VSS landings, where M9 joins them.
+# Draw the M8 straps across the strip, cut under the outer VSS landings,
+# where M9 joins both sides. Beyond the outer VSS bumps VSS is fed from one
+# side only, so it takes three straps in four there. Between them VDD takes
+# three in five, which evens out the lengthwise drop of the two rails.
 proc m8_strap {net x1 x2 y} {
   global block tech dbu strap_width
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
@@ -77,6 +78,12 @@ proc m8_strap {net x1 x2 y} {
     [expr {round($x2 * $dbu)}] [expr {round(($y + $strap_width) * $dbu)}] STRIPE
 }
 
+proc strap_net {row vss_share} {
+  expr {floor(($row + 1) * $vss_share) > floor($row * $vss_share) ? "VSS" : "VDD"}
+}
+
+set end_share 0.75
+set middle_share 0.40
 set vss_columns [lmap bump $bumps {
   if {[lindex $bump 0] ne "VSS"} continue
   lindex $bump 1
@@ -86,19 +93,19 @@ set east_break [lindex $vss_columns end]
 set gap 0.1
 set rows [expr {int(floor(($core_top - $core_bottom - $strap_width) / $strap_pitch)) + 1}]
 set first_row [expr {$core_bottom + ($core_top - $core_bottom - ($rows - 1) * $strap_pitch - $strap_width) / 2}]
-set end_pattern {VSS VSS VDD}
-set middle_pattern {VSS VDD}
-set count {VDD 0 VSS 0}
+set count {end,VDD 0 end,VSS 0 middle,VDD 0 middle,VSS 0}
 for {set row 0} {$row < $rows} {incr row} {
   set y [expr {$first_row + $row * $strap_pitch}]
-  set end_net [lindex $end_pattern [expr {$row % 3}]]
-  set middle_net [lindex $middle_pattern [expr {$row % 2}]]
+  set end_net [strap_net $row $end_share]
+  set middle_net [strap_net $row $middle_share]
   m8_strap $end_net $core_left [expr {$west_break - $gap}] $y
   m8_strap $middle_net [expr {$west_break + $gap}] [expr {$east_break - $gap}] $y
   m8_strap $end_net [expr {$east_break + $gap}] $core_right $y
-  dict incr count $end_net
+  dict incr count end,$end_net
+  dict incr count middle,$middle_net
 }
-puts "pdn: $rows M8 straps, in the end segments [dict get $count VSS] VSS and [dict get $count VDD] VDD"
+puts [format "pdn: %d M8 straps, VSS and VDD %d and %d in the end segments, %d and %d between" \
+  $rows [dict get $count end,VSS] [dict get $count end,VDD] [dict get $count middle,VSS] [dict get $count middle,VDD]]
 
 # Cross every macro's M4 supply bars with M5
 define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -halo 0 -grid_over_boundary
