@@ -48,9 +48,18 @@ foreach port [get_ports *] {
 }
 puts "pins: [llength $north] north, [llength $south] south, [llength $west] west, [llength $east] east"
 
-# Give each edge its window
+# Give each edge its window. South pins stay out from under the plane
+# queues, so that their wires need not cross a macro to reach the logic.
 set north_span 20.0
-set south_span 80.0
+set south_span 100.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set box [$inst getBBox]
+    set left [expr {double([$box xMin]) / $dbu - $macro_halo}]
+    set right [expr {double([$box xMax]) / $dbu + $macro_halo}]
+    exclude_io_pin_region -region bottom:[format %.3f $left]-[format %.3f $right]
+  }
+}
 set_io_pin_constraint -pin_names $north \
   -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
 set_io_pin_constraint -pin_names $south \

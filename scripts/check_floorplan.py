@@ -235,7 +235,7 @@ def check_keepouts(folder, units, components, sizes, macro_boxes, queues):
            "; ".join(open_channels) or f"{len(boxes) - 1} channels covered")
 
 
-def check_pins(pins, die):
+def check_pins(pins, die, queue_boxes):
     width = die[2] - die[0]
     centre = (die[0] + die[2]) / 2
     misplaced = []
@@ -260,6 +260,8 @@ def check_pins(pins, die):
             misplaced.append(f"{name} on {layer} at the {side} edge")
         if side in ("west", "east") and layer not in HORIZONTAL:
             misplaced.append(f"{name} on {layer} at the {side} edge")
+        if side == "south" and any(box[0] - HALO < x < box[2] + HALO for box in queue_boxes):
+            misplaced.append(f"{name} lies under a plane queue")
         if side in CENTRED and re.fullmatch(CENTRED[side], name.split("[")[0]):
             limit = 0.1 * width if side == "north" else 0.2 * width
             if abs(x - centre) > limit:
@@ -408,7 +410,7 @@ def main():
     check_outline(die)
     macro_boxes, queues = check_macros(components, sizes, die, core_top, core_bottom)
     check_keepouts(args.pnr, units, components, sizes, macro_boxes, queues)
-    check_pins(pins, die)
+    check_pins(pins, die, [box_of(c, sizes) for c in queues.values()])
     check_layers(args.pnr, pins)
     chains = check_chains(args.pnr, components)
     check_stitching(args.pnr, chains)
