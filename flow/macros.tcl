@@ -53,10 +53,15 @@ proc place_at {inst x y orientation} {
   puts [format "macros: %-48s %s at %.3f %.3f" [$inst getName] $orientation $x $y]
 }
 
+proc master_size {inst} {
+  global dbu
+  set master [$inst getMaster]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
 set centre_span 60.0
-set bank_width 8.36
-set bank_height 33.6
-set queue_width 8.36
+lassign [master_size [dict get $banks 0]] bank_width bank_height
+lassign [master_size [dict get $queues 0]] queue_width
 
 # Place the plane queues against the south edge, two on each side of the
 # centre line, with the pins of each pair facing the centre. The centre
