@@ -278,9 +278,9 @@ def check_pins(pins, die, queue_boxes):
     report("pin pitch", not crowded, "; ".join(crowded[:5]) or "every pin at least one track from the next")
 
 
-def check_layers(folder, pins):
+def check_layers(folder, pins, setup_path):
     # Flow settings: the signal and clock ranges end at M7
-    with open(SETUP) as setup:
+    with open(setup_path) as setup:
         text = setup.read()
     ranges = re.findall(r"set (signal|clock)_layers M(\d)-M(\d)", text)
     bad = [f"{kind} layers end at M{top}" for kind, _, top in ranges if int(top) > TOP_SIGNAL_LAYER]
@@ -388,14 +388,12 @@ def check_stitching(folder, chains):
 
 
 def main():
-    global SETUP
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("pnr", help="layout folder of the build, such as build/westport_clc/pnr")
     parser.add_argument("--setup", default=os.path.join(os.path.dirname(__file__), "..", "flow", "setup.tcl"))
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms", "asap7", "lef"))
     args = parser.parse_args()
-    SETUP = args.setup
 
     sizes = read_lef_sizes(args.lef)
     placed = os.path.join(args.pnr, "7_place.def")
@@ -411,7 +409,7 @@ def main():
     macro_boxes, queues = check_macros(components, sizes, die, core_top, core_bottom)
     check_keepouts(args.pnr, units, components, sizes, macro_boxes, queues)
     check_pins(pins, die, [box_of(c, sizes) for c in queues.values()])
-    check_layers(args.pnr, pins)
+    check_layers(args.pnr, pins, args.setup)
     chains = check_chains(args.pnr, components)
     check_stitching(args.pnr, chains)
 
