@@ -15,7 +15,13 @@ Ports
 -----
 
 Every input is captured in a register at the pin, and every output is
-driven from a register, except the ready outputs and ``tdo`` as noted.
+driven from a register, with these exceptions. The input ready outputs
+and the credit valid outputs are their registers ANDed with the inverse
+of the synchronized core reset, so that they fall at the edge at which
+the logic behind them enters reset. Each ``creditN_ready`` input selects,
+through one gate level, whether the plane's output register loads the
+next message, because a plane must be able to send a message in every
+cycle. ``tdo`` is driven from a falling-edge register.
 
 .. list-table::
    :header-rows: 1
