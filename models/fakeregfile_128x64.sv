@@ -13,6 +13,51 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
 
+  // The memory test's fault hook: +sram_fault=PATTERN[,PATTERN...] makes bit 17
+  // of row 5 read as 1 in every instance whose name contains one of the
+  // patterns. Punctuation is ignored on both sides, so that one pattern
+  // matches the RTL hierarchy and the flattened names of a netlist.
+  localparam int FAULT_ROW = 5;
+  localparam int FAULT_BIT = 17;
+
+  bit fault_on;
+
+  function automatic string letters(string text);
+    string kept;
+    kept = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if ((text[i] >= "a" && text[i] <= "z") || (text[i] >= "A" && text[i] <= "Z") || (text[i] >= "0" && text[i] <= "9"))
+        kept = {kept, text.substr(i, i)};
+    end
+    return kept;
+  endfunction
+
+  function automatic bit contains(string text, string part);
+    if (part.len() == 0) return 0;
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
+  initial begin
+    string pattern;
+    string name;
+    int first;
+    fault_on = 0;
+    if ($value$plusargs("sram_fault=%s", pattern)) begin
+      name = letters($sformatf("%m"));
+      first = 0;
+      for (int i = 0; i <= pattern.len(); i++) begin
+        if (i == pattern.len() || pattern[i] == ",") begin
+          if (contains(name, letters(pattern.substr(first, i - 1)))) fault_on = 1;
+          first = i + 1;
+        end
+      end
+      if (fault_on) $display("fakeregfile_128x64: stuck bit in %m");
+    end
+  end
+
   // write the masked bits
   always_ff @(posedge wclk) begin
     if (wen_in) begin
@@ -29,6 +74,9 @@ module fakeregfile_128x64 (
         rdata_out <= ~wdata_in;
       end else begin
         rdata_out <= mem[raddr_in];
+      end
+      if (fault_on && raddr_in == 7'(FAULT_ROW)) begin
+        rdata_out[FAULT_BIT] <= 1'b1;
       end
     end
   end
