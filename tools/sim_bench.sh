@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Run the top-level testbench in Poppy, four-state
+set -u
+cd "$(dirname "$0")/.."
+
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+logs=build/tb/poppy
+period_ns=1.25
+mkdir -p "$logs"
+
+sources=(rtl/clc_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/clc_pkg.sv ] || sources+=("$file")
+done
+sources+=(models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv)
+sources+=("$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+sources+=(tb/clc_tb_pkg.sv tb/clc_tb_traffic.sv tb/clc_tb_ring.sv tb/clc_tb_tap.sv tb/westport_clc_tb.sv)
+
+if ! command -v poppy > /dev/null; then
+  echo "poppy not found"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Compile and run each line of the run list
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+while read -r line; do
+  line=${line%%#*}
+  [ -z "${line// }" ] && continue
+  name=$(echo "$line" | sed 's/^+//; s/ +/,/g')
+  log="$logs/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 poppy sim --timescale 1ns/1ps +incdir+tb --top westport_clc_tb --threads 2 --cache "$logs/cache" \
+    "${sources[@]}" $line "+period_ns=$period_ns" > "$log" 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -v -E '^FIGURE |warning:' "$log" | grep -v '^\s*$' | tail -1)
+  if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|error:' "$log"; then
+    passed=$((passed + 1))
+    printf 'PASS %-40s %6.1f s  %s\n' "$name" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  else
+    failed=$((failed + 1))
+    printf 'FAIL %-40s %6.1f s  exit %d, %s\n' "$name" "$seconds" "$code" "$(grep -m1 -E 'ERROR|BENCH FAIL|error:' "$log")"
+  fi
+done < tests/cases/bench_runs.txt
+printf 'runs: %.1f s in all\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
