@@ -19,7 +19,7 @@ class clc_credit_scoreboard;
     foreach (next_sequence[p]) begin
       next_sequence[p] = 0;
       received[p] = 0;
-      foreach (last_index[p][v]) last_index[p][v] = -1;
+      for (int v = 0; v < VOQS; v++) last_index[p][v] = -1;
     end
   endfunction
 
@@ -49,7 +49,7 @@ class clc_credit_scoreboard;
 
     // find the oldest expected message of this VOQ with the same content
     found = -1;
-    foreach (pending[voq][i]) begin
+    for (int i = 0; i < pending[voq].size(); i++) begin
       if (pending[voq][i].amount == data[51:40] && pending[voq][i].tag == data[39:32]
           && pending[voq][i].balance == int'($signed(data[31:18])) && pending[voq][i].state == data[17:16]) begin
         found = i;
@@ -86,7 +86,7 @@ class clc_credit_scoreboard;
     int shown;
     shown = 0;
     foreach (pending[v]) begin
-      foreach (pending[v][i]) begin
+      for (int i = 0; i < pending[v].size(); i++) begin
         if (shown < limit)
           $display("  missing: voq %03h amount %0d tag %02h balance %0d state %0d accepted at edge %0d",
                    pending[v][i].voq, pending[v][i].amount, pending[v][i].tag, pending[v][i].balance,
