@@ -61,6 +61,9 @@
     "top": "westport_clc_tb",
     "files": [
       "tb/clc_tb_pkg.sv",
+      "tb/clc_tb_traffic.sv",
+      "tb/clc_tb_ring.sv",
+      "tb/clc_tb_tap.sv",
       "tb/westport_clc_tb.sv"
     ],
     "inc": [
@@ -69,8 +72,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=sustained"
-    ]
+      "+test=sustained +seed=1",
+      "+test=latency +seed=2",
+      "+test=hotspot +seed=3",
+      "+test=ordering +seed=4",
+      "+test=planes +seed=5",
+      "+test=saturation +seed=6",
+      "+test=ring +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=ring_reset +seed=9",
+      "+test=mbist +seed=10",
+      "+test=mbist_fault +seed=11 +sram_fault=bank5,plane2 +fault_bits=420",
+      "+test=random +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/clc_reference_model.svh",
