@@ -32,7 +32,12 @@ $(EQCHECK_DIR)/synth/in/reference.v: $(EQCHECK_DIR)/reference.sha256
 	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(LIB_SS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
 	  --findings $@.findings -o $@ $(RTL) > $(@D)/reference.log 2>&1 || { cat $(@D)/reference.log; exit 1; }
 
-# Job for the checker: $(call eqcheck_job,HINTS)
+# An x in the reference (a read past the end of an array, say) may take any
+# value in the netlist, so a reference whose findings name one is compared
+# with golden_x: dont_care. $(call golden_x,FINDINGS) gives the setting.
+golden_x = $(if $(shell grep -lE '^(x|undriven|full_case|parallel_case) ' $(1)),dont_care,free)
+
+# Job for the checker: $(call eqcheck_job,HINTS,GOLDEN_X)
 define eqcheck_job
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -41,7 +46,7 @@ verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
 liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(LIB_SS))))]
 mode: replace
-golden_x: free
+golden_x: $(2)
 coarse_cells: true
 clock: ['clk', 'ring_clk', 'tck']
 control_rule: off
@@ -65,7 +70,8 @@ $(EQCHECK_DIR)/synth.pass: $(EQCHECK_DIR)/synth.sha256
 	@rm -rf $(EQCHECK_DIR)/synth/in/stages
 	@cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/synth/in/netlist.v
 	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/synth/in/stages
-	$(file >$(EQCHECK_DIR)/synth/job.yaml,$(call eqcheck_job,'in/stages'))
+	@grep -E '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/synth/in/reference.v.findings || true
+	$(file >$(EQCHECK_DIR)/synth/job.yaml,$(call eqcheck_job,'in/stages',$(call golden_x,$(EQCHECK_DIR)/synth/in/reference.v.findings)))
 	@cd -P $(EQCHECK_DIR)/synth && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL, exit $$status"; exit 1; fi
