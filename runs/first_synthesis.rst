@@ -1,0 +1,178 @@
+First synthesis and the conflict queue depth
+============================================
+
+The complete RTL of commit 5de718e was synthesized at the slow corner with
+``make synth cells CONFLICT_DEPTH=N`` for depths 8 to 11. The plan leaves
+CONFLICT_DEPTH between 8 and 16, set to the depth that brings the design
+nearest 48,000 cells. Only 8 to 16 carry four updates per cycle.
+
+Cell count
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - CONFLICT_DEPTH
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - Distance from 48,000
+   * - 8
+     - 45,210
+     - 10,516
+     - 6,489
+     - -2,790
+   * - 9
+     - 47,157
+     - 10,884
+     - 6,801
+     - -843
+   * - 10
+     - 48,557
+     - 11,236
+     - 7,054
+     - +557
+   * - 11
+     - 51,007
+     - 11,588
+     - 7,366
+     - +3,007
+
+CONFLICT_DEPTH is set to 10. Each step of depth adds about 1,930 cells over
+the eight banks, against the 1,100 of the plan, because every queue entry
+is 44 bits wide and takes four write ports. The count holds no scan, clock
+tree or repair cells yet.
+
+By unit, against the plan's cell estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Cells at depth 8
+     - Cells at depth 10
+     - Plan
+   * - ``clc_bank``
+     - 8
+     - 26,850
+     - 30,282
+     - 26,400
+   * - ``clc_collector``
+     - 1
+     - 6,534
+     - 6,550
+     - 4,500
+   * - ``clc_accept``, ``clc_dispatch``
+     - 1
+     - 2,113
+     - 2,118
+     - 3,000
+   * - ``clc_plane_select``, ``clc_plane_queue``
+     - 1, 4
+     - 5,671
+     - 5,667
+     - 4,400
+   * - ``clc_regs``, ``clc_ring_bridge``, ``clc_ring_node``
+     - 1
+     - 3,520
+     - 3,409
+     - 5,500
+   * - ``clc_tap``, ``clc_mbist``
+     - 1
+     - 460
+     - 470
+     - 3,000
+   * - top level (reset synchronizers, clock forcing)
+     - 1
+     - 62
+     - 61
+     -
+   * - total
+     -
+     - 45,210
+     - 48,557
+     - 46,800
+
+SLVT cells are 2.5% of the total at depth 10, well under the limit of 35%.
+LVT cells are 4.1% and the rest are RVT.
+
+Timing
+------
+
+Synthesis estimates that the clock of 1,250 ps is met with 2 ps to spare
+after layout (wires, clock tree and port buffers by its own model). Timed
+with ideal clocks and unbuffered fan-out, these families of paths miss at
+depth 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - From
+     - To
+     - Cells on the path
+     - Slack (ps)
+   * - ``clc_bank``
+     - ``slot_request``
+     - ``u_queue.entries``
+     - 22
+     - -85
+   * - ``clc_plane_queue``
+     - ``credit2_ready`` (input)
+     - ``stage_message``, 128 enables
+     - 6
+     - -84
+   * - ``clc_collector``
+     - ``start``
+     - ``count``
+     - 23
+     - -73
+   * - ``clc_regs`` to ``clc_plane_select``
+     - ``congestion_weight``
+     - ``second_plane``
+     - 23
+     - -68
+   * - ``clc_regs``
+     - ``arrived_*`` events
+     - ``g_counter.count``
+     - 29 to 33
+     - -68 to -32
+   * - ``clc_bank``
+     - ``update_forward``
+     - register file ``wdata_in``
+     - 27
+     - -37
+   * - ``clc_bank``
+     - register file read
+     - register file ``wdata_in``
+     - 24
+     - -25 at depth 8
+
+At depth 8 the worst path is the event counter of ``clc_regs`` (35 cells,
+-89 ps). The conflict queue write is the only family that grows with the
+depth: it meets at depth 8 and misses by 85 ps at depth 10, because the
+four write ports select among ten entries.
+
+Equivalence
+-----------
+
+The netlist at depth 8 was proved equal to the RTL in 20 seconds. At depth
+10 the same job ended with no answer, first after ten minutes and again
+from a reset of all three reset pins. The reference holds an x where
+``clc_conflict_queue`` reads ``entries`` with a four-bit pointer that can
+pass the tenth entry (line 59). The job required the netlist to agree with
+every value of that x, which no netlist can. With ``golden_x`` set to
+``dont_care`` the netlist at depth 10 was proved equal in 20 seconds. The
+equivalence rule now sets it whenever the reference names an x.
+
+Open
+----
+
+- The RTL default of CONFLICT_DEPTH is still 8. It must become 10 before
+  layout, so that the testbench, sign-off and synthesis build one design.
+- The queue read past its tenth entry is unreachable, but at depth 10 it
+  leaves the value to synthesis. Guarding the read, or a power of two of
+  entries, would let the check run without ``dont_care``.
+- No figure here includes scan, the clock tree or placement. The paths
+  above are for the RTL to shorten, and layout will add wire delay to them.
