@@ -76,3 +76,39 @@ $(EQCHECK_DIR)/synth.pass: $(EQCHECK_DIR)/synth.sha256
 	  status=$$?; grep Verdict run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL, exit $$status"; exit 1; fi
 	@echo "equivalence: PASS" && touch $@
+
+# Prove the placed netlist, with scan flops swapped in and the chains
+# stitched, equal to the RTL. The scan outputs are taken off the reference
+# and off a copy of the netlist, and scan_en is held at 0, so the chains are
+# compared in functional mode only.
+LAYOUT_DB ?= $(PNR_DIR)/7_place.odb
+.SECONDEXPANSION:
+
+$(EQCHECK_DIR)/layout/in/reference.v: $(EQCHECK_DIR)/reference.sha256
+	@mkdir -p $(@D)
+	@echo "equivalence: reference from the RTL without the scan outputs"
+	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(LIB_SS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
+	  --remove-port scan_out --findings $@.findings -o $@ $(RTL) > $(@D)/reference.log 2>&1 \
+	  || { cat $(@D)/reference.log; exit 1; }
+
+$(EQCHECK_DIR)/layout/in/netlist.v: $$(LAYOUT_DB) tools/layout_netlist.tcl tools/remove_outputs.py
+	@mkdir -p $(@D)
+	@echo "equivalence: netlist of $(LAYOUT_DB)"
+	@LAYOUT_DB=$(LAYOUT_DB) LAYOUT_NETLIST=$(@D)/layout.v $(LAYPNR) -no_splash -exit tools/layout_netlist.tcl \
+	  > $(@D)/layout_netlist.log 2>&1 || { tail -20 $(@D)/layout_netlist.log; exit 1; }
+	@python3 tools/remove_outputs.py $(@D)/layout.v $@ --top $(TOP) --port scan_out
+
+$(EQCHECK_DIR)/layout.sha256: $(EQCHECK_DIR)/layout/in/netlist.v $(EQCHECK_DIR)/layout/in/reference.v $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$@,$(EQCHECK_DIR)/layout/in/netlist.v $(EQCHECK_DIR)/layout/in/reference.v tools/synth.mk,$(TOOL_VERSIONS))
+
+$(EQCHECK_DIR)/layout.pass: $(EQCHECK_DIR)/layout.sha256
+	@rm -f $@
+	@echo "equivalence: $(LAYOUT_DB) against the RTL"
+	@rm -rf $(EQCHECK_DIR)/layout/in/stages
+	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/layout/in/stages
+	@grep -E '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/layout/in/reference.v.findings || true
+	$(file >$(EQCHECK_DIR)/layout/job.yaml,$(call eqcheck_job,'in/stages',$(call golden_x,$(EQCHECK_DIR)/layout/in/reference.v.findings)))
+	@cd -P $(EQCHECK_DIR)/layout && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep Verdict run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL, exit $$status"; exit 1; fi
+	@echo "equivalence: PASS" && touch $@
