@@ -24,7 +24,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_HIER_NETLIST := $(SYNTH_DIR)/$(TOP).hier.v
 EQCHECK_DIR := $(BUILD)/eqcheck
 
-.PHONY: all synth eqcheck cells FORCE
+.PHONY: all synth eqcheck eqcheck_layout cells FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -32,6 +32,9 @@ all: synth
 synth: $(SYNTH_NETLIST)
 
 eqcheck: $(EQCHECK_DIR)/synth.pass
+
+# Prove the placed netlist with its scan chains, by default that of 7_place
+eqcheck_layout: $(EQCHECK_DIR)/layout.pass
 
 # Count cells by unit and hold the SLVT share to 35%
 cells: $(SYNTH_HIER_NETLIST)
