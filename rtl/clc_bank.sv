@@ -251,9 +251,16 @@ module clc_bank
     end
   end
 
+  // Select each lane with a constant slice, because a variable slice on the
+  // left of an assignment was read wrongly by one synthesis front end.
   always_comb begin
-    merged_word = word;
-    merged_word[update_lane * 16 +: 16] = {new_balance, new_state};
+    for (int lane = 0; lane < 4; lane++) begin
+      if (update_lane == 2'(lane)) begin
+        merged_word[lane * 16 +: 16] = {new_balance, new_state};
+      end else begin
+        merged_word[lane * 16 +: 16] = word[lane * 16 +: 16];
+      end
+    end
   end
 
   // Send the credit message and count the outcome
