@@ -48,8 +48,9 @@ if {[dict exists $setting parameter]} {
 read_rtl -top [dict get $setting top] {*}$parameters {*}[split [dict get $setting files] ,]
 read_sdc -read_dir /opt/signoff [dict get $setting sdc]
 
-# Keep the instantiated clock gates, also those that are always enabled
-set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+# Keep the ICG cell of every clock gate wrapper, also one that is always
+# enabled
+set_dont_touch [get_cells -hierarchical *u_icg]
 
 synthesize -stages $out/stages
 
