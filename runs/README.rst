@@ -40,3 +40,12 @@ The twelve register files add 3,119 um2 by their Liberty.
      -
      - 7,054
      - First synthesis and the conflict queue depth
+   * - CONFLICT_DEPTH 10, RTL of c2ad734
+     - synthesis
+     - -79
+     - -1,964
+     -
+     -
+     -
+     - 7,027
+     - First synthesis and the conflict queue depth

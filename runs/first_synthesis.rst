@@ -154,6 +154,18 @@ At depth 8 the worst path is the event counter of ``clc_regs`` (35 cells,
 depth: it meets at depth 8 and misses by 85 ps at depth 10, because the
 four write ports select among ten entries.
 
+Check after the first fixes
+---------------------------
+
+The RTL of commit c2ad734 narrows the load of the credit ready pins and
+rewrites the table word and the collector picks. At depth 10 it gives
+48,138 cells, so the choice of depth stands. WNS is -79 ps and TNS
+-1,964 ps. The worst families are now the credit ready pins into
+``buffer_count`` of ``clc_plane_queue`` (7 cells, -79 ps, with the pin still
+driving 132 loads before buffering), ``clc_collector`` from ``start`` to
+``count`` (25 cells, -62 ps) and the ``clc_regs`` event counters (35 cells,
+-42 ps).
+
 Equivalence
 -----------
 
