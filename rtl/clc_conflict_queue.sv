@@ -55,8 +55,15 @@ module clc_conflict_queue #(
 
   assign head_valid = stored | (|write_valid);
 
+  // Select the head by comparison, so that a depth other than a power of
+  // two leaves no read past the last entry.
   always_comb begin
-    head_data = entries[read_pointer];
+    head_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_BITS'(entry)) begin
+        head_data = entries[entry];
+      end
+    end
     if (!stored) begin
       head_data = '0;
       for (int slot = 0; slot < 4; slot++) begin

@@ -2,7 +2,7 @@
 module westport_clc
   import clc_pkg::*;
 #(
-  parameter int CONFLICT_DEPTH = 8
+  parameter int CONFLICT_DEPTH = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
