@@ -12,7 +12,7 @@ class clc_credit_scoreboard;
     reset();
   endfunction
 
-  // Drop every expected message and restart the sequence numbers
+  // Drop all and restart sequences
   function void reset();
     foreach (pending[v]) pending[v].delete();
     outstanding = 0;
@@ -28,7 +28,7 @@ class clc_credit_scoreboard;
     outstanding++;
   endfunction
 
-  // Match one transferred message; returns an empty string when it is correct
+  // Match one message, returning its faults
   function string check(int plane, bit [63:0] data, bit [7:0] device_id, bit pipeline_id);
     bit [11:0] voq;
     int found;
@@ -37,7 +37,7 @@ class clc_credit_scoreboard;
     problem = "";
     received[plane]++;
 
-    // check the plane and sequence fields
+    // Check plane and sequence
     if (int'(data[6:5]) != plane)
       problem = {problem, $sformatf(" plane field %0d;", data[6:5])};
     if (data[4:0] != next_sequence[plane])
@@ -47,7 +47,7 @@ class clc_credit_scoreboard;
       problem = {problem, $sformatf(" device %02h pipeline %0d, expected %02h %0d;",
                                     data[15:8], data[7], device_id, pipeline_id)};
 
-    // find the oldest expected message of this VOQ with the same content
+    // Find the oldest match
     found = -1;
     for (int i = 0; i < pending[voq].size(); i++) begin
       if (pending[voq][i].amount == data[51:40] && pending[voq][i].tag == data[39:32]
@@ -65,7 +65,7 @@ class clc_credit_scoreboard;
       return problem;
     end
 
-    // keep the order of one VOQ within one plane
+    // Check order within the plane
     last_match = pending[voq][found];
     if (last_match.index < last_index[plane][voq])
       problem = {problem, " overtakes an older message of its VOQ on this plane;"};
@@ -81,7 +81,7 @@ class clc_credit_scoreboard;
                      data[15:8], data[7], data[6:5], data[4:0]);
   endfunction
 
-  // List a few of the messages that never arrived
+  // List missing messages
   function void report_missing(int limit);
     int shown;
     shown = 0;

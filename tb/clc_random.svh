@@ -9,7 +9,7 @@ class clc_random;
     repeat (8) void'(next());
   endfunction
 
-  // Step the xorshift generator, so that every simulator draws the same stimulus
+  // Use xorshift, so that every simulator draws the same stimulus
   function int unsigned next();
     state ^= state << 13;
     state ^= state >> 17;

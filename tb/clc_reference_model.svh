@@ -26,7 +26,7 @@ class clc_reference_model;
     reset();
   endfunction
 
-  // Return to the state after a core reset
+  // Return to the reset state
   function void reset();
     device_id = 8'h00;
     pipeline_id = 1'b0;
@@ -107,7 +107,7 @@ class clc_reference_model;
     grants_passed++;
   endfunction
 
-  // Apply one accepted row in lane order
+  // Apply one row in lane order
   function void apply_row(bit [LANES-1:0] valid, bit [31:0] data[LANES], longint accept_edge);
     for (int lane = 0; lane < LANES; lane++) begin
       if (!valid[lane]) continue;
@@ -144,7 +144,7 @@ class clc_reference_model;
     endcase
   endfunction
 
-  // Expected value of a register in a quiet block; DISPATCH_HOLDS is not predicted
+  // Predict a register of a quiet block; DISPATCH_HOLDS is not predicted
   function bit [31:0] register_value(bit [11:0] address);
     case (address)
       REG_DEVICE_ID: return 32'(device_id);

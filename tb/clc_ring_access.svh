@@ -13,14 +13,14 @@ class clc_ring_access;
   int        retries;
   longint    taken_edge;
 
-  // Expected response, judged when it arrives
+  // Expected response
   bit        check_status;
   bit [1:0]  expected_status;
   bit        check_data;
   bit [31:0] expected_data;
   string     where;
 
-  // Model that an answered write updates
+  // Model updated by an answered write
   clc_reference_model model;
 
   function new(bit write, bit [11:0] address, bit [31:0] data);
@@ -51,7 +51,7 @@ class clc_ring_access;
     return $sformatf("%s of register %03h tag %02h", write ? "write" : "read", address, tag);
   endfunction
 
-  // Judge the response against the expectation and update the model
+  // Judge the response
   function void judge();
     if (check_status && status != expected_status)
       bench_error($sformatf("%s: %s answered status %0d, expected %0d", where, describe(), status, expected_status));

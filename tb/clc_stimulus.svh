@@ -32,7 +32,7 @@ class clc_stimulus;
     return grant(voq, random.range(0, max_amount));
   endfunction
 
-  // A well-formed status that sets the state in set_percent of cases, to OFF in off_percent of those
+  // Make a random well-formed status
   function bit [31:0] random_status(bit [11:0] voq, int low, int high, int set_percent, int off_percent);
     bit set_state;
     bit [1:0] state;
@@ -60,7 +60,7 @@ class clc_stimulus;
     row_queue.push_back(row);
   endfunction
 
-  // A row with one grant or one status on the given lane
+  // Send one request as a row
   function void send_grant(bit [11:0] voq, int amount, int lane = LANE_GRANT0);
     bit [LANES-1:0] valid;
     bit [31:0] word;
@@ -80,7 +80,7 @@ class clc_stimulus;
     push_row(valid, word, word, 32'h0, 32'h0);
   endfunction
 
-  // Keep every lane supplied with uniformly random requests, in one bank if bank is not negative
+  // Refill every lane with random requests
   function void top_up(int depth, int bank = -1);
     bit [11:0] target;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -95,7 +95,7 @@ class clc_stimulus;
     end
   endfunction
 
-  // Fill one bank so that dispatch holds the rows behind it
+  // Fill one bank to hold dispatch
   function void flood_bank(int bank, int rows);
     for (int i = 0; i < rows; i++)
       push_row(4'hF, random_status(voq_in_bank(voq(), bank), 0, 10, 0, 0),

@@ -9,7 +9,7 @@ package clc_tb_pkg;
   localparam int BALANCE_MIN = -8192;
   localparam int LANES = 4;
 
-  // lanes in the order of application within one row
+  // Lanes in order of application
   localparam int LANE_STATUS0 = 0;
   localparam int LANE_STATUS1 = 1;
   localparam int LANE_GRANT0 = 2;
@@ -19,7 +19,7 @@ package clc_tb_pkg;
   localparam bit [1:0] STATE_ON = 2'd1;
   localparam bit [1:0] STATE_BACKLOG = 2'd2;
 
-  // register numbers
+  // Register numbers
   localparam bit [11:0] REG_DEVICE_ID = 12'h000;
   localparam bit [11:0] REG_PIPELINE_ID = 12'h001;
   localparam bit [11:0] REG_PLANE_ENABLE = 12'h002;
@@ -35,7 +35,7 @@ package clc_tb_pkg;
   localparam bit [11:0] REG_DISPATCH_HOLDS = 12'h026;
   localparam bit [11:0] REG_CREDITS_SENT0 = 12'h028;
 
-  // ring flit fields
+  // Ring flit fields
   localparam bit [1:0] OP_READ = 2'd0;
   localparam bit [1:0] OP_WRITE = 2'd1;
   localparam bit [1:0] OP_READ_RESPONSE = 2'd2;
@@ -44,14 +44,14 @@ package clc_tb_pkg;
   localparam bit [1:0] RING_ERROR = 2'd1;
   localparam bit [1:0] RING_RETRY = 2'd2;
 
-  // test access port
+  // Test access port
   localparam bit [3:0] IR_IDCODE = 4'h1;
   localparam bit [3:0] IR_MBIST_CONTROL = 4'h8;
   localparam bit [3:0] IR_MBIST_STATUS = 4'h9;
   localparam bit [3:0] IR_BYPASS = 4'hF;
   localparam bit [31:0] IDCODE_VALUE = 32'h0574_3001;
 
-  // A credit message that the reference model expects
+  // Expected credit message
   typedef struct {
     bit [11:0] voq;
     bit [11:0] amount;
@@ -62,7 +62,7 @@ package clc_tb_pkg;
     longint    accept_edge;
   } credit_expect_t;
 
-  // Requests offered together at one edge
+  // Requests of one accepting edge
   typedef struct {
     bit [LANES-1:0] valid;
     bit [31:0]      data[LANES];
@@ -73,7 +73,7 @@ package clc_tb_pkg;
     return {voq, amount, tag};
   endfunction
 
-  // Pack a well-formed status with even parity
+  // Pack a status with even parity
   function automatic bit [31:0] status_word(bit [11:0] voq, int consumed, bit set_state, bit [1:0] state);
     bit [31:0] word;
     bit [11:0] consumed_bits;
@@ -83,7 +83,7 @@ package clc_tb_pkg;
     return word;
   endfunction
 
-  // Set bit 0 so that the word has even parity
+  // Fix the parity bit
   function automatic bit [31:0] with_parity(bit [31:0] word);
     word[0] = ^word[31:1];
     return word;
@@ -105,7 +105,7 @@ package clc_tb_pkg;
     return int'(word[9:3]);
   endfunction
 
-  // Move a VOQ into the given bank, keeping its row and lane
+  // Move a VOQ into a bank
   function automatic bit [11:0] voq_in_bank(bit [11:0] voq, int bank);
     bit [9:0] word;
     word = voq[11:2];
@@ -118,7 +118,7 @@ package clc_tb_pkg;
     return {op, node, address, tag, status, data};
   endfunction
 
-  // Errors of the whole bench
+  // Count and print errors
   int bench_errors = 0;
 
   function automatic void bench_error(string text);

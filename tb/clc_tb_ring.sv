@@ -13,13 +13,13 @@ module clc_tb_ring
 
   clc_random random;
 
-  // Controls set by the tests
+  // Test controls
   int  request_percent;
   int  foreign_percent;
   bit  hold_requests;
   bit  armed;
 
-  // Statistics read by the tests
+  // Statistics
   longint edge_count;
   int     retries_seen;
   int     responses_seen;
@@ -30,7 +30,7 @@ module clc_tb_ring
   clc_ring_access open_access;
   bit [7:0]       next_tag;
 
-  // Slots on their way through the node, [0] driven at the last falling edge
+  // Slots in the node, [0] driven at the last falling edge
   bit             slot_checked[2];
   bit             slot_valid[2];
   bit [63:0]      slot_data[2];
@@ -38,12 +38,12 @@ module clc_tb_ring
   bit             slot_dropped[2];
   longint         slot_edge[2];
 
-  // Model of the two-flop ring reset synchronizer, 1 while running
+  // Ring reset synchronizer, 1 while running
   bit sync_first;
   bit sync_second;
   bit sync_second_before;
 
-  // Set every control and statistic
+  // Initialize everything
   initial begin
     random = new(7);
     request_percent = 100;
@@ -109,7 +109,7 @@ module clc_tb_ring
     access.judge();
   endfunction
 
-  // Check the outgoing slot of a flit captured two edges ago
+  // Check the slot of a flit captured two edges ago
   function automatic void evaluate(bit output_reset);
     bit out_valid;
     bit [63:0] out_data;
@@ -124,7 +124,7 @@ module clc_tb_ring
     out_valid = ring_out_valid;
     out_data = ring_out_data;
 
-    // check the slots that the ring reset drops
+    // Check slots that the ring reset drops
     if (output_reset || slot_dropped[1]) begin
       if (out_valid) bench_error($sformatf("ring: flit %016h leaves during the ring reset", out_data));
       drop(slot_access[1]);
@@ -171,7 +171,7 @@ module clc_tb_ring
     end
   endfunction
 
-  // A flit that this node must pass unchanged
+  // Make a flit for another node
   function automatic bit [63:0] foreign_flit();
     bit [63:0] data;
     data = {random.next(), random.next()};
@@ -184,17 +184,17 @@ module clc_tb_ring
     bit [63:0] drive_data;
     clc_ring_access access;
 
-    // check the outgoing slot
+    // Check the outgoing slot
     if (armed) evaluate(!sync_second_before);
 
-    // The node enters reset at the coming edge and drops its open request
+    // Drop the open request when the node enters reset
     if (!sync_second && open_access != null) begin
       drop(open_access);
       open_access = null;
     end
     sync_second_before = sync_second;
 
-    // choose the next incoming slot
+    // Choose the next incoming slot
     access = null;
     drive_valid = 0;
     drive_data = {random.next(), random.next()};
@@ -224,7 +224,7 @@ module clc_tb_ring
     slot_edge[0] = edge_count + 1;
   endfunction
 
-  // Helpers for the tests
+  // Test helpers
 
   function automatic void seed(int unsigned value);
     random = new(value);
@@ -253,7 +253,7 @@ module clc_tb_ring
     if (!access.finished()) bench_error($sformatf("%s: no response to %s", where, access.describe()));
   endfunction
 
-  // Wait until every access has been answered or dropped
+  // Wait for every access to finish
   task automatic wait_idle(string where, int limit = 4000);
     int waited;
     waited = 0;

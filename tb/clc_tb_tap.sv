@@ -65,7 +65,7 @@ module clc_tb_tap
     endcase
   endfunction
 
-  // Follow the controller, and check that tdo is 0 outside the shift states
+  // Follow the controller and check tdo
   always @(posedge tck or negedge trst_n) begin
     if (trst_n !== 1'b1) begin
       state = TEST_LOGIC_RESET;
@@ -79,7 +79,7 @@ module clc_tb_tap
     end
   end
 
-  // Drive one tck cycle and return tdo as sampled at its rising edge
+  // Drive one tck cycle
   task automatic clock_tap(bit mode, bit data_in, output bit data_out);
     @(negedge tck);
     tms = mode;
@@ -131,14 +131,14 @@ module clc_tb_tap
     if (value[3:0] !== 4'b0001) bench_error($sformatf("tap: Capture-IR loaded %b", value[3:0]));
   endfunction
 
-  // Load an instruction, checking the value that Capture-IR loaded
+  // Load an instruction
   task automatic instruction(bit [3:0] code);
     bit [63:0] value;
     scan(SCAN_IR, 64'(code), 4, value);
     check_capture_ir(value);
   endtask
 
-  // Shift a data register, least significant bit first
+  // Shift a data register, LSB first
   task automatic scan_dr(bit [63:0] data_in, int length, output bit [63:0] data_out);
     scan(SCAN_DR, data_in, length, data_out);
   endtask

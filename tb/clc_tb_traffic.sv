@@ -36,7 +36,7 @@ module clc_tb_traffic
   clc_random            random;
   clc_stimulus          requests;
 
-  // Controls set by the tests
+  // Test controls
   int              valid_percent[LANES];
   int              ready_percent[PLANES];
   bit [3:0]        congestion_level[PLANES];
@@ -52,7 +52,7 @@ module clc_tb_traffic
   bit              lane_taken[LANES];
   logic            credit_ready[PLANES];
 
-  // Model of the two-flop core reset synchronizer, 1 while running
+  // Core reset synchronizer, 1 while running
   bit              sync_first;
   bit              sync_second;
   bit              reset_applied;
@@ -65,7 +65,7 @@ module clc_tb_traffic
   longint          valid_since[PLANES];
   bit              ready_before;
 
-  // Statistics read by the tests
+  // Statistics
   longint          edge_count;
   longint          accepted_requests;
   longint          accepted_rows;
@@ -89,7 +89,7 @@ module clc_tb_traffic
   assign credit2_ready = credit_ready[2];
   assign credit3_ready = credit_ready[3];
 
-  // Set every control and statistic
+  // Initialize everything
   initial begin
     model = new();
     board = new();
@@ -148,7 +148,7 @@ module clc_tb_traffic
 
     in_reset = !sync_second;
 
-    // Follow the core reset: the logic behind the ports has just entered it
+    // Reset the model when the logic enters reset
     if (in_reset && !reset_applied) begin
       model.reset();
       board.reset();
@@ -170,7 +170,7 @@ module clc_tb_traffic
     ready_high = armed && !in_reset && ready_bits === 4'hF;
     ready_low_run = ready_high ? 0 : ready_low_run + 1;
 
-    // Check that ready rises within 140 cycles of the end of a core reset
+    // Check ready 140 cycles after reset
     if (rst_n === 1'b1 && !rst_n_before) begin
       rst_n_rise_edge = edge_count;
       waiting_for_open = 1;
@@ -182,14 +182,14 @@ module clc_tb_traffic
       waiting_for_open = 0;
     end
 
-    // Clear the table where a run of the memory test has ended
+    // Clear the table after a memory test
     if (ready_high && !ready_before && clear_table_on_reopen) begin
       model.clear_table();
       clear_table_on_reopen = 0;
     end
     ready_before = ready_high;
 
-    // Free the lanes that transferred at the last edge
+    // Free transferred lanes
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_taken[lane]) begin
         lane_valid[lane] = 1'b0;
@@ -197,7 +197,7 @@ module clc_tb_traffic
       end
     end
 
-    // Offer the next whole row once every lane is free
+    // Offer the next row
     if (requests.row_queue.size() > 0 && lane_valid[0] !== 1'b1 && lane_valid[1] !== 1'b1
         && lane_valid[2] !== 1'b1 && lane_valid[3] !== 1'b1) begin
       row_t row;
@@ -208,7 +208,7 @@ module clc_tb_traffic
       end
     end
 
-    // Offer the next requests of each lane
+    // Offer lane requests
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_valid[lane] !== 1'b1) begin
         lane_valid[lane] = 1'b0;
@@ -221,7 +221,7 @@ module clc_tb_traffic
       end
     end
 
-    // Accept the row of the coming edge
+    // Accept the coming row
     row_valid = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       row_valid[lane] = lane_valid[lane];
@@ -235,7 +235,7 @@ module clc_tb_traffic
       for (int lane = 0; lane < LANES; lane++) lane_taken[lane] = row_valid[lane];
     end
 
-    // Drive the congestion levels
+    // Drive congestion levels
     if (congestion_change_percent > 0 && random.chance(congestion_change_percent))
       congestion_level[random.below(PLANES)] = 4'(random.next());
     plane_congestion = {congestion_level[3], congestion_level[2], congestion_level[1], congestion_level[0]};
@@ -252,7 +252,7 @@ module clc_tb_traffic
     int latency;
     bit offered;
 
-    // check the output against the valid and ready rules
+    // Check valid and ready rules
     if (armed) begin
       if ($isunknown(valid)) bench_error($sformatf("credit%0d_valid unknown", plane));
       else if (valid && $isunknown(data)) bench_error($sformatf("credit%0d_data unknown while valid", plane));
@@ -284,7 +284,7 @@ module clc_tb_traffic
     end
   endfunction
 
-  // Helpers for the tests
+  // Test helpers
 
   function automatic void seed(int unsigned value);
     random = new(value);
@@ -321,7 +321,7 @@ module clc_tb_traffic
     repeat (cycles) @(negedge clk);
   endtask
 
-  // Wait until every request has been taken and every expected message has left
+  // Wait until everything has left
   task automatic drain(string where, int limit = 20000);
     int waited;
     waited = 0;
@@ -340,7 +340,7 @@ module clc_tb_traffic
     board.report_missing(8);
   endfunction
 
-  // Wait for ready to stay low for some cycles, or to be high
+  // Wait for ready low or high
   task automatic wait_ready(bit high, int cycles, int limit, string where);
     int waited;
     waited = 0;

@@ -169,7 +169,7 @@ module westport_clc_tb;
     forever #10ns tck = ~tck;
   end
 
-  // Start every reset at time zero, and hold the scan inputs
+  // Assert resets, hold scan inputs
   initial begin
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -213,7 +213,8 @@ module westport_clc_tb;
     -> started;
   end
 
-  // Each test runs in a process of its own
+  // Give each test a process of its own, because one process holding
+  // every test takes minutes to compile
   initial begin
     @(started);
     if (test_name == "sustained") begin
@@ -345,7 +346,7 @@ module westport_clc_tb;
     $display("bench: ports open at %0.1f ns", now_ns());
   endtask
 
-  // Assert rst_n at a fraction of the clk period after a rising edge
+  // Pulse rst_n at a phase of clk
   task automatic core_reset(real phase, int cycles);
     @(posedge clk);
     #(phase * period_ns * 1ns);
@@ -374,7 +375,7 @@ module westport_clc_tb;
 
   // Registers
 
-  // Queue a write; its status is judged on arrival and an answered write updates the model
+  // Queue a judged write
   function automatic clc_ring_access submit_write(bit [11:0] address, bit [31:0] data, string where);
     clc_ring_access access;
     access = ring.submit(1, address, data);
@@ -385,7 +386,7 @@ module westport_clc_tb;
     return access;
   endfunction
 
-  // Queue a read of a quiet block, judged against the model on arrival
+  // Queue a judged read
   function automatic clc_ring_access submit_check(bit [11:0] address, string where);
     clc_ring_access access;
     access = ring.submit(0, address, 32'h0);
@@ -404,7 +405,7 @@ module westport_clc_tb;
     for (int p = 0; p < PLANES; p++) void'(submit_check(REG_CREDITS_SENT0 + 12'(p), where));
   endfunction
 
-  // Write a register and give the block a few cycles to take the new value
+  // Write and let the value settle
   task automatic write_register(bit [11:0] address, bit [31:0] data);
     void'(submit_write(address, data, "register write"));
     ring.wait_idle("register write");
@@ -416,7 +417,7 @@ module westport_clc_tb;
     ring.wait_idle(where);
   endtask
 
-  // Read every register and counter of a quiet block
+  // Check every register
   task automatic check_registers(string where);
     submit_all_checks(where);
     ring.wait_idle(where);
@@ -437,7 +438,7 @@ module westport_clc_tb;
     if (status_code != RING_OK) bench_error("DISPATCH_HOLDS read failed");
   endtask
 
-  // Memory test through the test access port
+  // Memory test
 
   task automatic mbist_run_bit(bit value);
     bit [63:0] captured;
@@ -452,7 +453,7 @@ module westport_clc_tb;
     value = captured[15:0];
   endtask
 
-  // Poll MBIST_STATUS until busy falls
+  // Poll until busy falls
   task automatic mbist_wait(output bit [15:0] value, input string where);
     bit [63:0] captured;
     int polls;
@@ -542,7 +543,7 @@ module westport_clc_tb;
     bit [11:0] voq;
     bit [9:0] word;
 
-    // all lanes on one bank
+    // Hit one bank from all lanes
     $display("hotspot: every lane on bank 5");
     traffic.set_valid(100);
     traffic.set_ready(100);
@@ -555,7 +556,7 @@ module westport_clc_tb;
     if (holds == 0) bench_error("hotspot: no dispatch hold counted with every lane on one bank");
     $display("hotspot: %0d dispatch holds", holds);
 
-    // one VOQ on every lane at every edge
+    // Hit one VOQ from all lanes
     $display("hotspot: one VOQ on all four lanes, back to back");
     voq = stimulus.voq();
     for (int i = 0; i < 300; i++)
@@ -563,7 +564,7 @@ module westport_clc_tb;
                        stimulus.random_grant(voq, 30), stimulus.random_grant(voq, 30));
     traffic.drain("hotspot one VOQ");
 
-    // the four VOQs of one word, one lane each
+    // Hit the four VOQs of one word
     $display("hotspot: the four VOQs of one word");
     word = 10'(stimulus.random.below(1024));
     for (int i = 0; i < 300; i++)
@@ -571,7 +572,7 @@ module westport_clc_tb;
                        stimulus.random_grant({word, 2'd2}, 30), stimulus.random_grant({word, 2'd3}, 30));
     traffic.drain("hotspot one word");
 
-    // one grant lane counting up one VOQ while a status lane works on its neighbour
+    // Count one VOQ up at full rate
     $display("hotspot: one grant lane at full rate");
     voq = stimulus.voq();
     for (int i = 0; i < 200; i++)
@@ -586,7 +587,7 @@ module westport_clc_tb;
     bit [31:0] word;
     traffic.set_ready(100);
 
-    // A grant and then a status to one VOQ on successive edges while dispatch holds
+    // Send grant then status behind a hold (R1)
     $display("ordering: grant then status behind a held dispatch");
     voq = 12'h2A5;
     stimulus.flood_bank(3, 12);
@@ -608,7 +609,7 @@ module westport_clc_tb;
     read_holds(holds);
     if (holds == 0) bench_error("ordering: the flooded bank never held dispatch");
 
-    // Lane order within one edge
+    // Check lane order within a row
     $display("ordering: lane order within one row");
     voq = 12'h5C3;
     stimulus.push_row(4'hF, stimulus.status(voq, 0, 1, STATE_OFF), stimulus.status(voq, 0, 1, STATE_ON), stimulus.grant(voq, 10), stimulus.grant(voq, 20));
@@ -617,7 +618,7 @@ module westport_clc_tb;
     stimulus.push_row(4'b1101, stimulus.status(voq, -4000), 32'h0, stimulus.grant(voq, 4000), stimulus.grant(voq, 4095));
     traffic.drain("ordering lanes");
 
-    // Two grants to one VOQ in one row, against a ceiling of 100
+    // Send two grants to one VOQ in a row
     $display("ordering: two grants to one VOQ in one row");
     write_register(REG_CLASS_CEILING0 + 3, 100);
     voq = 12'h0F3;
@@ -627,7 +628,7 @@ module westport_clc_tb;
     stimulus.push_row(4'b1111, stimulus.status(voq, 100), stimulus.status(voq, 50), stimulus.grant(voq, 49), stimulus.grant(voq, 51));
     traffic.drain("ordering two grants");
 
-    // Malformed status messages of every kind, each followed by a grant in its row
+    // Send every kind of malformed status
     $display("ordering: malformed status messages");
     voq = 12'h777;
     stimulus.push_row(4'b0101, stimulus.status(voq, 100, 1, STATE_ON), 32'h0, stimulus.grant(voq, 1), 32'h0);
@@ -652,7 +653,7 @@ module westport_clc_tb;
     check_registers("ordering");
   endtask
 
-  // Plane that a single message takes from empty queues
+  // Predict the plane of one message
   function automatic int cheapest_plane(bit [3:0] levels[PLANES], int weight, bit [3:0] enable, int depth[PLANES],
                                         int skip = -1);
     int best;
@@ -707,7 +708,7 @@ module westport_clc_tb;
     int second;
     traffic.set_ready(100);
 
-    // Plane choice for single messages
+    // Check single plane choices
     $display("planes: choice by congestion, weight, ties and enables");
     levels = '{0, 0, 0, 0};
     single_choice(levels, 4, 4'hF);
@@ -725,7 +726,7 @@ module westport_clc_tb;
     single_choice(levels, 3, 4'b0011);
     single_choice(levels, 3, 4'b1100);
 
-    // Messages that fill stopped planes one or two per cycle, against a sequential prediction
+    // Fill stopped planes under congestion
     $display("planes: filling stopped planes under congestion");
     levels = '{3, 0, 1, 5};
     write_register(REG_CONGESTION_WEIGHT, 2);
@@ -761,7 +762,7 @@ module westport_clc_tb;
                               traffic.transferred[p] - sent_before[p], depth[p]));
     end
 
-    // Every plane full and ready low, then released (R8)
+    // Fill every plane, then release (R8)
     $display("planes: every plane full, then released");
     levels = '{0, 0, 0, 0};
     set_congestion(levels);
@@ -788,7 +789,7 @@ module westport_clc_tb;
     end
     traffic.drain("planes full");
 
-    // Messages already queued on a plane that is then disabled still leave on it
+    // Disable a plane holding messages
     $display("planes: disabling a plane that holds messages");
     write_register(REG_CONGESTION_WEIGHT, 0);
     traffic.ready_percent[0] = 0;
@@ -808,7 +809,7 @@ module westport_clc_tb;
     for (int i = 0; i < 24; i++) stimulus.send_grant(stimulus.voq(), 4, (i % 2 == 1) ? LANE_GRANT1 : LANE_GRANT0);
     traffic.drain("planes disabled");
 
-    // No plane enabled: nothing leaves and ready falls, then everything leaves
+    // Disable every plane
     $display("planes: every plane disabled");
     write_register(REG_PLANE_ENABLE, 32'h0);
     traffic.plane_forbidden = 4'b1111;
@@ -831,7 +832,7 @@ module westport_clc_tb;
     bit [11:0] voq;
     traffic.set_ready(100);
 
-    // Status to both saturation limits
+    // Saturate at both limits
     $display("saturation: balances to -8192 and 8191");
     voq = 12'h123;
     repeat (7) stimulus.send_status(voq, 2047);
@@ -848,7 +849,7 @@ module westport_clc_tb;
     stimulus.push_row(4'b1111, stimulus.status(voq, 2047), stimulus.status(voq, 2047), stimulus.grant(voq, 4095), stimulus.grant(voq, 4095));
     traffic.drain("saturation limits");
 
-    // Grants at the ceiling of each class (R12)
+    // Grant up to each ceiling (R12)
     $display("saturation: grants at the ceiling of each class");
     ceilings = '{0, 1, 100, 2047, 4095, 4096, 8190, 8191};
     for (int c = 0; c < 8; c++) write_register(REG_CLASS_CEILING0 + 12'(c), 32'(ceilings[c]));
@@ -869,13 +870,13 @@ module westport_clc_tb;
     end
     traffic.drain("saturation ceilings");
 
-    // A grant at the ceiling above a saturated balance
+    // Grant at a saturated balance
     voq = 12'hFF7;
     repeat (5) stimulus.send_status(voq, -2048);
     stimulus.send_grant(voq, 0);
     stimulus.send_grant(voq, 1);
 
-    // State OFF refuses every grant
+    // Refuse grants in state OFF
     $display("saturation: state OFF refusals");
     voq = 12'hABC;
     stimulus.send_status(voq, 1000, 1, STATE_OFF);
@@ -901,7 +902,7 @@ module westport_clc_tb;
     clc_ring_access access;
     bit [11:0] address;
 
-    // Every register, read and written back to back
+    // Access every register back to back
     $display("ring: every register at reset");
     ring.foreign_percent = 30;
     ring.request_percent = 100;
@@ -918,7 +919,7 @@ module westport_clc_tb;
       check_register(REG_CLASS_CEILING0 + 12'(c), "ring write");
     end
 
-    // Undefined registers and writes to read-only registers answer ERROR and change nothing
+    // Access undefined and read-only registers
     $display("ring: undefined and read-only registers");
     undefined = '{12'h005, 12'h00F, 12'h018, 12'h01F, 12'h027, 12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFF};
     foreach (undefined[i]) begin
@@ -930,7 +931,7 @@ module westport_clc_tb;
     for (int p = 0; p < PLANES; p++) write_register(REG_CREDITS_SENT0 + 12'(p), stimulus.random.next());
     check_registers("ring after errors");
 
-    // Traffic so that the counters hold something, then reads
+    // Read counters after traffic
     $display("ring: counters after traffic");
     write_register(REG_PLANE_ENABLE, 32'hF);
     traffic.set_valid(60);
@@ -944,7 +945,7 @@ module westport_clc_tb;
     traffic.drain("ring traffic");
     check_registers("ring counters");
 
-    // Two requests in successive slots: the second finds the node busy
+    // Send a request to a busy node
     $display("ring: a request to a busy node");
     ring.foreign_percent = 0;
     accesses.delete();
@@ -957,7 +958,7 @@ module westport_clc_tb;
         bench_error($sformatf("ring: %s answered %0d with %08h", accesses[i].describe(), accesses[i].status,
                               accesses[i].read_data));
 
-    // A continuous stream of requests, each resent on RETRY, that must all complete
+    // Stream requests, resending on RETRY
     $display("ring: a continuous stream of requests");
     accesses.delete();
     for (int i = 0; i < 48; i++) begin
@@ -979,7 +980,7 @@ module westport_clc_tb;
     end
     $display("ring: stream done, %0d retries, %0d foreign flits passed", ring.retries_seen, ring.foreign_passed);
 
-    // Flits for other nodes in most slots; a response waits for an idle slot or a request
+    // Pass flits for other nodes
     $display("ring: flits for other nodes");
     ring.foreign_percent = 90;
     ring.request_percent = 20;
@@ -990,7 +991,7 @@ module westport_clc_tb;
     check_registers("ring");
   endtask
 
-  // A ring access and a core reset that meet
+  // Meet a ring access with a core reset (R7)
   task automatic ring_access_at_reset(bit write, int delay_ns);
     clc_ring_access access;
     bit [1:0] status_code;
@@ -1008,7 +1009,7 @@ module westport_clc_tb;
     else if (access.status != RING_OK && access.status != RING_ERROR)
       bench_error($sformatf("core reset: %s answered %0d", access.describe(), access.status));
     $display("core reset: %s after %0d ns answered %s", access.describe(), delay_ns,
-             access.status == RING_OK ? "OK" : "ERROR");
+             access.status == RING_OK ? "OK" : "with an error status");
     traffic.wait_ready(1, 0, 200, "core reset access");
     check_register(REG_DEVICE_ID, "core reset access");
     traffic.wait_cycles(200);
@@ -1019,7 +1020,7 @@ module westport_clc_tb;
     real phases[5];
     clc_ring_access access;
 
-    // Reset in mid-traffic with plane 1 stopped (R5)
+    // Reset mid-traffic, plane 1 stopped (R5)
     $display("core reset: mid-traffic with plane 1 stopped");
     write_register(REG_DEVICE_ID, 32'h5A);
     write_register(REG_CONGESTION_WEIGHT, 7);
@@ -1046,7 +1047,7 @@ module westport_clc_tb;
     traffic.drain("core reset mid-traffic");
     check_registers("core reset mid-traffic");
 
-    // Reset at several phases while every input offers a transfer (R6)
+    // Reset at several phases (R6)
     phases = '{0.05, 0.25, 0.5, 0.75, 0.95};
     traffic.set_valid(100);
     foreach (phases[i]) begin
@@ -1073,14 +1074,14 @@ module westport_clc_tb;
     if (traffic.resets_seen < 6) bench_error($sformatf("core reset: %0d resets followed", traffic.resets_seen));
     check_registers("core reset phases");
 
-    // Ring accesses open when the core reset comes (R7)
+    // Reset with ring accesses open (R7)
     $display("core reset: ring accesses open at the reset");
     for (int delay = 0; delay <= 60; delay += 20) begin
       ring_access_at_reset(0, delay);
       ring_access_at_reset(1, delay);
     end
 
-    // Accesses offered in the first cycle after the reset ends
+    // Offer accesses right after reset
     $display("core reset: accesses in the first cycle after the reset");
     stimulus.send_grant(12'h111, 77);
     stimulus.send_status(12'h111, 7, 1, STATE_BACKLOG);
@@ -1091,7 +1092,7 @@ module westport_clc_tb;
     ring.wait_for(access, "core reset first cycle");
     if (access.status == RING_OK && access.read_data != 32'd4)
       bench_error($sformatf("core reset: first access read %08h", access.read_data));
-    $display("core reset: first ring access answered %s", access.status == RING_OK ? "OK" : "ERROR");
+    $display("core reset: first ring access answered %s", access.status == RING_OK ? "OK" : "with an error status");
     check_registers("core reset");
   endtask
 
@@ -1100,7 +1101,7 @@ module westport_clc_tb;
     bit [1:0] status_code;
     bit [31:0] value;
 
-    // Ring reset in mid-traffic and mid-access
+    // Reset mid-traffic and mid-access
     $display("ring reset: mid-traffic, with a write open");
     write_register(REG_DEVICE_ID, 32'h21);
     traffic.set_valid(70);
@@ -1133,7 +1134,7 @@ module westport_clc_tb;
       stimulus.top_up(2);
     end
 
-    // A request to this node in the first slot after the reset ends, with flits for others around it
+    // Send a request in the first slot
     $display("ring reset: a request in the first slot after the reset");
     ring.foreign_percent = 100;
     ring.hold_requests = 1;
@@ -1154,7 +1155,7 @@ module westport_clc_tb;
       bench_error($sformatf("ring reset: first access %s", access.dropped ? "dropped" : "answered wrongly"));
     ring.foreign_percent = 0;
 
-    // Reset during a read with no traffic on the ring
+    // Reset during a read
     access = ring.submit(0, REG_GRANTS_PASSED, 0);
     while (ring.send_queue.size() > 0) @(negedge ring_clk);
     ring.wait_cycles(1);
@@ -1172,11 +1173,13 @@ module westport_clc_tb;
     bit [15:0] value;
     bit [63:0] captured;
     bit [3:0] codes[5];
+    bit [1:0] status_code;
+    bit [31:0] block_status;
     bit [11:0] voq_a;
     bit [11:0] voq_b;
     traffic.set_ready(100);
 
-    // Identification and bypass after trst_n
+    // Check IDCODE and BYPASS
     $display("mbist: IDCODE and BYPASS");
     tap.scan_dr(64'h0, 32, captured);
     if (captured[31:0] != IDCODE_VALUE) bench_error($sformatf("mbist: IDCODE after trst_n reads %08h", captured[31:0]));
@@ -1195,7 +1198,7 @@ module westport_clc_tb;
     tap.scan_dr(64'h0, 32, captured);
     if (captured[31:0] != IDCODE_VALUE) bench_error("mbist: five cycles with tms high did not select IDCODE");
 
-    // A passing run clears the table
+    // Run a passing test
     $display("mbist: a passing run");
     voq_a = 12'h3A1;
     voq_b = 12'h4B2;
@@ -1217,7 +1220,7 @@ module westport_clc_tb;
     mbist_status(value);
     expect_mbist(value, 16'h0001, "mbist run bit low");
 
-    // Results are kept through a core reset
+    // Keep results through a core reset
     $display("mbist: results through a core reset");
     core_reset(0.5, 5);
     traffic.wait_ready(1, 0, 200, "mbist core reset");
@@ -1238,7 +1241,7 @@ module westport_clc_tb;
     traffic.drain("mbist abort");
     if (traffic.clear_table_on_reopen) bench_error("mbist: ready never closed for the aborted run");
 
-    // A run that cannot drain ends as not started and keeps the table (R13)
+    // Stop a run that cannot drain (R13)
     $display("mbist: a run with plane 2 stopped");
     write_register(REG_CONGESTION_WEIGHT, 0);
     traffic.ready_percent[2] = 0;
@@ -1250,6 +1253,9 @@ module westport_clc_tb;
     #(1us);
     mbist_status(value);
     expect_mbist(value, 16'h0008, "mbist draining");
+    read_register(REG_BLOCK_STATUS, status_code, block_status);
+    if (status_code != RING_OK || block_status != 32'h2)
+      bench_error($sformatf("mbist: BLOCK_STATUS %08h while MBIST holds the ports", block_status));
     mbist_run_bit(0);
     mbist_wait(value, "mbist not started");
     expect_mbist(value, 16'h0002, "mbist not started");
@@ -1258,7 +1264,7 @@ module westport_clc_tb;
     traffic.drain("mbist not started");
     write_register(REG_CONGESTION_WEIGHT, 4);
 
-    // trst_n alone during a run
+    // Reset the port during a run
     $display("mbist: trst_n during a run");
     traffic.clear_table_on_reopen = 1;
     mbist_run_bit(1);
@@ -1275,7 +1281,7 @@ module westport_clc_tb;
     traffic.drain("mbist trst_n");
     if (traffic.clear_table_on_reopen) bench_error("mbist: ready never closed for the run stopped by trst_n");
 
-    // trst_n alone in mid-traffic
+    // Reset the port mid-traffic
     $display("mbist: trst_n in mid-traffic");
     traffic.set_valid(70);
     traffic.set_ready(90);
@@ -1290,7 +1296,7 @@ module westport_clc_tb;
     traffic.set_ready(100);
     traffic.drain("mbist trst_n traffic");
 
-    // A core reset stops a run, and a run bit that stays high starts nothing more
+    // Reset the core during a run
     $display("mbist: core reset during a run");
     mbist_run_bit(1);
     #(400ns);
@@ -1302,7 +1308,7 @@ module westport_clc_tb;
     mbist_status(value);
     if (value[0] || value[3]) bench_error($sformatf("mbist: a run bit held high started a run (%04h)", value));
 
-    // A final run from a new rise of the run bit
+    // Run again from a new rise
     $display("mbist: a second passing run");
     mbist_run_bit(0);
     traffic.clear_table_on_reopen = 1;
