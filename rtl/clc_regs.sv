@@ -203,9 +203,17 @@ module clc_regs (
         if (pending_address[11:3] == CLASS_CEILING[11:3]) begin
           selected = {19'd0, class_ceiling[pending_address[2:0]]};
         end else if (pending_address >= GRANTS_PASSED && pending_address <= DISPATCH_HOLDS) begin
-          selected = counter_value[{1'b0, pending_address[2:0]}];
+          for (int index = 0; index < 7; index++) begin
+            if (pending_address[2:0] == 3'(index)) begin
+              selected = counter_value[index];
+            end
+          end
         end else if (pending_address[11:2] == CREDITS_SENT[11:2]) begin
-          selected = counter_value[7 + {1'b0, pending_address[1:0]}];
+          for (int index = 0; index < 4; index++) begin
+            if (pending_address[1:0] == 2'(index)) begin
+              selected = counter_value[7 + index];
+            end
+          end
         end
       end
     endcase
