@@ -36,6 +36,11 @@ eqcheck: $(EQCHECK_DIR)/synth.pass
 # Prove the placed netlist with its scan chains, by default that of 7_place
 eqcheck_layout: $(EQCHECK_DIR)/layout.pass
 
+# Checks of every landing: function, synthesis, placement, equivalence and
+# early sign-off
+ci:
+	@BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh
+
 # Count cells by unit and hold the SLVT share to 35%
 cells: $(SYNTH_HIER_NETLIST)
 	@python3 scripts/count_cells.py $(SYNTH_HIER_NETLIST) --top $(TOP) --max-slvt 35 --liberty $(LIB_SS)

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Integration checks of every landing
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build/westport_clc}
+threads=${THREADS:-8}
+config=signoff/westport_clc.toml
+passed=0
+failed=0
+
+# run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "ci: $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED after $((SECONDS - start)) s"
+  fi
+}
+
+# check the sources, the testbench and its mutants
+step function signoff run "$config" --only lock,design,bench,mutants \
+  --out build/signoff/ci_function -j "$threads"
+
+# synthesize, count cells and hold the SLVT share
+step synthesis make cells BUILD="$build" THREADS="$threads"
+
+# lay out through placement and hold it to the floorplan and scan targets
+step placement make place place_checks check_floorplan BUILD="$build" THREADS="$threads"
+
+# prove the placed netlist with its scan chains equal to the RTL
+step equivalence make eqcheck_layout BUILD="$build" THREADS="$threads"
+
+# hold the constraints and taps of the placed design to the limits
+step early signoff run "$config" --early "$build/pnr/7_place.def" \
+  --out build/signoff/ci_early -j "$threads"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
