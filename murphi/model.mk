@@ -16,7 +16,8 @@ MODEL_MUTANTS := \
   bank_pipeline_credit_check \
   ring_bridge_retry_waiting \
   ring_bridge_ack_on_core_reset \
-  ring_bridge_no_abort
+  ring_bridge_no_abort \
+  ring_bridge_reset_order
 
 # message that each mutant must report
 MODEL_EXPECT_bank_pipeline_depth2 := deadlock
@@ -26,6 +27,7 @@ MODEL_EXPECT_bank_pipeline_credit_check := credit counter below zero
 MODEL_EXPECT_ring_bridge_retry_waiting := waiting response blocked
 MODEL_EXPECT_ring_bridge_ack_on_core_reset := acknowledge data sampled after acknowledge fell
 MODEL_EXPECT_ring_bridge_no_abort := deadlock
+MODEL_EXPECT_ring_bridge_reset_order := request fields sampled after request fell
 
 # Show every 50th progress line of the verifier and its summary.
 MODEL_PROGRESS := awk '{ sub(/^[ \t]+/, "") } \
@@ -69,11 +71,15 @@ $(MODEL_BUILD)/ring_bridge_retry_waiting.m: $(MODEL_DIR)/ring_bridge.m | $(MODEL
 	$(MODEL_CHECK_MUTATION)
 
 $(MODEL_BUILD)/ring_bridge_ack_on_core_reset.m: $(MODEL_DIR)/ring_bridge.m | $(MODEL_BUILD)
-	sed 's/^    core.in_reset := ring_reset_pin;/    core.in_reset := ring_reset_pin | core_reset_pin;/' $< > $@
+	sed 's/^      core.in_reset := ring_reset_pin;/      core.in_reset := ring_reset_pin | core_reset_pin;/' $< > $@
 	$(MODEL_CHECK_MUTATION)
 
 $(MODEL_BUILD)/ring_bridge_no_abort.m: $(MODEL_DIR)/ring_bridge.m | $(MODEL_BUILD)
 	sed '/case CORE_ACCESS:/,/elsif done/ s/if registers.in_reset then/if false then/' $< > $@
+	$(MODEL_CHECK_MUTATION)
+
+$(MODEL_BUILD)/ring_bridge_reset_order.m: $(MODEL_DIR)/ring_bridge.m | $(MODEL_BUILD)
+	sed 's/(ring_reset_pin & core.in_reset) | ring.reset_hold/ring_reset_pin | ring.reset_hold/' $< > $@
 	$(MODEL_CHECK_MUTATION)
 
 # Generate and compile each verifier.

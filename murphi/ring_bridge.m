@@ -232,14 +232,16 @@ end;
 
 -- Core side and registers
 
-ruleset sample: boolean; complete: boolean do
+ruleset sample: boolean; sample_reset: boolean; complete: boolean do
   rule "core clock"
   var
     req_seen: boolean;
     done: boolean;
     refused: boolean;
   begin
-    core.in_reset := ring_reset_pin;
+    if sample_reset then
+      core.in_reset := ring_reset_pin;
+    end;
     registers.in_reset := core_reset_pin;
 
     -- note a core reset that reaches an access in service
