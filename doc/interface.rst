@@ -667,9 +667,17 @@ low for at least 3 ``ring_clk`` cycles and 3 ``clk`` cycles, and
 
 A transfer that happened before a core reset reached the logic behind the
 port is dropped by that reset. No port transfers while the logic behind
-it is in reset. A ring access that meets a core reset is answered OK if
-the core served it before the reset reached the core, and ERROR
-otherwise. In neither case does a write act after the reset.
+it is in reset.
+
+A register access meets a core reset when the core is in reset at the
+moment the bridge presents the access to the registers, or enters reset
+before the registers answer. Such an access is answered ERROR. A write
+answered so may have been applied just before the reset reached the
+registers, which the reset then returned to their defaults, so no write
+answered ERROR outlasts the reset. An access presented after the reset
+has ended is served normally and answered OK, even if it was taken off
+the ring before the reset began. A write that a ring reset drops without
+a response may already have taken effect, so read the register back.
 
 Test access port
 ----------------
