@@ -10,13 +10,22 @@ ifndef pnr_run
 $(error flow/flow.mk takes the router's command line from tools/, which is missing)
 endif
 
-PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_DIR=$(CURDIR)/flow \
-  THREADS=$(THREADS) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
+VIEWS_DIR := $(BUILD)/views
+GDS := $(VIEWS_DIR)/$(TOP).gds
+VIEWS := $(GDS) $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
 
-.PHONY: floorplan place place_checks layout_pictures ir check_floorplan
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_DIR=$(CURDIR)/flow \
+  THREADS=$(THREADS) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) $(VIEWS_ENV)
+
+.PHONY: floorplan place place_checks layout_pictures ir check_floorplan cts route final gds views
 
 floorplan: $(PNR_DIR)/6_pdn.odb
 place: $(PNR_DIR)/7_place.odb
+cts: $(PNR_DIR)/8_cts.odb
+route: $(PNR_DIR)/10_drt.odb
+final: $(PNR_DIR)/11_final.odb $(PNR_DIR)/11_final.png $(PNR_DIR)/9_grt_congestion.png
+gds: $(GDS)
+views: $(VIEWS)
 layout_pictures: $(PNR_DIR)/7_place.png $(PNR_DIR)/7_place_congestion.png
 ir: $(PNR_DIR)/ir.rpt
 
@@ -38,6 +47,19 @@ $(eval $(call pnr_stage,4_pins,pins.tcl,$(PNR_DIR)/3_macros.odb))
 $(eval $(call pnr_stage,5_taps,tapcells.tcl,$(PNR_DIR)/4_pins.odb))
 $(eval $(call pnr_stage,6_pdn,pdn.tcl,$(PNR_DIR)/5_taps.odb))
 $(eval $(call pnr_stage,7_place,place.tcl scan_stitch.tcl,$(PNR_DIR)/6_pdn.odb))
+
+# Stages behind the clock tree read both corners, and some call the router's
+# own commands through its hooks
+$(eval $(call pnr_stage,8_cts,cts.tcl corners.tcl,$(PNR_DIR)/7_place.odb $(ROUTER_HOOK_FILES)))
+$(eval $(call pnr_stage,9_grt,grt.tcl corners.tcl,$(PNR_DIR)/8_cts.odb $(ROUTER_HOOK_FILES)))
+$(eval $(call pnr_stage,10_drt,drt.tcl corners.tcl,$(PNR_DIR)/9_grt.odb $(ROUTER_HOOK_FILES)))
+
+# Detailed routing takes more threads than the other stages, and only its
+# own stamp and session get them
+ROUTE_THREADS ?= 8
+$(PNR_DIR)/10_drt.sha256 $(PNR_DIR)/10_drt.odb: private THREADS = $(ROUTE_THREADS)
+
+$(eval $(call pnr_stage,11_final,final.tcl corners.tcl,$(PNR_DIR)/10_drt.odb))
 
 # Stop on an illegal macro or cell, an unconnected supply, an untimed
 # endpoint, or a constraint that named nothing in any stage
@@ -72,3 +94,50 @@ $(PNR_DIR)/7_place_congestion.png: $(PNR_DIR)/7_place.odb flow/congestion.tcl sc
 # Hold the placed design to the floorplan and scan targets
 check_floorplan: $(PNR_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py $(PNR_DIR)
+
+# Pictures of the routed layout, small for the README, and of the congestion
+# at global routing
+$(PNR_DIR)/11_final.png: $(PNR_DIR)/11_final.odb flow/routed_picture.tcl
+	@echo "layout: picture of 11_final"
+	@cd $(PNR_DIR) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit \
+	  $(CURDIR)/flow/routed_picture.tcl > 11_final_picture.log 2>&1 || { tail -20 11_final_picture.log; exit 1; }
+
+$(PNR_DIR)/9_grt_congestion.png: $(PNR_DIR)/9_grt.odb flow/congestion.tcl scripts/heatmap_png.py
+	@echo "layout: congestion map of 9_grt"
+	@cd $(PNR_DIR) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_STAGE=9_grt \
+	  openroad -no_init -no_splash -gui -threads $(THREADS) -exit \
+	  $(CURDIR)/flow/congestion.tcl > 9_grt_congestion.log 2>&1 || { tail -20 9_grt_congestion.log; exit 1; }
+	@python3 scripts/heatmap_png.py $(PNR_DIR)/9_grt_congestion.csv $@ --def $(PNR_DIR)/9_grt.def --scale 4
+
+# GDS streamed from the final DEF, which keeps the signal vias. The register
+# files have no layout in the kit and stay empty cells.
+$(GDS): $(PNR_DIR)/11_final.odb scripts/def_to_gds.py
+	@mkdir -p $(@D)
+	@echo "layout: GDS of 11_final"
+	@python3 scripts/def_to_gds.py $(PNR_DIR)/11_final.def $@ --top $(TOP) \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach flavour,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --allow-empty 'fakeregfile_.*' > $(VIEWS_DIR)/gds.log 2>&1 || { cat $(VIEWS_DIR)/gds.log; exit 1; }
+	@tail -2 $(VIEWS_DIR)/gds.log
+
+# Abstract, parasitics and constraints from the final database, then each
+# corner's timing model in a session of its own
+VIEWS_ENV = VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) MODEL_CORNER=$(MODEL_CORNER)
+
+$(addprefix $(VIEWS_DIR)/$(TOP),.lef .spef _func.sdc _shift.sdc) &: $(PNR_DIR)/11_final.odb flow/views.tcl flow/corners.tcl $(SDC)
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: abstract, parasitics and constraints"
+	$(call pnr_run,flow/views.tcl,$(VIEWS_DIR)/views.log)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_model.tcl flow/setup.tcl
+	@echo "views: timing model at $*"
+	$(call pnr_run,flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_$*.log)
+
+$(VIEWS_DIR)/$(TOP)_ss.lib: MODEL_CORNER = SS
+$(VIEWS_DIR)/$(TOP)_ff.lib: MODEL_CORNER = FF
+
+$(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/11_final.odb
+	@cp $(PNR_DIR)/$(TOP).v $@

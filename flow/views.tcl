@@ -1,0 +1,44 @@
+# Hand-off views
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+read_corner_views
+read_db $results/11_final.odb
+source $platform/setRC.tcl
+
+# Write the abstract with every used layer blocked over the die
+write_abstract_lef -bloat_occupied_layers $views/westport_clc.lef
+
+# Extract the routed wires. ASAP7 has one RC set, so one file serves every
+# corner.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/westport_clc.spef
+read_spef $views/westport_clc.spef
+
+# Write the constraints of both modes as they apply to the built trees
+set ::clock_tree_built 1
+read_mode_constraints
+write_sdc -mode func $views/westport_clc_func.sdc
+write_sdc -mode shift $views/westport_clc_shift.sdc
+
+# Keep a copy of the functional constraints without driving cells for the
+# timing models, which would otherwise count the driver into every arc
+set source [open $views/westport_clc_func.sdc]
+set model [open $results/timing_model.sdc w]
+set dropped 0
+foreach line [split [read $source] \n] {
+  if {[string match "set_driving_cell *" $line]} {
+    incr dropped
+    continue
+  }
+  puts $model $line
+}
+close $source
+close $model
+if {$dropped == 0} {
+  error "views: no set_driving_cell found in the functional constraints"
+}
+puts "views: $dropped driving cell lines left out of the timing model constraints"
