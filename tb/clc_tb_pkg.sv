@@ -105,11 +105,11 @@ package clc_tb_pkg;
     return int'(word[9:3]);
   endfunction
 
-  // Move a VOQ into a bank
+  // Move a VOQ into a bank, keeping its class and its lane in the word
   function automatic bit [11:0] voq_in_bank(bit [11:0] voq, int bank);
     bit [9:0] word;
     word = voq[11:2];
-    word[2:0] = 3'(bank) ^ word[5:3] ^ word[8:6];
+    word[5:3] = 3'(bank) ^ word[2:0] ^ word[8:6];
     return {word, voq[1:0]};
   endfunction
 

@@ -43,6 +43,7 @@ module clc_tb_traffic
   int              congestion_change_percent;
   bit [PLANES-1:0] plane_forbidden;
   bit              clear_table_on_reopen;
+  bit              check_reopen;
   bit              armed;
   bit              quiet;
 
@@ -98,6 +99,7 @@ module clc_tb_traffic
     armed = 0;
     quiet = 0;
     clear_table_on_reopen = 0;
+    check_reopen = 1;
     plane_forbidden = '0;
     congestion_change_percent = 0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -177,7 +179,7 @@ module clc_tb_traffic
     end
     rst_n_before = (rst_n === 1'b1);
     if (ready_high) waiting_for_open = 0;
-    if (armed && waiting_for_open && edge_count - rst_n_rise_edge > 141) begin
+    if (armed && check_reopen && waiting_for_open && edge_count - rst_n_rise_edge > 141) begin
       bench_error("ready did not rise within 140 cycles of the core reset release");
       waiting_for_open = 0;
     end

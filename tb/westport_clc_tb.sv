@@ -543,15 +543,17 @@ module westport_clc_tb;
     bit [11:0] voq;
     bit [9:0] word;
 
-    // Hit one bank from all lanes
-    $display("hotspot: every lane on bank 5");
+    // Hit each bank in turn from all lanes
     traffic.set_valid(100);
     traffic.set_ready(100);
-    repeat (400) begin
-      @(negedge clk);
-      stimulus.top_up(4, 5);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      $display("hotspot: every lane on bank %0d", bank);
+      repeat (120) begin
+        @(negedge clk);
+        stimulus.top_up(4, bank);
+      end
+      traffic.drain("hotspot bank");
     end
-    traffic.drain("hotspot bank");
     read_holds(holds);
     if (holds == 0) bench_error("hotspot: no dispatch hold counted with every lane on one bank");
     $display("hotspot: %0d dispatch holds", holds);
@@ -832,8 +834,16 @@ module westport_clc_tb;
     bit [11:0] voq;
     traffic.set_ready(100);
 
-    // Saturate at both limits
-    $display("saturation: balances to -8192 and 8191");
+    // Saturate at both limits in every bank
+    $display("saturation: balances to -8192 and 8191 in every bank");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      voq = voq_in_bank(stimulus.voq(), bank);
+      repeat (5) stimulus.send_status(voq, 2047, 0, STATE_OFF, bank % 2 == 1 ? LANE_STATUS1 : LANE_STATUS0);
+      stimulus.send_grant(voq, 1);
+      voq = voq_in_bank(stimulus.voq(), bank);
+      repeat (5) stimulus.send_status(voq, -2048, 0, STATE_OFF, bank % 2 == 1 ? LANE_STATUS0 : LANE_STATUS1);
+      stimulus.send_grant(voq, 0, LANE_GRANT1);
+    end
     voq = 12'h123;
     repeat (7) stimulus.send_status(voq, 2047);
     stimulus.send_grant(voq, 4095);
@@ -851,10 +861,16 @@ module westport_clc_tb;
 
     // Grant up to each ceiling (R12)
     $display("saturation: grants at the ceiling of each class");
-    ceilings = '{0, 1, 100, 2047, 4095, 4096, 8190, 8191};
-    for (int c = 0; c < 8; c++) write_register(REG_CLASS_CEILING0 + 12'(c), 32'(ceilings[c]));
-    for (int c = 0; c < 8; c++) begin
-      voq = {9'(stimulus.random.below(512)), 3'(c)};
+    for (int i = 0; i < 2 * 8 * BANKS; i++) begin
+      int c;
+      c = i % 8;
+      if (i == 0) ceilings = '{0, 1, 100, 2047, 4095, 4096, 8190, 8191};
+      if (i == 8 * BANKS) ceilings = '{'h0AAA, 'h1555, 'h0F0F, 'h10F0, 'h0333, 'h1CCC, 'h00FF, 'h1F00};
+      if (i % (8 * BANKS) == 0) begin
+        traffic.drain("saturation ceilings");
+        for (int k = 0; k < 8; k++) write_register(REG_CLASS_CEILING0 + 12'(k), 32'(ceilings[k]));
+      end
+      voq = voq_in_bank({9'(stimulus.random.below(512)), 3'(c)}, (i / 8) % BANKS);
       if (ceilings[c] > 4095) begin
         stimulus.send_grant(voq, 4095);
         stimulus.send_grant(voq, ceilings[c] - 4095);
@@ -991,9 +1007,19 @@ module westport_clc_tb;
     check_registers("ring");
   endtask
 
+  // Queue an access that must be answered with an error status
+  function automatic void expect_error(bit write, bit [11:0] address);
+    clc_ring_access access;
+    access = ring.submit(write, address, 32'h3);
+    access.check_status = 1;
+    access.expected_status = RING_ERROR;
+    access.where = "core held in reset";
+  endfunction
+
   // Meet a ring access with a core reset (R7)
   task automatic ring_access_at_reset(bit write, int delay_ns);
     clc_ring_access access;
+    string outcome;
     bit [1:0] status_code;
     bit [31:0] value;
     write_register(REG_DEVICE_ID, 32'h5A);
@@ -1008,8 +1034,8 @@ module westport_clc_tb;
       bench_error($sformatf("core reset: %s read %08h", access.describe(), access.read_data));
     else if (access.status != RING_OK && access.status != RING_ERROR)
       bench_error($sformatf("core reset: %s answered %0d", access.describe(), access.status));
-    $display("core reset: %s after %0d ns answered %s", access.describe(), delay_ns,
-             access.status == RING_OK ? "OK" : "with an error status");
+    outcome = access.status == RING_OK ? "OK" : "with an error status";
+    $display("core reset: %s after %0d ns answered %s", access.describe(), delay_ns, outcome);
     traffic.wait_ready(1, 0, 200, "core reset access");
     check_register(REG_DEVICE_ID, "core reset access");
     traffic.wait_cycles(200);
@@ -1018,7 +1044,9 @@ module westport_clc_tb;
 
   task automatic test_core_reset();
     real phases[5];
+    int delays[6];
     clc_ring_access access;
+    string outcome;
 
     // Reset mid-traffic, plane 1 stopped (R5)
     $display("core reset: mid-traffic with plane 1 stopped");
@@ -1076,10 +1104,28 @@ module westport_clc_tb;
 
     // Reset with ring accesses open (R7)
     $display("core reset: ring accesses open at the reset");
-    for (int delay = 0; delay <= 60; delay += 20) begin
-      ring_access_at_reset(0, delay);
-      ring_access_at_reset(1, delay);
+    delays = '{0, 4, 8, 12, 16, 30};
+    foreach (delays[i]) begin
+      ring_access_at_reset(0, delays[i]);
+      ring_access_at_reset(1, delays[i]);
     end
+
+    // Access registers while the core is held in reset
+    $display("core reset: register accesses during a long reset");
+    write_register(REG_CONGESTION_WEIGHT, 11);
+    fork
+      core_reset(0.5, 400);
+      begin
+        traffic.wait_cycles(20);
+        expect_error(0, REG_CONGESTION_WEIGHT);
+        expect_error(1, REG_CONGESTION_WEIGHT);
+        expect_error(1, REG_DEVICE_ID);
+        expect_error(0, REG_GRANTS_PASSED);
+        ring.wait_idle("core reset held");
+      end
+    join
+    traffic.wait_ready(1, 0, 200, "core reset held");
+    check_registers("core reset held");
 
     // Offer accesses right after reset
     $display("core reset: accesses in the first cycle after the reset");
@@ -1092,7 +1138,8 @@ module westport_clc_tb;
     ring.wait_for(access, "core reset first cycle");
     if (access.status == RING_OK && access.read_data != 32'd4)
       bench_error($sformatf("core reset: first access read %08h", access.read_data));
-    $display("core reset: first ring access answered %s", access.status == RING_OK ? "OK" : "with an error status");
+    outcome = access.status == RING_OK ? "OK" : "with an error status";
+    $display("core reset: first ring access answered %s", outcome);
     check_registers("core reset");
   endtask
 
@@ -1123,7 +1170,8 @@ module westport_clc_tb;
     join
     ring.wait_cycles(2);
     if (!access.finished()) bench_error("ring reset: the open write neither finished nor dropped");
-    $display("ring reset: the open write was %s", access.dropped ? "dropped" : "answered");
+    if (access.dropped) $display("ring reset: the open write was dropped");
+    else $display("ring reset: the open write was answered");
     ring.foreign_percent = 30;
     read_register(REG_CONGESTION_WEIGHT, status_code, value);
     if (status_code != RING_OK || (value != 4 && value != 9))
@@ -1155,13 +1203,19 @@ module westport_clc_tb;
       bench_error($sformatf("ring reset: first access %s", access.dropped ? "dropped" : "answered wrongly"));
     ring.foreign_percent = 0;
 
-    // Reset during a read
-    access = ring.submit(0, REG_GRANTS_PASSED, 0);
-    while (ring.send_queue.size() > 0) @(negedge ring_clk);
-    ring.wait_cycles(1);
-    ring_reset(3);
-    ring.wait_cycles(4);
-    if (!access.finished()) bench_error("ring reset: the open read neither finished nor dropped");
+    // Reset at each step of a read and a write
+    $display("ring reset: at each step of an access");
+    for (int step = 0; step < 8; step++) begin
+      access = ring.submit(step % 2, step % 2 ? REG_CLASS_CEILING0 + 5 : REG_GRANTS_PASSED, 32'(100 + step));
+      while (ring.send_queue.size() > 0) @(negedge ring_clk);
+      ring.wait_cycles(step / 2);
+      ring_reset(3);
+      ring.wait_cycles(4);
+      if (!access.finished()) bench_error("ring reset: an open access neither finished nor dropped");
+      read_register(REG_CLASS_CEILING0 + 5, status_code, value);
+      if (status_code != RING_OK) bench_error("ring reset: the first access after the reset failed");
+      traffic.model.class_ceiling[5] = value[12:0];
+    end
 
     stimulus.clear_lanes();
     traffic.set_ready(100);
@@ -1226,6 +1280,23 @@ module westport_clc_tb;
     traffic.wait_ready(1, 0, 200, "mbist core reset");
     mbist_status(value);
     expect_mbist(value, 16'h0001, "mbist after core reset");
+
+    // Request a run during the clear after a core reset
+    $display("mbist: a run requested during the clear after a core reset");
+    tap.instruction(IR_MBIST_CONTROL);
+    traffic.check_reopen = 0;
+    fork
+      core_reset(0.5, 4);
+      begin
+        @(posedge rst_n);
+        tap.scan_dr(64'h1, 1, captured);
+      end
+    join
+    mbist_wait(value, "mbist during clear");
+    expect_mbist(value, 16'h0001, "mbist during clear");
+    mbist_run_bit(0);
+    traffic.wait_ready(1, 0, 200, "mbist during clear");
+    traffic.check_reopen = 1;
 
     // Abort during the March
     $display("mbist: abort during the March");
