@@ -45,7 +45,6 @@ module clc_tb_traffic
   bit              clear_table_on_reopen;
   bit              check_reopen;
   bit              armed;
-  bit              quiet;
 
   // Driven values
   logic            lane_valid[LANES];
@@ -97,7 +96,6 @@ module clc_tb_traffic
     random = new(1);
     requests = new(1);
     armed = 0;
-    quiet = 0;
     clear_table_on_reopen = 0;
     check_reopen = 1;
     plane_forbidden = '0;

@@ -558,6 +558,33 @@ module westport_clc_tb;
     if (holds == 0) bench_error("hotspot: no dispatch hold counted with every lane on one bank");
     $display("hotspot: %0d dispatch holds", holds);
 
+    // Fill each bank's queue with grants while no plane is enabled
+    for (int bank = 0; bank < BANKS; bank++) begin
+      $display("hotspot: bank %0d full with every plane disabled", bank);
+      write_register(REG_PLANE_ENABLE, 32'h0);
+      while (traffic.ready_low_run < 50) begin
+        @(negedge clk);
+        if (stimulus.queued() == 0) stimulus.send_grant(voq_in_bank(stimulus.voq(), bank), 1, LANE_GRANT0 + bank % 2);
+      end
+      stimulus.clear_lanes();
+      stimulus.row_queue.delete();
+      write_register(REG_PLANE_ENABLE, 32'hF);
+      traffic.drain("hotspot full bank");
+    end
+
+    // Flood each bank with wide amounts against low ceilings
+    for (int c = 0; c < 8; c++) write_register(REG_CLASS_CEILING0 + 12'(c), 32'(stimulus.random.range(300, 3000)));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      $display("hotspot: bank %0d near the ceilings", bank);
+      for (int i = 0; i < 60; i++)
+        stimulus.push_row(4'hF, stimulus.random_status(voq_in_bank(stimulus.voq(), bank), -2048, 2047, 10, 10),
+                          stimulus.random_status(voq_in_bank(stimulus.voq() & 12'h0FF, bank), -2048, 2047, 10, 10),
+                          stimulus.random_grant(voq_in_bank(stimulus.voq() & 12'h0FF, bank), 4095),
+                          stimulus.random_grant(voq_in_bank(stimulus.voq(), bank), 4095));
+      traffic.drain("hotspot ceilings");
+    end
+    for (int c = 0; c < 8; c++) write_register(REG_CLASS_CEILING0 + 12'(c), 32'h1FFF);
+
     // Hit one VOQ from all lanes
     $display("hotspot: one VOQ on all four lanes, back to back");
     voq = stimulus.voq();
@@ -1017,34 +1044,46 @@ module westport_clc_tb;
   endfunction
 
   // Meet a ring access with a core reset (R7)
-  task automatic ring_access_at_reset(bit write, int delay_ns);
+  task automatic ring_access_at_reset(bit write, int delay_ns, int cycles);
     clc_ring_access access;
-    string outcome;
     bit [1:0] status_code;
     bit [31:0] value;
     write_register(REG_DEVICE_ID, 32'h5A);
     access = ring.submit(write, REG_DEVICE_ID, 32'h77);
     while (ring.send_queue.size() > 0) @(negedge ring_clk);
     #(delay_ns * 1ns);
-    core_reset(0.3, 60);
+    core_reset(0.3, cycles);
     ring.wait_for(access, "core reset access");
-    if (access.dropped)
-      bench_error($sformatf("core reset: %s dropped", access.describe()));
-    else if (access.status == RING_OK && !write && access.read_data != 32'h5A)
-      bench_error($sformatf("core reset: %s read %08h", access.describe(), access.read_data));
-    else if (access.status != RING_OK && access.status != RING_ERROR)
-      bench_error($sformatf("core reset: %s answered %0d", access.describe(), access.status));
-    outcome = access.status == RING_OK ? "OK" : "with an error status";
-    $display("core reset: %s after %0d ns answered %s", access.describe(), delay_ns, outcome);
     traffic.wait_ready(1, 0, 200, "core reset access");
-    check_register(REG_DEVICE_ID, "core reset access");
+    read_register(REG_DEVICE_ID, status_code, value);
+    judge_access_at_reset(access, value, cycles >= 20);
+    traffic.model.device_id = value[7:0];
     traffic.wait_cycles(200);
     check_register(REG_DEVICE_ID, "core reset access");
   endtask
 
+  // Judge an access that met a core reset. Only a short reset can end before the access is
+  // presented, and only then may a read see the reset value or a write outlast the reset.
+  function automatic void judge_access_at_reset(clc_ring_access access, bit [31:0] after, bit long_reset);
+    string outcome;
+    bit served_after;
+    served_after = !long_reset && access.status == RING_OK;
+    if (access.dropped)
+      bench_error($sformatf("core reset: %s dropped", access.describe()));
+    else if (access.status != RING_OK && access.status != RING_ERROR)
+      bench_error($sformatf("core reset: %s answered %0d", access.describe(), access.status));
+    else if (access.status == RING_OK && !access.write && access.read_data != 32'h5A
+             && !(served_after && access.read_data == 32'h0))
+      bench_error($sformatf("core reset: %s read %08h", access.describe(), access.read_data));
+    if (after != 32'h0 && !(access.write && served_after && after == 32'h77))
+      bench_error($sformatf("core reset: DEVICE_ID reads %08h after the reset, %s answered %0d", after,
+                            access.describe(), access.status));
+    outcome = access.status == RING_OK ? "OK" : "with an error status";
+    $display("core reset: %s answered %s, DEVICE_ID %02h after the reset", access.describe(), outcome, after);
+  endfunction
+
   task automatic test_core_reset();
     real phases[5];
-    int delays[6];
     clc_ring_access access;
     string outcome;
 
@@ -1104,10 +1143,13 @@ module westport_clc_tb;
 
     // Reset with ring accesses open (R7)
     $display("core reset: ring accesses open at the reset");
-    delays = '{0, 4, 8, 12, 16, 30};
-    foreach (delays[i]) begin
-      ring_access_at_reset(0, delays[i]);
-      ring_access_at_reset(1, delays[i]);
+    for (int delay = 0; delay < 20; delay++) begin
+      ring_access_at_reset(0, delay, 40);
+      ring_access_at_reset(1, delay, 40);
+    end
+    for (int delay = 0; delay < 4; delay++) begin
+      ring_access_at_reset(0, delay, 3);
+      ring_access_at_reset(1, delay, 3);
     end
 
     // Access registers while the core is held in reset
@@ -1217,6 +1259,7 @@ module westport_clc_tb;
       traffic.model.class_ceiling[5] = value[12:0];
     end
 
+    $display("ring reset: %0d accesses dropped, %0d flits for other nodes passed", ring.dropped_seen, ring.foreign_passed);
     stimulus.clear_lanes();
     traffic.set_ready(100);
     traffic.drain("ring reset");
@@ -1311,6 +1354,19 @@ module westport_clc_tb;
     stimulus.send_grant(voq_a, 3);
     traffic.drain("mbist abort");
     if (traffic.clear_table_on_reopen) bench_error("mbist: ready never closed for the aborted run");
+
+    // Raise the run bit again during the clear that follows an abort
+    $display("mbist: a run requested during the clear after an abort");
+    traffic.clear_table_on_reopen = 1;
+    mbist_run_bit(1);
+    #(400ns);
+    mbist_run_bit(0);
+    tap.scan_dr(64'h1, 1, captured);
+    mbist_wait(value, "mbist after abort");
+    expect_mbist(value, 16'h0001, "mbist after abort");
+    mbist_run_bit(0);
+    stimulus.send_grant(voq_a, 4);
+    traffic.drain("mbist after abort");
 
     // Stop a run that cannot drain (R13)
     $display("mbist: a run with plane 2 stopped");
