@@ -49,3 +49,55 @@ The twelve register files add 3,119 um2 by their Liberty.
      -
      - 7,027
      - First synthesis and the conflict queue depth
+   * - first route
+     - detailed routing, stopped at pin access
+     - 12.6
+     - 0
+     - 10.0
+     - 0
+     - 650 pins without access
+     - -
+     - Pin access at the register files
+   * - register files on the M4 track grid
+     - detailed routing
+     - 73.8
+     - 0
+     - 10.1
+     - 0
+     - 347
+     - -
+     - Pin access at the register files
+   * - register file pins midway between M5 tracks
+     - detailed routing
+     - 59.2
+     - 0
+     - 10.1
+     - 0
+     - 27
+     - -
+     - Pin access at the register files
+   * - fixed pin offsets, first sign-off
+     - GDS and sign-off
+     - 61.4
+     - 0
+     - -39.9
+     - 0
+     - 0
+     - 7,950
+     - Sign-off of the routed design
+   * - port buffers, register file clock buffers, shift mode repair
+     - hand-off views and sign-off
+     - 84.4
+     - 0
+     - 6.3
+     - 0
+     - 0
+     - 8,651
+     - Sign-off of the routed design
+
+From global routing on, WNS and TNS are those of the functional mode at SS
+with propagated clocks, and hold WNS is the worst of both modes at SS, TT
+and FF. Runs that reached sign-off take its figures, the others the
+flow's own report at global routing, where the wires are estimated from the
+routes. DRC counts the router's markers after detailed routing. The
+KLayout deck was not run.
