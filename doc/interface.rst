@@ -769,9 +769,10 @@ only on a new rise of the run bit.
 Scan
 ----
 
-With ``test_mode`` at 1 the reset synchronizers pass ``rst_n`` and
-``ring_rst_n`` straight through, and every clock gate is open while
-``scan_en`` is 1. Every flop outside the test access port and the reset
+With ``test_mode`` at 1 a low ``rst_n``, ``ring_rst_n`` or ``trst_n``
+asserts its reset straight from the pin, while the release still passes
+the two synchronizer flops. Every clock gate is open while ``scan_en`` is
+1. Every flop outside the test access port and the reset
 synchronizers lies on one of 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
 ``ring_clk``. The scan flops have an inverting output, so a chain inverts

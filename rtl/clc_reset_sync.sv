@@ -16,7 +16,9 @@ module clc_reset_sync (
     held <= meta;
   end
 
-  // scan takes the reset from the pin
-  assign reset = test_mode ? ~reset_n : held;
+  // Scan asserts the reset straight from the pin. The release still passes
+  // the flops, and a plain OR keeps the raw pin away from running logic
+  // while test_mode is low.
+  assign reset = held | (test_mode & ~reset_n);
 
 endmodule

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/westport_clc/synth/westport_clc.v"
-def = "build/westport_clc/flow/6_final.def"
-gds = "build/westport_clc/final/westport_clc.gds"
+def = "build/westport_clc/pnr/11_final.def"
+gds = "build/westport_clc/views/westport_clc.gds"
 
 # Modes
 [[mode]]
@@ -30,3 +30,51 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# Clock-domain crossings, functional mode first
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.instruction", "u_tap.mbist_run", "u_tap.state", "u_tap.tdo"]
+reason = "IEEE 1149.1 resets the test access port asynchronously; tms is held high while trst_n rises, so the controller stays in Test-Logic-Reset over the release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["func"]
+reason = "each reset pin is sampled by the two flops of its synchronizer in every clock that it reaches, assertion and release alike"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.ring_request", "u_ring_bridge.core_acknowledge", "u_tap.mbist_run", "u_mbist.done", "u_mbist.busy", "u_mbist.not_started", "u_mbist.aborted"]
+reason = "the register bridge's four-phase request and acknowledge, the MBIST run bit and the MBIST status levels each pass two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.ring_address", "u_ring_bridge.ring_write", "u_ring_bridge.ring_write_data"]
+to = ["u_ring_bridge.access_address", "u_ring_bridge.access_write", "u_ring_bridge.access_write_data"]
+reason = "the ring side holds the access stable from raising its request until the acknowledge returns, and the core side takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.core_read_data", "u_ring_bridge.core_error"]
+to = ["u_ring_bridge.response_read_data", "u_ring_bridge.response_error"]
+reason = "the core side holds read data and status stable while its acknowledge is raised, and the ring side takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_bank[*].u_bank.u_sram.u_test.fail", "g_plane[*].u_plane_queue.u_sram.u_test.fail"]
+to = ["u_tap.data_shift"]
+reason = "the sticky fail bits are stable from done until the next run starts, and the test access port captures them only while its synchronized done bit is high"
+
+[[crossing]]
+scheme = "static"
+from = ["ring_node_id"]
+to = ["u_ring_node.node_id"]
+reason = "a strap fixed by the package, which never changes while the ring runs"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers pass the pins straight through so that the tester controls every reset, and the tester holds them steady while it shifts"
