@@ -9,6 +9,7 @@ module westport_clc_tb;
   int unsigned seed;
   clc_stimulus stimulus;
   event        started;
+  bit          touched[VOQS];
 
   logic        clk;
   logic        rst_n;
@@ -193,6 +194,7 @@ module westport_clc_tb;
   // Run the selected test
   initial begin
     bench_errors = 0;
+    foreach (touched[v]) touched[v] = 0;
     seed = 1;
     test_name = "";
     void'($value$plusargs("seed=%d", seed));
@@ -538,7 +540,17 @@ module westport_clc_tb;
     check_registers("latency");
   endtask
 
+  // A grant to an untouched VOQ of a bank that reaches its class ceiling, or passes it by one
+  function automatic bit [31:0] boundary_grant(int bank, int ceilings[8], int over);
+    bit [11:0] voq;
+    do voq = voq_in_bank(stimulus.voq(), bank);
+    while (traffic.model.balance[voq] != 0 || touched[voq]);
+    touched[voq] = 1;
+    return stimulus.grant(voq, ceilings[voq[2:0]] + over);
+  endfunction
+
   task automatic test_hotspot();
+    int ceilings[8];
     bit [31:0] holds;
     bit [11:0] voq;
     bit [9:0] word;
@@ -558,18 +570,47 @@ module westport_clc_tb;
     if (holds == 0) bench_error("hotspot: no dispatch hold counted with every lane on one bank");
     $display("hotspot: %0d dispatch holds", holds);
 
-    // Fill each bank's queue with grants while no plane is enabled
-    for (int bank = 0; bank < BANKS; bank++) begin
-      $display("hotspot: bank %0d full with every plane disabled", bank);
+    // Fill each bank's queue while no plane is enabled: with single grants, with rows of one
+    // to four requests, and with rows of three after five, six or seven grants that cannot leave
+    for (int fill = 0; fill < 5 * BANKS; fill++) begin
+      int bank;
+      int kind;
+      bit [3:0] lanes;
+      longint accepted;
+      bank = fill % BANKS;
+      kind = fill / BANKS;
       write_register(REG_PLANE_ENABLE, 32'h0);
+      accepted = traffic.accepted_requests;
+      if (kind > 0) repeat (kind < 2 ? 5 : 3 + kind) stimulus.send_grant(voq_in_bank(stimulus.voq(), bank), 1);
       while (traffic.ready_low_run < 50) begin
         @(negedge clk);
-        if (stimulus.queued() == 0) stimulus.send_grant(voq_in_bank(stimulus.voq(), bank), 1, LANE_GRANT0 + bank % 2);
+        lanes = kind == 1 ? 4'(1 + stimulus.random.below(15)) : 4'b1101;
+        if (stimulus.queued() == 0 && kind == 0)
+          stimulus.send_grant(voq_in_bank(stimulus.voq(), bank), 1, LANE_GRANT0 + bank % 2);
+        else if (stimulus.queued() == 0)
+          stimulus.push_row(lanes, stimulus.status(voq_in_bank(stimulus.voq(), bank), 1),
+                            stimulus.status(voq_in_bank(stimulus.voq(), bank), 2),
+                            stimulus.grant(voq_in_bank(stimulus.voq(), bank), 1), stimulus.grant(voq_in_bank(stimulus.voq(), bank), 1));
       end
+      $display("hotspot: bank %0d took %0d requests with every plane disabled", bank,
+               traffic.accepted_requests - accepted);
       stimulus.clear_lanes();
       stimulus.row_queue.delete();
       write_register(REG_PLANE_ENABLE, 32'hF);
       traffic.drain("hotspot full bank");
+    end
+
+    // Grant exactly to the ceiling and one past it from the queue of each bank
+    ceilings = '{1, 2, 255, 256, 1023, 2048, 4094, 3001};
+    for (int c = 0; c < 8; c++) write_register(REG_CLASS_CEILING0 + 12'(c), 32'(ceilings[c]));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      $display("hotspot: bank %0d grants at the ceilings", bank);
+      stimulus.flood_bank(bank, 4);
+      for (int i = 0; i < 24; i++)
+        stimulus.push_row(4'hF, stimulus.status(voq_in_bank(stimulus.voq(), bank), 3),
+                          stimulus.status(voq_in_bank(stimulus.voq(), bank), -3),
+                          boundary_grant(bank, ceilings, 0), boundary_grant(bank, ceilings, 1));
+      traffic.drain("hotspot ceilings");
     end
 
     // Flood each bank with wide amounts against low ceilings
