@@ -24,8 +24,8 @@ step() {
   fi
 }
 
-# check the sources, the testbench and its mutants
-step function signoff run "$config" --only lock,design,bench,mutants \
+# check the sources, the testbench, its coverage and its mutants
+step function signoff run "$config" --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j "$threads"
 
 # synthesize, count cells and hold the SLVT share
