@@ -94,6 +94,15 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 8,651
      - Sign-off of the routed design
+   * - register files moved towards the centre line for their pin offsets
+     - hand-off views and sign-off
+     - 68.7
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 8,635
+     - Sign-off of the routed design
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

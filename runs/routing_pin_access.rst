@@ -51,7 +51,8 @@ violations at two banks, and two other offsets left 138 and 921.
 The macro stage now puts the pin edge 0.126 um into the pattern for macros
 that face west (R0) and 0.008 um for those that face east (MY), the offsets
 at which every macro had routed clean. Each macro moves by less than
-0.072 um.
+0.144 um, towards the centre line, so that the macros stay in the core and
+the plane queues in their span.
 
 Results
 -------

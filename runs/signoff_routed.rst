@@ -65,48 +65,65 @@ the SPEF, and its figures then lay within 2 ps of sign-off's (86.1 against
 Results
 -------
 
+The third run differs from the second only in the register file places,
+which now move towards the centre line to reach their pin offsets (see
+*Pin access at the register files*).
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - First run
      - Second run
-   * - setup slack, func, SS
-     - 61.4 ps
-     - 84.4 ps
-   * - setup slack, shift, SS
+     - Third run
+   * - setup slack, func, SS / TT / FF
+     - 61.4 ps at SS
+     - 84.4 / 244.6 / 331.0 ps
+     - 68.7 / 286.2 / 356.5 ps
+   * - setup slack, shift, SS / TT / FF
      - 
-     - 384.7 ps
+     - 384.7 / 657.0 / 805.5 ps
+     - 250.8 / 566.4 / 742.4 ps
    * - hold slack, func, SS / TT / FF
      - met
      - 28.0 / 16.4 / 6.3 ps
+     - 24.7 / 16.7 / 9.0 ps
    * - hold slack, shift, SS / TT / FF
      - -39.9 / -37.5 / -38.4 ps
      - 28.0 / 16.4 / 6.3 ps
+     - 24.7 / 16.7 / 8.2 ps
    * - clock pin slew at TT
      - 94.7 ps
      - 27.0 ps
+     - 25.4 ps
    * - clk latency at SS, skew
      - 
      - 209 ps, 27.8 ps
-   * - port registers from the mean arrival (clk, SS)
+     - 219 ps, 26.9 ps
+   * - port registers from the mean arrival (clk, SS, limit 62.5 ps)
      - passed
-     - 10.1 ps (limit 62.5 ps)
+     - 10.1 ps
+     - 17.3 ps
    * - ports without a buffer
      - 56
      - 0
+     - 0
    * - router violations
+     - 0
      - 0
      - 0
    * - cell area
      - 7,950 um²
      - 8,651 um²
+     - 8,635 um²
    * - groups passed
      - 6 of 9
      - 9 of 9
+     - 9 of 9
 
-The second run was made on a netlist with CONFLICT_DEPTH at 10, on a die of
-334.8 x 66.96 um.
+The second and third runs were made on a netlist with CONFLICT_DEPTH at 10,
+on a die of 334.8 x 66.96 um, with the power sources on the M9 straps under
+the seven bump landings of that die.
 
 Not checked
 -----------
