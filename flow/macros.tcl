@@ -45,9 +45,47 @@ proc snap {value step origin} {
 }
 
 proc place_at {inst x y orientation} {
-  global core_left core_bottom
+  global core_left core_bottom core_top centre dbu
   set x [snap $x 0.054 $core_left]
   set y [snap $y 0.270 $core_bottom]
+
+  # Put the M4 pins on the M4 tracks, which repeat every 0.048 um from the
+  # die origin, as the pins do from the macro origin. The router finds no
+  # access to pins between tracks.
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set y [expr {ceil($y / 0.048 - 1e-6) * 0.048}]
+  if {$y + $height > $core_top + 1e-6} {
+    set y [expr {$y - 0.048}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+  # Set the pin edge within the 0.144 um pattern that the M3 and M5 tracks
+  # repeat, which is also the pin pitch. Every pin of a macro then meets the
+  # tracks alike, at the offsets where the router reached all of them. At
+  # other offsets it left up to 400 violations at one macro.
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  if {$orientation eq "MY"} {
+    set pin_edge [expr {double([$pin xMax]) / $dbu}]
+    set target 0.008
+  } else {
+    set pin_edge [expr {double([$pin xMin]) / $dbu}]
+    set target 0.126
+  }
+
+  # Move towards the centre line, which keeps the macros in the core and
+  # the plane queues in their span
+  set shift [expr {fmod($target - fmod($pin_edge, 0.144) + 0.288, 0.144)}]
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  if {$x + $width / 2 > $centre && $shift > 1e-6} {
+    set shift [expr {$shift - 0.144}]
+  }
+  set x [expr {round(($x + $shift) * 1000) / 1000.0}]
+  $inst setPlacementStatus PLACED
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   puts [format "macros: %-48s %s at %.3f %.3f" [$inst getName] $orientation $x $y]
