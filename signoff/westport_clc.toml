@@ -1,10 +1,16 @@
-include = "signoff/westport_clc.limits.toml"
+include = ["signoff/westport_clc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/westport_clc/synth/westport_clc.v"
 def = "build/westport_clc/pnr/11_final.def"
 gds = "build/westport_clc/views/westport_clc.gds"
+
+# Power of the sustained workload's measured window, fed at the bumps
+[power]
+workload = "test=sustained,seed=1"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 
 # Modes
 [[mode]]
@@ -78,3 +84,8 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n", "trst_n"]
 modes = ["shift"]
 reason = "in scan shift the reset synchronizers pass the pins straight through so that the tester controls every reset, and the tester holds them steady while it shifts"
+
+# The committed power sources must match the bump landings of this layout
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/westport_clc/pnr/power_sources.toml"
