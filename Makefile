@@ -41,6 +41,17 @@ eqcheck_layout: $(EQCHECK_DIR)/layout.pass
 ci:
 	@BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh
 
+# Full sign-off from a clean build: layout to GDS and views, the sign-off
+# command, and the project's own checks
+SIGNOFF_CONFIG := signoff/westport_clc.toml
+
+signoff: views ir
+	python3 scripts/power_sources.py $(BUILD)/pnr $(BUILD)/pnr/power_sources.toml
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	exit $$status
+
 # Count cells by unit and hold the SLVT share to 35%
 cells: $(SYNTH_HIER_NETLIST)
 	@python3 scripts/count_cells.py $(SYNTH_HIER_NETLIST) --top $(TOP) --max-slvt 35 --liberty $(LIB_SS)
@@ -63,3 +74,4 @@ FORCE:
 -include tools/*.mk
 -include flow/flow.mk
 -include murphi/model.mk
+-include scripts/checks.mk
