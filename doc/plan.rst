@@ -776,19 +776,20 @@ these.
      - Run
    * - synthesized cells
      - 46,800 at depth 8
-     - to be measured
-     - first synthesis, counted by unit
+     - 45,210 at depth 8 and 48,557 at depth 10 (first synthesis); 49,495
+       at depth 10 on the RTL of the first full layout
+     - first synthesis, counted by unit (``make cells``)
    * - cell area after scan insertion, with taps
      - 7,300 um²
-     - to be measured
-     - first synthesis, then the floorplan stage
+     - 8,045 um² (7,933 of cells with scan flops, 112 of taps)
+     - floorplan stage of the first full layout
    * - die width and height
      - 318 x 64 um
-     - to be measured
-     - floorplan stage
+     - 334.80 x 66.96 um (22,418 um²), 52.1% starting utilization
+     - floorplan stage of the first full layout
    * - CONFLICT_DEPTH
      - 8 planned, 9 on the cell estimate
-     - to be measured
+     - 10, nearest 48,000 cells at the first synthesis
      - chosen from the synthesized cell count
 
 Figures and runs
