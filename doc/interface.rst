@@ -650,7 +650,8 @@ low for at least 3 ``ring_clk`` cycles and 3 ``clk`` cycles, and
        close to an edge), at the same edge at which the logic behind it
        enters reset. Credit valid falls with it and every queued message
        is dropped. After release every VOQ is cleared in 128 cycles and
-       ready rises at most 140 ``clk`` cycles after ``rst_n`` rises.
+       ready rises at most 140 ``clk`` cycles after ``rst_n`` rises, unless
+       an MBIST run starts first and holds the ports closed.
      - the ring forwards flits. A register access that reaches the core
        while it is in reset is answered with status ERROR and writes
        nothing. MBIST results are kept.
