@@ -57,6 +57,7 @@ check_netlist: $(SIM_NETLIST)
 
 # Shift a pattern through every scan chain
 check_scan: $(CHECKS_DIR)/scan.pass
+	@cat $<
 
 $(CHECKS_DIR)/scan.sha256: $(SIM_NETLIST) $(SCAN_CHAINS) FORCE
 	$(call content_stamp,$@,$(SIM_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH) scripts/scan_shift.py $(NETLIST_SIM),$(SIM_VERSION))
@@ -64,10 +65,11 @@ $(CHECKS_DIR)/scan.sha256: $(SIM_NETLIST) $(SCAN_CHAINS) FORCE
 $(CHECKS_DIR)/scan.pass: $(CHECKS_DIR)/scan.sha256
 	@rm -f $@
 	@python3 scripts/scan_shift.py $(SIM_NETLIST) $(SCAN_CHAINS) --out $(CHECKS_DIR)/scan --threads $(THREADS)
-	@touch $@
+	@echo "check_scan: PASS on $(CHECK_NETLIST) with $(SCAN_CHAINS)" > $@
 
 # Run the memory test runs of the testbench on the netlist
 check_mbist_netlist: $(CHECKS_DIR)/mbist.pass
+	@cat $<
 
 $(CHECKS_DIR)/mbist.sha256: $(SIM_NETLIST) FORCE
 	$(call content_stamp,$@,$(SIM_NETLIST) $(BENCH_FILES) scripts/mbist_netlist.py $(NETLIST_SIM),$(SIM_VERSION))
@@ -75,7 +77,7 @@ $(CHECKS_DIR)/mbist.sha256: $(SIM_NETLIST) FORCE
 $(CHECKS_DIR)/mbist.pass: $(CHECKS_DIR)/mbist.sha256
 	@rm -f $@
 	@python3 scripts/mbist_netlist.py $(SIM_NETLIST) --out $(CHECKS_DIR)/mbist --threads $(THREADS)
-	@touch $@
+	@echo "check_mbist_netlist: PASS on $(CHECK_NETLIST)" > $@
 
 # Hold the SLVT share of the netlist's cells to the specification's 35%
 check_slvt: $(CHECK_NETLIST)

@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import hashlib
 import os
 import re
 import subprocess
@@ -69,6 +70,11 @@ def prepare(source, target):
     print(f"netlist: {len(cells)} instances, {renamed} LVT and SLVT cells on RVT models, written to {target}")
 
 
+def digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
+
+
 def build(top, sources, folder, threads, timeout, options=()):
     """Build a Verilator model and return the path of its binary."""
     os.makedirs(folder, exist_ok=True)
@@ -84,14 +90,14 @@ def build(top, sources, folder, threads, timeout, options=()):
                "--x-initial", "unique", "--x-assign", "unique",
                "--top-module", top, "-Mdir", folder, "-o", top, *options, *sources]
 
-    # Reuse a model built by the same command from sources that have not changed since
-    record = os.path.join(folder, "build.cmd")
+    # Reuse a model built by the same command from sources of the same content
+    record = os.path.join(folder, "build.sha256")
+    signature = " ".join(command) + "\n" + "".join(f"{digest(source)} {source}\n" for source in sources)
     if os.path.exists(binary) and os.path.exists(record):
         with open(record) as handle:
-            same_command = handle.read() == " ".join(command)
-        if same_command and all(os.path.getmtime(source) < os.path.getmtime(binary) for source in sources):
-            print(f"build: {top} is up to date in {folder}")
-            return binary
+            if handle.read() == signature:
+                print(f"build: {top} is up to date in {folder}")
+                return binary
     if os.path.exists(record):
         os.remove(record)
 
@@ -110,7 +116,7 @@ def build(top, sources, folder, threads, timeout, options=()):
         sys.stdout.write("".join(tail))
         raise SimulationError(f"build of {top} failed, exit {result.returncode}")
     with open(record, "w") as handle:
-        handle.write(" ".join(command))
+        handle.write(signature)
     print(f"build: done in {time.time() - start:.0f} s", flush=True)
     return binary
 
