@@ -103,6 +103,15 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 8,635
      - Sign-off of the routed design
+   * - project checks of the final netlist
+     - project checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,635
+     - Project checks of the final netlist
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT
