@@ -48,16 +48,24 @@ proc is_synchronizer_input {inst clock} {
   return 0
 }
 
-# Move a plain flop to the end when the last one is a synchronizer input
+# Tell whether synthesis marked a flop as set by a synchronous reset
+proc is_reset_flop {inst} {
+  return [string match {*$_SDFF*} [$inst getName]]
+}
+
+# End each chain on a flop that a reset sets and that is no synchronizer
+# input, so that scan_out is known after a functional reset and the
+# crossing check finds no chain ending on a first synchronizer stage.
 proc settle_chain_end {order clock} {
   set last [expr {[llength $order] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    if {![is_synchronizer_input [lindex $order $index] $clock]} {
+    set flop [lindex $order $index]
+    if {[is_reset_flop $flop] && ![is_synchronizer_input $flop $clock]} {
       break
     }
   }
   if {$index < 0} {
-    error "scan stitch: every flop of a $clock chain is a synchronizer input"
+    error "scan stitch: no flop of a $clock chain is reset and free of synchronizer inputs"
   }
   if {$index != $last} {
     set flop [lindex $order $index]
