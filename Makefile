@@ -45,7 +45,16 @@ ci:
 # command, and the project's own checks
 SIGNOFF_CONFIG := signoff/westport_clc.toml
 
-signoff: views ir
+# The register files' Liberty without the kit's energy tables, so that the
+# sign-off power holds the specification's figures for them alone
+MACRO_VIEWS := $(BUILD)/macros/fakeregfile_128x64.lib $(BUILD)/macros/fakeregfile_64x64.lib
+
+macro_views: $(MACRO_VIEWS)
+
+$(BUILD)/macros/%.lib: scripts/macro_power_view.py
+	python3 scripts/macro_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+signoff: views ir $(MACRO_VIEWS)
 	python3 scripts/power_sources.py $(BUILD)/pnr $(BUILD)/pnr/power_sources.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \

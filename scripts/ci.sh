@@ -38,6 +38,7 @@ step placement make place place_checks check_floorplan BUILD="$build" THREADS="$
 step equivalence make eqcheck_layout BUILD="$build" THREADS="$threads"
 
 # hold the constraints and taps of the placed design to the limits
+step macro_views make macro_views BUILD="$build"
 step early signoff run "$config" --early "$build/pnr/7_place.def" \
   --out build/signoff/ci_early -j "$threads"
 

@@ -21,14 +21,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Register files, with the project's two-port models
+# Register files, with the project's two-port models. Their power is the
+# specification's 5 and 3 mW alone: the Liberty views are the kit's with
+# the energy tables removed, because the kit's figures are no power data
+# and would be counted on top of those.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib = { typical = "build/westport_clc/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lib = { typical = "build/westport_clc/macros/fakeregfile_64x64.lib" }
 
 # Scan is stitched in the layout
 [[inserted]]
