@@ -44,6 +44,7 @@ ci:
 # Full sign-off from a clean build: layout to GDS and views, the sign-off
 # command, and the project's own checks
 SIGNOFF_CONFIG := signoff/westport_clc.toml
+SIGNOFF_FLAGS ?=
 
 # The register files' Liberty without the kit's energy tables, so that the
 # sign-off power holds the specification's figures for them alone
@@ -57,7 +58,7 @@ $(BUILD)/macros/%.lib: scripts/macro_power_view.py
 signoff: views ir $(MACRO_VIEWS)
 	python3 scripts/power_sources.py $(BUILD)/pnr $(BUILD)/pnr/power_sources.toml
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
