@@ -165,3 +165,11 @@ change to the architecture is reviewed the same way.
        section Node behaviour).
      - bench run test=ring (a continuous stream with resends), the Murphi
        models (make model)
+
+Every bench run named above also runs in sign-off's gate-level simulation
+on the synthesized and on the routed netlist, from three random start
+states and from all ones. That covers R3 (``test=sustained``), R5, R6 and
+R7 (``test=core_reset``) and R8 (``test=planes``) on the final netlist.
+R4 is judged by signoff ir on the routed layout, and R11 by the scan shift
+simulation of the routed netlist (``make check_scan``), which takes each
+chain's polarity from the stitched chain list.
