@@ -62,6 +62,12 @@ signoff: views ir $(MACRO_VIEWS)
 	$(MAKE) checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
+# The README's small picture of the routed layout, made from the final DEF
+doc/layout.png: $(BUILD)/pnr/11_final.odb flow/routed_picture.tcl
+	cd $(BUILD)/pnr && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  PICTURE_WIDTH=800 PICTURE_FILE=$(CURDIR)/$@ openroad -no_init -no_splash -exit \
+	  $(CURDIR)/flow/routed_picture.tcl > layout_picture.log 2>&1
+
 # Count cells by unit and hold the SLVT share to 35%
 cells: $(SYNTH_HIER_NETLIST)
 	@python3 scripts/count_cells.py $(SYNTH_HIER_NETLIST) --top $(TOP) --max-slvt 35 --liberty $(LIB_SS)

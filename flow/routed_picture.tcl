@@ -11,11 +11,21 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def 11_final.def
 
+# Take the size and file from the caller, for the README's small copy
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+set picture [file normalize 11_final.png]
+if {[info exists ::env(PICTURE_FILE)]} {
+  set picture $::env(PICTURE_FILE)
+}
+
 # Show the signal wiring over the cells, without the supply straps, taps and
 # fillers that would cover it
-save_image -width 1200 \
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/*Tap* false} \
   -display_option {Instances/Physical/Fill* false} \
-  [file normalize 11_final.png]
+  $picture
