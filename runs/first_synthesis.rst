@@ -178,13 +178,20 @@ every value of that x, which no netlist can. With ``golden_x`` set to
 ``dont_care`` the netlist at depth 10 was proved equal in 20 seconds. The
 equivalence rule now sets it whenever the reference names an x.
 
-Open
-----
+After this run
+--------------
 
-- The RTL default of CONFLICT_DEPTH is still 8. It must become 10 before
-  layout, so that the testbench, sign-off and synthesis build one design.
-- The queue read past its tenth entry is unreachable, but at depth 10 it
-  leaves the value to synthesis. Guarding the read, or a power of two of
-  entries, would let the check run without ``dont_care``.
-- No figure here includes scan, the clock tree or placement. The paths
-  above are for the RTL to shorten, and layout will add wire delay to them.
+- The RTL default of CONFLICT_DEPTH became 10 (commit 8a07a3d), and the
+  sustained run rose from 3.979 to 3.999 updates per cycle.
+- The conflict queue now selects its head by comparison, and the register
+  block its counters, so neither indexed read can pass the last entry. The
+  reference still names one x constant, in ``clc_tap``, whose source was
+  not found, so the equivalence check keeps ``golden_x: dont_care``.
+- With those changes and the lane-by-lane table write, the RTL of the
+  first full layout synthesizes to 49,495 cells at depth 10 (8 banks of
+  3,929). Depth 9 would now come nearer 48,000, but the depth was set once
+  at the first synthesis, as the plan requires, and the cell count is an
+  estimate.
+- The paths above did not need RTL changes: the placed design met the
+  clock with +61.7 ps and the routed one with +68.7 ps at SS (see the
+  placement timing and full sign-off records).
