@@ -59,7 +59,7 @@ signoff: views ir $(MACRO_VIEWS)
 	python3 scripts/power_sources.py $(BUILD)/pnr $(BUILD)/pnr/power_sources.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	$(MAKE) checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # The README's small picture of the routed layout, made from the final DEF

@@ -57,7 +57,7 @@ $(eval $(call pnr_stage,10_drt,drt.tcl corners.tcl,$(PNR_DIR)/9_grt.odb $(ROUTER
 # Detailed routing takes more threads than the other stages, and only its
 # own stamp and session get them
 ROUTE_THREADS ?= 8
-$(PNR_DIR)/10_drt.sha256 $(PNR_DIR)/10_drt.odb: private THREADS = $(ROUTE_THREADS)
+$(PNR_DIR)/10_drt.sha256 $(PNR_DIR)/10_drt.odb: private override THREADS = $(ROUTE_THREADS)
 
 $(eval $(call pnr_stage,11_final,final.tcl corners.tcl,$(PNR_DIR)/10_drt.odb))
 
