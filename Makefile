@@ -68,6 +68,11 @@ doc/layout.png: $(BUILD)/pnr/11_final.odb flow/routed_picture.tcl
 	  PICTURE_WIDTH=800 PICTURE_FILE=$(CURDIR)/$@ openroad -no_init -no_splash -exit \
 	  $(CURDIR)/flow/routed_picture.tcl > layout_picture.log 2>&1
 
+# Drop maps of both rails from the last full sign-off run
+ir_maps:
+	python3 scripts/ir_map.py build/signoff/westport_clc/ir/VDD.voltage.csv doc/ir_VDD.png --supply 0.7
+	python3 scripts/ir_map.py build/signoff/westport_clc/ir/VSS.voltage.csv doc/ir_VSS.png --supply 0
+
 # Count cells by unit and hold the SLVT share to 35%
 cells: $(SYNTH_HIER_NETLIST)
 	@python3 scripts/count_cells.py $(SYNTH_HIER_NETLIST) --top $(TOP) --max-slvt 35 --liberty $(LIB_SS)
