@@ -112,6 +112,24 @@ The twelve register files add 3,119 um2 by their Liberty.
      - -
      - 8,635
      - Project checks of the final netlist
+   * - first full sign-off, from an empty build
+     - GDS and full sign-off, ir failed
+     - 68.7
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 8,635
+     - Full sign-off
+   * - register files at the specification's power, chains ending on reset flops
+     - GDS and full sign-off, SIGNOFF PASS
+     - 103.8
+     - 0
+     - 8.6
+     - 0
+     - 0
+     - 8,697
+     - Full sign-off
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

@@ -39,3 +39,128 @@ was cleared for the second run. The four-state check had failed on an
 earlier layout with unknown ``scan_out`` pins after reset, because 14
 chains ended on registers that no reset sets. The scan stitch now ends
 every chain on a flop that a reset sets.
+
+Second full run: SIGNOFF PASS
+-----------------------------
+
+The second full run (``make signoff SIGNOFF_FLAGS=--record`` from an
+empty build folder, RTL and scripts of commit f3edf55, four threads with
+eight for detailed routing) passed every check that applies. Its figures
+are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, placement, structure, design, grid, lvs, crossings, equiv,
+         bench, macros, rtl, coverage, parasitics, electrical, slack, corners, routing,
+         power, ir, constrained, clocks, exceptions, sdc, gatesim, drc, mutants, goals
+   PASS  ir           2 of 2 items passed, 2346 s
+   N/A   frozen, antenna, levels, faults, record (written, not compared)
+   figures: ... synth_cells=49495 die_area_um2=22418 core_area_um2=21555 cell_area_um2=8696.6
+            power_mw=73.906 period_ns=1.25 setup_slack_ns=0.10375 hold_slack_ns=0.008564
+   SIGNOFF PASS westport_clc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Slack, in both modes at the three corners, with extracted parasitics,
+5% derates and the register files' typical views derated by 10%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Setup TT (ps)
+     - Setup FF (ps)
+     - Hold SS (ps)
+     - Hold TT (ps)
+     - Hold FF (ps)
+   * - func
+     - 103.8
+     - 262.6
+     - 347.8
+     - 33.3
+     - 18.7
+     - 8.6
+   * - shift
+     - 440.0
+     - 679.8
+     - 813.0
+     - 32.2
+     - 18.7
+     - 8.6
+
+Other figures of the run: clock latency 197 ps and skew 24.7 ps for
+``clk``, clock pin slew 25.2 ps at TT (60 ps allowed), port registers
+within 16.7 ps of the mean clock arrival (62.5 ps allowed), 0 router
+violations, 0 DRC markers beyond those of stock blocks, LVS clean on
+59,087 nets, 57,707 placed cells at 55.6% final utilization.
+
+The drop analysis, with the register files at the specification's
+figures, gave:
+
+.. code-block:: text
+
+   ir drop/VDD 1.5503 % (at most 2.4), 10.9 mV at g_bank[2].u_bank.u_sram.u_macro (73.012, 49.104)
+   ir drop/VSS 2.0429 % (at most 2.4), 14.3 mV at g_bank[7].u_bank.u_sram.u_macro (329.458, 48.72)
+   power total 73.91 mW on the run test=sustained,seed=1, mode func, corner TT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - power (mW)
+     - 124.4
+     - 73.9
+   * - register file power (mW)
+     - 102.5
+     - 52.1
+   * - VDD drop
+     - 21.5 mV, 3.08%
+     - 10.9 mV, 1.55%
+   * - VSS drop
+     - 24.7 mV, 3.53%
+     - 14.3 mV, 2.04%
+   * - setup, func at SS (ps)
+     - 68.7
+     - 103.8
+   * - hold, worst (ps)
+     - 8.2
+     - 8.6
+
+The worst functional path at SS runs from the ``credit1_ready`` pin into
+the plane queue's output buffer count, which the pin must steer within the
+cycle so that a plane can send a message every cycle:
+
+.. code-block:: text
+
+   Startpoint: credit1_ready (input port clocked by clk)
+   Endpoint: g_plane[1].u_plane_queue.buffer_count[1]$_SDFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+      ...
+                       0.0282    0.0008    0.2150 ^ g_bank[5].u_bank.u_queue.entries[8][21]$_DFFE_PP_/CLK (SDFHx1
+                                 0.6250    0.8400 v input external delay
+        1    0.6511    0.0150    0.0014    0.8414 v credit1_ready (in)
+        2    2.0581    0.0183    0.0346    0.8760 v input6622/Y (BUFx2_ASAP7_75t_R)
+        1    0.5356    0.0149    0.0423    0.9182 v hold12281/Y (BUFx4_ASAP7_75t_R)
+        4    4.1725    0.0267    0.0296    0.9478 v g_plane[1].u_plane_queue._1368_/Y (OR2x2_ASAP7_75t_SL)
+        1    1.7136    0.0175    0.0483    0.9961 v hold11871/Y (BUFx4_ASAP7_75t_R)
+       33   20.4159    0.0873    0.0427    1.0387 ^ rebuffer2083/Y (INVx3_ASAP7_75t_L)
+        3    2.9989    0.0308    0.0655    1.1042 ^ remap6026/Y (OR2x2_ASAP7_75t_R)
+        1    1.4568    0.0644    0.0369    1.1411 v g_plane[1].u_plane_queue._1533_/CON (FAx1_ASAP7_75t_R)
+        1    1.0346    0.0576    0.0867    1.2278 v g_plane[1].u_plane_queue._1535_/SN (FAx1_ASAP7_75t_R)
+        1    0.5847    0.0273    0.0224    1.2502 ^ g_plane[1].u_plane_queue._1536_/Y (NOR2x1_ASAP7_75t_R)
+                       0.0273    0.0001    1.2503 ^ g_plane[1].u_plane_queue.buffer_count[1]$_SDFF_PP0_/D (SDFHx2
+                                           1.2503   data arrival time
+      ...
+   -------------------------------------------------------------------------------------
+                                           1.3540   data required time
+                                          -1.2503   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.1038   slack (MET)
+
+The hold margin at FF is 8.6 ps, thin but positive in every mode. The
+register file timing rests on the kit's typical-only views with the 10%
+derate, and the power and drop on the specification's figures for the
+register files, so both are estimates.

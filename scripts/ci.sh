@@ -24,6 +24,9 @@ step() {
   fi
 }
 
+# make the register file views that the sign-off configuration names
+step macro_views make macro_views BUILD="$build"
+
 # check the sources, the testbench, its coverage and its mutants
 step function signoff run "$config" --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j "$threads"
@@ -38,7 +41,6 @@ step placement make place place_checks check_floorplan BUILD="$build" THREADS="$
 step equivalence make eqcheck_layout BUILD="$build" THREADS="$threads"
 
 # hold the constraints and taps of the placed design to the limits
-step macro_views make macro_views BUILD="$build"
 step early signoff run "$config" --early "$build/pnr/7_place.def" \
   --out build/signoff/ci_early -j "$threads"
 
