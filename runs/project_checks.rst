@@ -108,3 +108,23 @@ placed DEF rather than in simulation. The scan and MBIST simulations run in
 two states from a random start, so they cannot show an unknown value. The
 clock spread is that of nominal arrivals, without the 5% derate that
 timing applies.
+
+Checks of the signed-off layout
+-------------------------------
+
+``make checks`` was run again on the layout of the second full sign-off
+(commit f3edf55), after the scan stitch began ending every chain on a flop
+that a reset sets. All six checks passed, and the pending row of the
+four-state check was removed.
+
+.. code-block:: text
+
+   scan_shift: PASS, 16 chains and 11182 flops shifted with their listed length and polarity
+   mbist: PASS test=mbist,seed=10 in 109 s
+   mbist: PASS test=mbist_fault,seed=11,sram_fault=bank5,plane2,fault_bits=420 in 11 s
+   xprop: 1058 samples, 64 credit messages, 2 ring flits, 0 unknown values
+   xprop: netlist PASS
+   flavours: LVT 2804 (4.9%), RVT 54298 (94.1%), SLVT 605 (1.0%)
+   clk        10957     195.3     205.0     230.0      34.7      40.0  ok
+   check_floorplan: PASS
+   checks: PASS, 6 checks on build/westport_clc/pnr/11_final.odb

@@ -12,9 +12,59 @@ block, `westport_clc`, in a 5:1 strip under a row of power bumps.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the full sign-off run recorded in `runs/signoff.csv`
+and described in `runs/signoff_full.rst` (commit f3edf55), unless
+another run is named.
 
-STATUS_TEXT
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 40 ps setup uncertainty | setup slack at least 0 | +103.8 ps in `func`, +440.0 ps in `shift` | sign-off slack |
+| Hold at SS, TT and FF, 8 ps uncertainty | hold slack at least 0 | +8.6 ps (worst of both modes, at FF) | sign-off slack |
+| Ring clock 100 MHz, scan shift 100 MHz, test clock 50 MHz | met in every mode | met | sign-off slack |
+| Port budgets (grant 500, status 560, congestion 680, credit 625 ps, ring 4 ns) | as the specification | met, port registers within 16.7 ps of the mean clock arrival | sign-off sdc, clocks |
+| Outline | 5:1 at 52% starting utilization | 334.80 x 66.96 um, 52.09% | floorplan stage, `make check_floorplan` |
+| Layers | signals M1 to M7, power on M8 and M9 | met | sign-off routing, `make check_floorplan` |
+| SLVT share | at most 35% of cells | 1.0% (605 of 57,707 cells) | `make check_slvt` |
+| Static IR drop at 1.25 times peak power | at most 3% per rail (2.4% at the workload's power) | VDD 1.55%, VSS 2.04% at the workload's power (1.94% and 2.55% at 1.25 times it); estimates | sign-off ir |
+| Sustained rate, VOQs spread evenly | 4 updates per cycle (at least 3.96) | 3.999 | bench run `test=sustained` |
+| Grant to head of an empty plane queue | at most 10 cycles | 8 | bench run `test=latency` |
+| Size | about 48,000 cells | 49,495 synthesized, CONFLICT_DEPTH 10 | `make cells` |
+| Power of the sustained workload | estimate | 73.9 mW (register files 52 mW by the specification's figures) | sign-off power |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
+| Scan and MBIST on the final netlist | pass | all 16 chains shift with their listed length and polarity; MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits | `make check_scan`, `make check_mbist_netlist` |
+
+
+## Status
+
+The full sign-off of the routed design gives **SIGNOFF PASS** at the only
+level, `westport_clc` (29 checks passed; frozen, antenna, levels and
+faults do not apply), in the run of commit f3edf55 recorded in
+`runs/signoff.csv`. The project's own checks (`make checks`) pass on
+the same layout: scan shift, MBIST through the test access port, the
+four-state check that no control output is unknown after reset (RTL and
+final netlist), SLVT share, clock skew (34.7 ps at SS for `clk`, 40 ps
+allowed) and the floorplan and scan targets. Figures resting on the register files'
+typical-only timing views and on the specification's power figures for
+them (timing of their paths, power, IR drop) are estimates.
+
+The RTL is frozen at commit 23df916. After freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
+Known weaknesses, none of which fails a check:
+
+- Two mutants survive the testbench: one inverts a bit of a status
+  request's ceiling field in bank 7, which the update stage reads only for
+  grants, and one holds a plane queue's clock enable on, which changes no
+  output. The bars (26 of 30 and 14 of 20) are met.
+- The equivalence check runs with an unknown value of the reference taken
+  as free, because the reference of the test access port holds one x
+  constant whose source was not found.
+- Hold at FF has 8.6 ps of margin.
+- The bank pipeline model takes about three of its five minutes. It is cut
+  down to one row and at most five requests in flight (`murphi/README.rst`).
+- The scan test shifts every chain but runs no capture cycle, and no ATPG
+  was run.
+
 
 ## Using the repository
 
