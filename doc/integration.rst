@@ -124,24 +124,26 @@ Power
 
 The package places one row of bumps along the block's horizontal centre
 line at a 50 um pitch, alternating VDD and VSS, centred so that the outer
-columns lie the same distance from each end. For a 318 um die VDD lands at
-x = 9, 109, 209 and 309 um and VSS at x = 59, 159 and 259 um, each on a
-16 um square over the block's M9 straps. The block's grid is fed only
-there.
+columns lie the same distance from each end. On the 334.80 um die VDD
+lands at x = 17.4, 117.4, 217.4 and 317.4 um and VSS at x = 67.4, 167.4
+and 267.4 um, each on a 16 um square over the block's M9 straps. The
+block's grid is fed only there.
 
 M8 and M9 carry only power, and the block's signals use M1 to M7. No chip
 signal can pass over the block, so route to its pins at the edges.
 
 Static drop within the block is at most 3% per rail at 1.25 times the peak
-workload's power (16.8 mV at the workload's power of about 82 mW,
-estimated), measured from the bump landings. The drop in the package and
+workload's power (16.8 mV at the workload's power, 73.9 mW in the full
+sign-off run, an estimate), measured from the bump landings. The block
+uses 14.3 mV of it on VSS and 10.9 mV on VDD (*WESTPORT-CLC power grid*). The drop in the package and
 bumps above the landings adds to it, so the chip's share must be budgeted
 on top of the block's.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database.
+``make views`` builds these views from the routed database into
+``build/westport_clc/views/``.
 
 .. list-table::
    :header-rows: 1

@@ -4,6 +4,10 @@ Runs
 Every run that decided something is listed here, with a short record of
 its own in this folder. A run that failed is listed too.
 
+The RTL is frozen at commit 23df916, the RTL of the signed-off layout.
+After freeze an RTL change needs a reason from a report, a review or a
+failing test.
+
 At synthesis, WNS and TNS are timed at the slow corner (SS, 0.63 V, 100 C)
 in functional mode with ideal clocks and wires estimated by fan-out,
 before any buffering or repair. Hold, overflow and DRC have no figure until
