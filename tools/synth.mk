@@ -8,6 +8,15 @@ empty :=
 space := $(empty) $(empty)
 TOOL_VERSIONS := $(shell $(GATESYN) --version) $(shell $(EQCHECK) --version)
 SYNTH_PARAMETERS := $(if $(CONFLICT_DEPTH),CONFLICT_DEPTH=$(CONFLICT_DEPTH))
+EQCHECK_DIR := $(BUILD)/eqcheck
+
+.PHONY: equivalence equivalence_layout
+
+# Prove the synthesized netlist equal to the RTL
+equivalence: $(EQCHECK_DIR)/synth.pass
+
+# Prove the placed netlist with its scan chains, by default that of 7_place
+equivalence_layout: $(EQCHECK_DIR)/layout.pass
 
 # Synthesize at the slow corner
 $(SYNTH_DIR)/inputs.sha256: FORCE
