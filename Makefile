@@ -22,19 +22,13 @@ LIB_SS := $(foreach vt,RVT LVT SLVT,\
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_HIER_NETLIST := $(SYNTH_DIR)/$(TOP).hier.v
-EQCHECK_DIR := $(BUILD)/eqcheck
 
-.PHONY: all synth eqcheck eqcheck_layout cells FORCE
+.PHONY: all synth cells FORCE
 .DELETE_ON_ERROR:
 
 all: synth
 
 synth: $(SYNTH_NETLIST)
-
-eqcheck: $(EQCHECK_DIR)/synth.pass
-
-# Prove the placed netlist with its scan chains, by default that of 7_place
-eqcheck_layout: $(EQCHECK_DIR)/layout.pass
 
 # Checks of every landing: function, synthesis, placement, equivalence and
 # early sign-off

@@ -38,7 +38,7 @@ step synthesis make cells BUILD="$build" THREADS="$threads"
 step placement make place place_checks check_floorplan BUILD="$build" THREADS="$threads"
 
 # prove the placed netlist with its scan chains equal to the RTL
-step equivalence make eqcheck_layout BUILD="$build" THREADS="$threads"
+step equivalence make equivalence_layout BUILD="$build" THREADS="$threads"
 
 # hold the constraints and taps of the placed design to the limits
 step early signoff run "$config" --early "$build/pnr/7_place.def" \
