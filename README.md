@@ -33,7 +33,6 @@ another run is named.
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
 | Scan and MBIST on the final netlist | pass | all 16 chains shift with their listed length and polarity; MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits | `make check_scan`, `make check_mbist_netlist` |
 
-
 ## Status
 
 The full sign-off of the routed design gives **SIGNOFF PASS** at the only
@@ -55,7 +54,8 @@ Known weaknesses, none of which fails a check:
 - Two mutants survive the testbench: one inverts a bit of a status
   request's ceiling field in bank 7, which the update stage reads only for
   grants, and one holds a plane queue's clock enable on, which changes no
-  output. The bars (26 of 30 and 14 of 20) are met.
+  output. The testbench catches 29 of 30 mutants over all modules and 19
+  of 20 in control logic, against bars of 26 and 14.
 - The equivalence check runs with an unknown value of the reference taken
   as free, because the reference of the test access port holds one x
   constant whose source was not found.
@@ -65,12 +65,11 @@ Known weaknesses, none of which fails a check:
 - The scan test shifts every chain but runs no capture cycle, and no ATPG
   was run.
 
-
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, synthesis with the SLVT share, layout through placement held to the floorplan and scan targets, equivalence of the placed netlist, and early sign-off (about 20 minutes) |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, synthesis with the SLVT share, layout through placement held to the floorplan and scan targets, equivalence of the placed netlist, and early sign-off (about 15 minutes on four threads) |
 | `make signoff` | rebuilds the layout from RTL to GDS and the hand-off views, runs the sign-off command and the project's own checks |
 | `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC in `build/westport_clc/views/` |
 | `make model` | the two Murphi models of the bank pipeline and the register ring (outside CI, about 4 minutes) |
@@ -94,6 +93,7 @@ are named, with their versions and the steps they run, in
 - `doc/interface.rst`: ports, fields, registers, ordering rules, resets,
   the register ring, the test access port and MBIST.
 - `doc/integration.rst`: notes for the chip integration team.
+- `doc/power_grid.rst`: the grid plan with the drop maps of both rails.
 - `doc/design_review.rst`: the review of the plan and the test or run that
   covers each finding.
 - `runs/README.rst`: the table of runs, with a record of each run that
