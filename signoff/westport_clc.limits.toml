@@ -87,3 +87,9 @@ min = 3.96
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 5:1 at 52% starting utilization gives a die of
+# 334.80 x 66.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 22420
