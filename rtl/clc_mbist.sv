@@ -104,23 +104,18 @@ module clc_mbist
     if (reset) begin
       state         <= IDLE;
       busy          <= 1'b0;
-      settle_count  <= 6'd0;
       clear_request <= 1'b0;
       clear_seen    <= 1'b0;
     end else begin
       clear_request <= 1'b0;
       case (state)
         IDLE: begin
-          settle_count <= 6'd0;
           if (start) begin
             busy  <= 1'b1;
             state <= DRAIN;
           end
         end
         DRAIN: begin
-          if (!settled) begin
-            settle_count <= settle_count + 6'd1;
-          end
           if (!run || results_reset) begin
             busy  <= 1'b0;
             state <= IDLE;
@@ -145,6 +140,15 @@ module clc_mbist
           end
         end
       endcase
+    end
+  end
+
+  // count the settling cycles of a drain
+  always_ff @(posedge clk) begin
+    if (reset || state == IDLE) begin
+      settle_count <= 6'd0;
+    end else if (state == DRAIN && !settled) begin
+      settle_count <= settle_count + 6'd1;
     end
   end
 

@@ -39,6 +39,15 @@ module clc_tap (
   logic [3:0]  instruction;
   logic [3:0]  instruction_shift;
   logic [31:0] data_shift;
+  logic [31:0] capture_value;
+  logic [31:0] shift_value;
+  logic        capture_ir;
+  logic        shift_ir;
+  logic        capture_dr;
+  logic        shift_dr;
+  logic        logic_reset;
+  logic        update_ir;
+  logic        update_run;
   logic [3:0]  status_sync;
   logic        done_sync;
 
@@ -73,21 +82,28 @@ module clc_tap (
   end
 
   // shift and update the instruction
+  // Each register below loads on an OR of states and takes its value from
+  // a two-way select. Written as a chain of states, the hold case became an
+  // unknown value in the equivalence reference.
+  assign capture_ir = state == CAPTURE_IR;
+  assign shift_ir   = state == SHIFT_IR;
+  assign capture_dr = state == CAPTURE_DR;
+  assign shift_dr   = state == SHIFT_DR;
+  assign logic_reset   = state == TEST_LOGIC_RESET;
+  assign update_ir  = state == UPDATE_IR;
+  assign update_run = state == UPDATE_DR && instruction == MBIST_CONTROL;
+
   always_ff @(posedge tck) begin
-    if (state == CAPTURE_IR) begin
-      instruction_shift <= 4'b0001;
-    end else if (state == SHIFT_IR) begin
-      instruction_shift <= {tdi, instruction_shift[3:1]};
+    if (capture_ir || shift_ir) begin
+      instruction_shift <= shift_ir ? {tdi, instruction_shift[3:1]} : 4'b0001;
     end
   end
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
-    end else if (state == TEST_LOGIC_RESET) begin
-      instruction <= IDCODE;
-    end else if (state == UPDATE_IR) begin
-      instruction <= instruction_shift;
+    end else if (logic_reset || update_ir) begin
+      instruction <= update_ir ? instruction_shift : IDCODE;
     end
   end
 
@@ -106,20 +122,26 @@ module clc_tap (
   // Capture and shift the selected data register. The fail bits are taken
   // only while the synchronized done bit is high, because MBIST holds them
   // stable from done until the next run clears it.
+  always_comb begin
+    case (instruction)
+      IDCODE:        capture_value = IDCODE_VALUE;
+      MBIST_CONTROL: capture_value = {31'd0, mbist_run};
+      MBIST_STATUS:  capture_value = {16'd0, done_sync ? mbist_status[15:4] : 12'd0, status_sync};
+      default:       capture_value = 32'd0;
+    endcase
+  end
+
+  always_comb begin
+    case (instruction)
+      IDCODE:       shift_value = {tdi, data_shift[31:1]};
+      MBIST_STATUS: shift_value = {16'd0, tdi, data_shift[15:1]};
+      default:      shift_value = {31'd0, tdi};
+    endcase
+  end
+
   always_ff @(posedge tck) begin
-    if (state == CAPTURE_DR) begin
-      case (instruction)
-        IDCODE:        data_shift <= IDCODE_VALUE;
-        MBIST_CONTROL: data_shift <= {31'd0, mbist_run};
-        MBIST_STATUS:  data_shift <= {16'd0, done_sync ? mbist_status[15:4] : 12'd0, status_sync};
-        default:       data_shift <= 32'd0;
-      endcase
-    end else if (state == SHIFT_DR) begin
-      case (instruction)
-        IDCODE:       data_shift <= {tdi, data_shift[31:1]};
-        MBIST_STATUS: data_shift <= {16'd0, tdi, data_shift[15:1]};
-        default:      data_shift <= {31'd0, tdi};
-      endcase
+    if (capture_dr || shift_dr) begin
+      data_shift <= shift_dr ? shift_value : capture_value;
     end
   end
 
@@ -127,10 +149,8 @@ module clc_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_run <= 1'b0;
-    end else if (state == TEST_LOGIC_RESET) begin
-      mbist_run <= 1'b0;
-    end else if (state == UPDATE_DR && instruction == MBIST_CONTROL) begin
-      mbist_run <= data_shift[0];
+    end else if (logic_reset || update_run) begin
+      mbist_run <= update_run && data_shift[0];
     end
   end
 
