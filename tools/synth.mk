@@ -41,10 +41,14 @@ $(EQCHECK_DIR)/synth/in/reference.v: $(EQCHECK_DIR)/reference.sha256
 	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(LIB_SS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
 	  --findings $@.findings -o $@ $(RTL) > $(@D)/reference.log 2>&1 || { cat $(@D)/reference.log; exit 1; }
 
-# An x in the reference (a read past the end of an array, say) may take any
-# value in the netlist, so a reference whose findings name one is compared
-# with golden_x: dont_care. $(call golden_x,FINDINGS) gives the setting.
-golden_x = $(if $(shell grep -lE '^(x|undriven|full_case|parallel_case) ' $(1)),dont_care,free)
+# The proofs run with golden_x: free, so the netlist has to agree whatever
+# an x of the reference holds. A reference whose findings name an x, an
+# undriven net or a case pragma stops the proof instead of weakening it.
+# $(call unknowns_stop,FINDINGS) prints such findings and fails.
+define unknowns_stop
+	@if grep -E '^(x|undriven|full_case|parallel_case) ' $(1); then \
+	  echo "equivalence: FAIL, the reference holds unknowns (findings in $(1))"; exit 1; fi
+endef
 
 # Job for the checker: $(call eqcheck_job,HINTS,GOLDEN_X)
 define eqcheck_job
@@ -79,8 +83,8 @@ $(EQCHECK_DIR)/synth.pass: $(EQCHECK_DIR)/synth.sha256
 	@rm -rf $(EQCHECK_DIR)/synth/in/stages
 	@cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/synth/in/netlist.v
 	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/synth/in/stages
-	@grep -E '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/synth/in/reference.v.findings || true
-	$(file >$(EQCHECK_DIR)/synth/job.yaml,$(call eqcheck_job,'in/stages',$(call golden_x,$(EQCHECK_DIR)/synth/in/reference.v.findings)))
+	$(call unknowns_stop,$(EQCHECK_DIR)/synth/in/reference.v.findings)
+	$(file >$(EQCHECK_DIR)/synth/job.yaml,$(call eqcheck_job,'in/stages',free))
 	@cd -P $(EQCHECK_DIR)/synth && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL, exit $$status"; exit 1; fi
@@ -115,8 +119,8 @@ $(EQCHECK_DIR)/layout.pass: $(EQCHECK_DIR)/layout.sha256
 	@echo "equivalence: $(LAYOUT_DB) against the RTL"
 	@rm -rf $(EQCHECK_DIR)/layout/in/stages
 	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/layout/in/stages
-	@grep -E '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/layout/in/reference.v.findings || true
-	$(file >$(EQCHECK_DIR)/layout/job.yaml,$(call eqcheck_job,'in/stages',$(call golden_x,$(EQCHECK_DIR)/layout/in/reference.v.findings)))
+	$(call unknowns_stop,$(EQCHECK_DIR)/layout/in/reference.v.findings)
+	$(file >$(EQCHECK_DIR)/layout/job.yaml,$(call eqcheck_job,'in/stages',free))
 	@cd -P $(EQCHECK_DIR)/layout && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL, exit $$status"; exit 1; fi
