@@ -8,26 +8,34 @@
 # both scan clocks and must not take a crossing bound from its own input
 # delay.
 
+# Registers in the kept units are named through the unit in synthesis and
+# by their flat names in the layout
+if {[llength [get_cells -quiet u_ring_bridge]]} {
+  set unit /
+} else {
+  set unit .
+}
+
 # The ring bridge crosses with a four-phase handshake through two-flop
 # synchronizers, and its address, write data, read data and status are held
 # while the request or acknowledge is raised. Bound each direction so that
 # the held buses settle within one core period of the strobe.
-set ring_request [get_cells {u_ring_bridge.ring_request* u_ring_bridge.ring_address* u_ring_bridge.ring_write*}]
-set core_access [get_cells {u_ring_bridge.u_request_sync.meta* u_ring_bridge.access_address* u_ring_bridge.access_write*}]
+set ring_request [get_cells [list u_ring_bridge${unit}ring_request* u_ring_bridge${unit}ring_address* u_ring_bridge${unit}ring_write*]]
+set core_access [get_cells [list u_ring_bridge${unit}u_request_sync.meta* u_ring_bridge${unit}access_address* u_ring_bridge${unit}access_write*]]
 set_max_delay 1250 -ignore_clock_latency -from $ring_request -to $core_access
 # Cut hold, since the handshake orders every capture
 set_false_path -hold -from $ring_request -to $core_access
 
 # Bound the acknowledge, read data and status on their way back to the ring
-set core_response [get_cells {u_ring_bridge.core_acknowledge* u_ring_bridge.core_read_data* u_ring_bridge.core_error*}]
-set ring_response [get_cells {u_ring_bridge.u_acknowledge_sync.meta* u_ring_bridge.response_read_data* u_ring_bridge.response_error*}]
+set core_response [get_cells [list u_ring_bridge${unit}core_acknowledge* u_ring_bridge${unit}core_read_data* u_ring_bridge${unit}core_error*]]
+set ring_response [get_cells [list u_ring_bridge${unit}u_acknowledge_sync.meta* u_ring_bridge${unit}response_read_data* u_ring_bridge${unit}response_error*]]
 set_max_delay 1250 -ignore_clock_latency -from $core_response -to $ring_response
 # Cut hold on the way back for the same reason
 set_false_path -hold -from $core_response -to $ring_response
 
 # The MBIST run level enters clk through a synchronizer. Bound it to one
 # core period.
-set run_level [get_cells {u_tap.mbist_run*}]
+set run_level [get_cells u_tap${unit}mbist_run*]
 set run_sync [get_cells {u_run_sync.meta*}]
 set_max_delay 1250 -ignore_clock_latency -from $run_level -to $run_sync
 # Cut hold on the run level, which is a synchronized level
@@ -36,8 +44,8 @@ set_false_path -hold -from $run_level -to $run_sync
 # The MBIST status levels return through a synchronizer into tck, and the
 # sticky fail bits are held as data that the synchronized done bit
 # qualifies. Bound both to one core period.
-set mbist_status [get_cells {u_mbist.done* u_mbist.busy* u_mbist.not_started* u_mbist.aborted* *.u_sram.u_test.fail*}]
-set tap_capture [get_cells {u_tap.u_status_sync.meta* u_tap.data_shift*}]
+set mbist_status [get_cells [list u_mbist${unit}done* u_mbist${unit}busy* u_mbist${unit}not_started* u_mbist${unit}aborted* g_*${unit}u_sram.u_test.fail*]]
+set tap_capture [get_cells [list u_tap${unit}u_status_sync.meta* u_tap${unit}data_shift*]]
 set_max_delay 1250 -ignore_clock_latency -from $mbist_status -to $tap_capture
 # Cut hold on the status, which only done qualifies
 set_false_path -hold -from $mbist_status -to $tap_capture
@@ -81,7 +89,7 @@ if {$sdc_mode eq "shift"} {
 
 # The node number is a strap that is tied on the die and never changes
 # while the ring runs. Bound it like an asynchronous input.
-set node_id [get_cells {u_ring_node.node_id*}]
+set node_id [get_cells u_ring_node${unit}node_id*]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_node_id*] -to $node_id
 # Cut hold on the strap
 set_false_path -hold -from [get_ports ring_node_id*] -to $node_id
