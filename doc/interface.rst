@@ -231,6 +231,28 @@ Port timing budgets outside the block, in functional mode:
    * - test access port and scan ports
      - 40% of their clock period
 
+Register file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank and each plane queue runs on its own gated copy of ``clk``, and
+its register file takes that gated clock. The clock of a bank runs in a
+cycle in which a crossbar lane carries a request for the bank, a request
+waits in its conflict queue or is being updated, a credit message or a
+refund of the bank is on its way, or the collector returns a message
+place to it. The clock of a plane queue runs while the queue holds a
+message (in its output register, its buffer or its register file, or as a
+read in flight), in the cycle in which a message arrives, and in the cycle
+after a message leaves. Every gate is also open while the core is in
+reset, while the VOQ table is being cleared, while MBIST holds the ports,
+for a sticky fail clear, and while ``scan_en`` is 1.
+
+Once the grant and status ports have been idle and every credit message
+has left, with no MBIST run, no reset and no table clear, every register
+file clock stops within 16 cycles of ``clk`` and stays stopped until the
+next grant or status is accepted. The grid is sized from the sustained
+workload's activity, so a clock that runs on while its register file is
+idle is a fault even though no output shows it.
+
 Valid and ready
 ---------------
 
