@@ -11,7 +11,7 @@ cycle at 800 MHz. Credit messages leave on the south edge through four
 plane queues, one for each fabric plane.
 
 The block is one flat level, ``westport_clc``, built in ASAP7 as a strip of
-about 318 x 64 um with twelve SRAM macros. What you see at its ports and in
+334.80 x 66.96 um with twelve SRAM macros. What you see at its ports and in
 its registers is specified in *WESTPORT-CLC interface*, which governs
 wherever it is more precise than this plan.
 
@@ -447,8 +447,12 @@ area after scan insertion, with taps and macros, over the core area.
 
 The planned die is therefore about 318 x 64 um. The first synthesis gives
 the real cell area, and the floorplan stage computes the outline from it.
-The later figures in this section and in `Power grid`_ that depend on the
-width are recomputed then.
+The first full layout came out at 334.80 x 66.96 um (22,418 um² of die,
+21,555 um² of core, 52.09% starting utilization; see `Measured at first
+synthesis`_ and the run record *First synthesis and the conflict queue
+depth*). That outline is frozen
+with the RTL, and the figures below that depend on the width are given for
+it, except where they are marked as planned.
 
 Macros
 ~~~~~~
@@ -474,13 +478,13 @@ Macros
 
 All macro pins are on M4 on one edge, and each macro faces the centre. Each
 bank's logic sits in the channel in front of its pin edge and below the
-macro. With four banks in about 129 um of each half, the bank macros stand at
-a pitch of about 32 um, which leaves a channel of about 24 um in front of
+macro. With four banks in about 137 um of each half, the bank macros stand at
+a pitch of about 34 um, which leaves a channel of about 25 um in front of
 each. The plane queue macros also need a channel in front of their pins.
 Dispatch, collector, plane selector, registers, bridge, ring node, test
 access port and MBIST fill the centre. No bank macro stands above a plane
-queue macro, because 33.6 um and 28 um of macro in a 64 um die would leave a
-gap of about 2 um, and the macro obstructions reach M4.
+queue macro, because 33.6 um and 28 um of macro in a 66.96 um die would
+leave a gap of about 3 um, and the macro obstructions reach M4.
 
 Pins
 ~~~~
@@ -554,19 +558,19 @@ The package places one row of bumps along the die's horizontal centre line
 at a 50 um pitch, alternating VDD and VSS. The row is centred, so the outer
 columns lie the same distance from each edge. A width W between 300 and
 350 um holds seven columns, with the outer ones (W - 300) / 2 from the
-edges. For W = 318 um the outer columns are 9 um from each edge.
+edges. For W = 334.80 um the outer columns are 17.4 um from each edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Column x (um)
-     - 9
-     - 59
-     - 109
-     - 159
-     - 209
-     - 259
-     - 309
+     - 17.4
+     - 67.4
+     - 117.4
+     - 167.4
+     - 217.4
+     - 267.4
+     - 317.4
    * - Rail
      - VDD
      - VSS
@@ -669,6 +673,14 @@ The end segments use the whole of M8, and M6 kept whole there is their only
 margin. Each um added to the die width adds half an um to each VSS open end,
 so you must recompute the split once the first synthesis fixes the width,
 from L = 50 + (W - 300) / 2 and j = I / W.
+
+The tables above and the estimate below are the plan at W = 318 um. At the
+frozen width of
+334.80 um the VSS open ends are 67.4 um long, and the floorplan stage
+draws 115 M8 straps: VSS and VDD take 86 and 29 in the end segments and 46
+and 69 between (run record *Power grid pitches and M8 split at
+placement*). The drop that this grid gives at the sustained run's power is
+in *WESTPORT-CLC power grid*.
 
 Down to the rails
 ~~~~~~~~~~~~~~~~~
