@@ -56,11 +56,14 @@ proc is_reset_flop {inst} {
 # End each chain on a flop that a reset sets and that is no synchronizer
 # input, so that scan_out is known after a functional reset and the
 # crossing check finds no chain ending on a first synchronizer stage.
+proc is_chain_end {flop clock} {
+  expr {[is_reset_flop $flop] && ![is_synchronizer_input $flop $clock]}
+}
+
 proc settle_chain_end {order clock} {
   set last [expr {[llength $order] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    set flop [lindex $order $index]
-    if {[is_reset_flop $flop] && ![is_synchronizer_input $flop $clock]} {
+    if {[is_chain_end [lindex $order $index] $clock]} {
       break
     }
   }
@@ -132,12 +135,53 @@ for {set index 0} {$index < $clk_chains} {incr index} {
 }
 set scan_in_order [lsort -integer -index 1 $scan_in_pins]
 
-set chains {}
+set bands {}
 set start 0
 for {set band 0} {$band < $clk_chains} {incr band} {
   set end [expr {($band + 1) * $total / $clk_chains}]
-  set members [lsort -real -index 1 [lrange $clk_flops $start [expr {$end - 1}]]]
+  lappend bands [lrange $clk_flops $start [expr {$end - 1}]]
   set start $end
+}
+
+# A band without a flop that can end its chain swaps its edge flop for the
+# nearest one that can in the band next to it, if that band has another
+proc chain_ends {members} {
+  lsearch -all [lmap member $members {is_chain_end [lindex $member 0] clk}] 1
+}
+
+for {set band 0} {$band < $clk_chains} {incr band} {
+  if {[llength [chain_ends [lindex $bands $band]]] > 0} {
+    continue
+  }
+  set swapped 0
+  foreach {neighbour near_end own_end} [list [expr {$band + 1}] 0 end [expr {$band - 1}] end 0] {
+    if {$neighbour < 0 || $neighbour >= $clk_chains} {
+      continue
+    }
+    set other [lindex $bands $neighbour]
+    set ends [chain_ends $other]
+    if {[llength $ends] < 2} {
+      continue
+    }
+    set take [lindex $ends $near_end]
+    set members [lindex $bands $band]
+    set give [lindex $members $own_end]
+    lset members $own_end [lindex $other $take]
+    lset other $take $give
+    lset bands $band $members
+    lset bands $neighbour $other
+    puts "scan stitch: band $band takes [[lindex $members $own_end 0] getName] from band $neighbour as its chain end"
+    set swapped 1
+    break
+  }
+  if {!$swapped} {
+    error "scan stitch: band $band and the bands next to it have no flop to spare that can end a chain"
+  }
+}
+
+set chains {}
+for {set band 0} {$band < $clk_chains} {incr band} {
+  set members [lsort -real -index 1 [lindex $bands $band]]
   set order [settle_chain_end [lmap member $members {lindex $member 0}] clk]
   dict set chains [lindex $scan_in_order $band 0] [list clk $order]
 }
