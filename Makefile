@@ -88,5 +88,6 @@ FORCE:
 
 -include tools/*.mk
 -include flow/flow.mk
+-include flow/timing.mk
 -include murphi/model.mk
 -include scripts/checks.mk
