@@ -12,12 +12,12 @@ endif
 
 VIEWS_DIR := $(BUILD)/views
 GDS := $(VIEWS_DIR)/$(TOP).gds
-VIEWS := $(GDS) $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+VIEWS := $(GDS) $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc .odb .def)
 
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_DIR=$(CURDIR)/flow \
   THREADS=$(THREADS) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) $(VIEWS_ENV)
 
-.PHONY: floorplan place place_checks layout_pictures ir check_floorplan cts route final gds views
+.PHONY: floorplan place place_checks layout_pictures ir check_floorplan cts route final gds views check_views
 
 floorplan: $(PNR_DIR)/6_pdn.odb
 place: $(PNR_DIR)/7_place.odb
@@ -123,21 +123,34 @@ $(GDS): $(PNR_DIR)/11_final.odb scripts/def_to_gds.py
 	  --allow-empty 'fakeregfile_.*' > $(VIEWS_DIR)/gds.log 2>&1 || { cat $(VIEWS_DIR)/gds.log; exit 1; }
 	@tail -2 $(VIEWS_DIR)/gds.log
 
-# Abstract, parasitics and constraints from the final database, then each
-# corner's timing model in a session of its own
-VIEWS_ENV = VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) MODEL_CORNER=$(MODEL_CORNER)
+# Abstract and constraints from the final database, then each corner's
+# parasitics and timing model in a session of its own
+VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) MODEL_CORNER=$(MODEL_CORNER)
 
-$(addprefix $(VIEWS_DIR)/$(TOP),.lef .spef _func.sdc _shift.sdc) &: $(PNR_DIR)/11_final.odb flow/views.tcl flow/corners.tcl $(SDC)
+$(addprefix $(VIEWS_DIR)/$(TOP),.lef _func.sdc _shift.sdc) &: $(PNR_DIR)/11_final.odb flow/views.tcl flow/corners.tcl $(SDC)
 	@mkdir -p $(VIEWS_DIR)
-	@echo "views: abstract, parasitics and constraints"
+	@echo "views: abstract and constraints"
 	$(call pnr_run,flow/views.tcl,$(VIEWS_DIR)/views.log)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_model.tcl flow/setup.tcl
-	@echo "views: timing model at $*"
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_model.tcl flow/setup.tcl
+	@echo "views: parasitics and timing model at $*"
 	$(call pnr_run,flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_$*.log)
 
-$(VIEWS_DIR)/$(TOP)_ss.lib: MODEL_CORNER = SS
-$(VIEWS_DIR)/$(TOP)_ff.lib: MODEL_CORNER = FF
+$(VIEWS_DIR)/$(TOP)_ss.%: MODEL_CORNER = SS
+$(VIEWS_DIR)/$(TOP)_ff.%: MODEL_CORNER = FF
 
 $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/11_final.odb
 	@cp $(PNR_DIR)/$(TOP).v $@
+
+# The routed database itself, with its DEF for tools that can't read it
+$(VIEWS_DIR)/$(TOP).odb: $(PNR_DIR)/11_final.odb
+	@cp $< $@
+
+$(VIEWS_DIR)/$(TOP).def: $(PNR_DIR)/11_final.odb
+	@cp $(PNR_DIR)/11_final.def $@
+
+# Hold the abstract's pins to the pin plan and the timing models' ports to
+# the port budgets
+check_views: $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib) scripts/check_views.py
+	@python3 scripts/check_views.py --lef $(VIEWS_DIR)/$(TOP).lef \
+	  --liberty $(VIEWS_DIR)/$(TOP)_ss.lib --liberty $(VIEWS_DIR)/$(TOP)_ff.lib

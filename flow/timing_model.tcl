@@ -1,16 +1,25 @@
-# Timing model of one corner
+# Parasitics and timing model of one corner
 
 source $::env(FLOW_DIR)/setup.tcl
 set corner $::env(MODEL_CORNER)
 set views $::env(VIEWS_DIR)
+set name westport_clc_[string tolower $corner]
 
 # Load one corner only, so that no other corner's delays enter the model
 read_views 0 $corner
 read_db $results/11_final.odb
-read_spef $views/westport_clc.spef
+source $platform/setRC.tcl
+
+# Extract the routed wires for this corner. ASAP7's rules hold a single RC
+# model, so the SS file (maximum RC) and the FF file (minimum RC) carry the
+# same values.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/$name.spef
+read_spef $views/$name.spef
+
+# Time the functional mode without driving cells and write the model
 set ::clock_tree_built 1
 read_sdc $results/timing_model.sdc
-
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name westport_clc_[string tolower $corner] $views/westport_clc_[string tolower $corner].lib
+write_timing_model -library_name $name $views/$name.lib

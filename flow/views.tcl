@@ -12,11 +12,12 @@ source $platform/setRC.tcl
 # Write the abstract with every used layer blocked over the die
 write_abstract_lef -bloat_occupied_layers $views/westport_clc.lef
 
-# Extract the routed wires. ASAP7 has one RC set, so one file serves every
-# corner.
+# Give the timer the routed wires, so that the port budgets refer to the
+# mean clock arrival as extracted. Each corner's SPEF file for the views is
+# written with its timing model.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/westport_clc.spef
-read_spef $views/westport_clc.spef
+write_spef $results/11_final.spef
+read_spef $results/11_final.spef
 
 # Write the constraints of both modes as they apply to the built trees
 set ::clock_tree_built 1

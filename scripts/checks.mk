@@ -15,7 +15,7 @@ SCAN_BENCH := tests/scan/scan_shift_tb.sv
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh)) design.json models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
 NETLIST_SIM := scripts/netlist_sim.py
 
-CHECKS := check_scan check_mbist_netlist check_xprop check_slvt check_clocks check_utilization
+CHECKS := check_scan check_mbist_netlist check_xprop check_slvt check_clocks check_utilization check_views
 
 .PHONY: checks check_netlist $(CHECKS)
 
