@@ -57,10 +57,10 @@ signoff: views ir $(MACRO_VIEWS)
 	exit $$status
 
 # The README's small picture of the routed layout, made from the final DEF
-doc/layout.png: $(BUILD)/pnr/11_final.odb flow/routed_picture.tcl
-	cd $(BUILD)/pnr && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  PICTURE_WIDTH=800 PICTURE_FILE=$(CURDIR)/$@ openroad -no_init -no_splash -exit \
-	  $(CURDIR)/flow/routed_picture.tcl > layout_picture.log 2>&1
+doc/layout.png: $(BUILD)/pnr/11_final.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(BUILD)/pnr/11_final.def $@ --width 800 --bumps $(BUILD)/pnr/bumps.txt \
+	  $(foreach lef,$(foreach flavour,R L SL,asap7sc7p5t_28_$(flavour)_1x_220121a) fakeregfile_128x64 fakeregfile_64x64,\
+	  --lef $(PLATFORM_DIR)/lef/$(lef).lef)
 
 # Drop maps of both rails from the last full sign-off run
 ir_maps:
