@@ -62,10 +62,15 @@ doc/layout.png: $(BUILD)/pnr/11_final.odb scripts/layout_picture.py
 	  $(foreach lef,$(foreach flavour,R L SL,asap7sc7p5t_28_$(flavour)_1x_220121a) fakeregfile_128x64 fakeregfile_64x64,\
 	  --lef $(PLATFORM_DIR)/lef/$(lef).lef)
 
-# Drop maps of both rails from the last full sign-off run
+# Drop maps of both rails at 1.25 times the workload's power, and the grid
+# plan's table of worst points, from a sign-off run. IR_RUN_NAME says in the
+# table which run that was.
+IR_RUN ?= build/signoff/westport_clc
+IR_RUN_NAME ?=
+
 ir_maps:
-	python3 scripts/ir_map.py build/signoff/westport_clc/ir/VDD.voltage.csv doc/ir_VDD.png --supply 0.7
-	python3 scripts/ir_map.py build/signoff/westport_clc/ir/VSS.voltage.csv doc/ir_VSS.png --supply 0
+	python3 scripts/ir_map.py $(IR_RUN) --out doc --table doc/power_grid.rst \
+	  --supply 0.7 --factor 1.25 --limit-mv 21 $(if $(IR_RUN_NAME),--run-name "$(IR_RUN_NAME)")
 
 # Count cells by unit and hold the SLVT share to 35%
 cells: $(SYNTH_HIER_NETLIST)

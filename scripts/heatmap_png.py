@@ -25,6 +25,63 @@ def colour(values):
     return out.astype(np.uint8)
 
 
+# Glyphs of 5 x 7 pixels for map labels, one row after another
+GLYPHS = {
+    " ": ".....|.....|.....|.....|.....|.....|.....",
+    "0": ".###.|#...#|#..##|#.#.#|##..#|#...#|.###.",
+    "1": "..#..|.##..|..#..|..#..|..#..|..#..|.###.",
+    "2": ".###.|#...#|....#|...#.|..#..|.#...|#####",
+    "3": "####.|....#|....#|.###.|....#|....#|####.",
+    "4": "...#.|..##.|.#.#.|#..#.|#####|...#.|...#.",
+    "5": "#####|#....|####.|....#|....#|#...#|.###.",
+    "6": "..##.|.#...|#....|####.|#...#|#...#|.###.",
+    "7": "#####|....#|...#.|..#..|.#...|.#...|.#...",
+    "8": ".###.|#...#|#...#|.###.|#...#|#...#|.###.",
+    "9": ".###.|#...#|#...#|.####|....#|...#.|.##..",
+    ".": ".....|.....|.....|.....|.....|.##..|.##..",
+    "(": "...#.|..#..|.#...|.#...|.#...|..#..|...#.",
+    ")": ".#...|..#..|...#.|...#.|...#.|..#..|.#...",
+    "D": "####.|#...#|#...#|#...#|#...#|#...#|####.",
+    "S": ".####|#....|#....|.###.|....#|....#|####.",
+    "V": "#...#|#...#|#...#|#...#|#...#|.#.#.|..#..",
+    "a": ".....|.....|.###.|....#|.####|#...#|.####",
+    "d": "....#|....#|.##.#|#..##|#...#|#...#|.####",
+    "e": ".....|.....|.###.|#...#|#####|#....|.###.",
+    "i": "..#..|.....|.##..|..#..|..#..|..#..|.###.",
+    "k": "#....|#....|#..#.|#.#..|##...|#.#..|#..#.",
+    "l": ".##..|..#..|..#..|..#..|..#..|..#..|.###.",
+    "m": ".....|.....|##.#.|#.#.#|#.#.#|#.#.#|#.#.#",
+    "o": ".....|.....|.###.|#...#|#...#|#...#|.###.",
+    "p": ".....|.....|####.|#...#|####.|#....|#....",
+    "r": ".....|.....|#.##.|##..#|#....|#....|#....",
+    "t": ".#...|.#...|###..|.#...|.#...|.#..#|..##.",
+    "w": ".....|.....|#...#|#...#|#.#.#|#.#.#|.#.#.",
+    "x": ".....|.....|#...#|.#.#.|..#..|.#.#.|#...#",
+}
+
+
+def text_width(text, size):
+    return len(text) * 6 * size - size
+
+
+def draw_text(pixels, left, top, text, size=2, rgb=(0, 0, 0)):
+    # Stamp each glyph at size pixels a dot, one column apart
+    for index, character in enumerate(text):
+        rows = GLYPHS[character].split("|")
+        for row, line in enumerate(rows):
+            for column, dot in enumerate(line):
+                if dot == "#":
+                    y = top + row * size
+                    x = left + (index * 6 + column) * size
+                    pixels[y:y + size, x:x + size] = rgb
+
+
+def colour_bar(length, thickness, full_scale):
+    # Draw a ramp from 0 to full_scale percent, left to right
+    ramp = np.linspace(0.0, full_scale, length)
+    return colour(np.tile(ramp, (thickness, 1)))
+
+
 def write_png(path, pixels):
     height, width, _ = pixels.shape
     rows = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
@@ -45,6 +102,8 @@ def macro_boxes(def_path):
     boxes = []
     with open(def_path) as stream:
         for line in stream:
+            if line.startswith("END COMPONENTS"):
+                break
             match = re.search(r"- \S+ (fakeregfile_\w+) \+ \w+ \( (\d+) (\d+) \)", line)
             if match:
                 width, height = sizes[match.group(1)]
