@@ -1,8 +1,9 @@
 WESTPORT-CLC integration notes
 ==============================
 
-WESTPORT-CLC is a flat hard block, a strip of about 318 x 64 um in ASAP7,
-that you place between the egress schedulers to the north and the fabric
+WESTPORT-CLC is a flat hard block in ASAP7 with an outline of 334.80 x
+66.96 um (22,418 um² die, 21,555 um² core, 52.09% starting utilization),
+which you place between the egress schedulers to the north and the fabric
 interface to the south. The chip carries two of them, one for each egress
 pipeline. Each serves 16 egress ports, takes two grants and two flow status
 messages per cycle at 800 MHz, and sends credit messages on four planes.
@@ -133,39 +134,228 @@ M8 and M9 carry only power, and the block's signals use M1 to M7. No chip
 signal can pass over the block, so route to its pins at the edges.
 
 Static drop within the block is at most 3% per rail at 1.25 times the peak
-workload's power (16.8 mV at the workload's power, 73.9 mW in the full
-sign-off run, an estimate), measured from the bump landings. The block
-uses 14.3 mV of it on VSS and 10.9 mV on VDD (*WESTPORT-CLC power grid*). The drop in the package and
-bumps above the landings adds to it, so the chip's share must be budgeted
-on top of the block's.
+workload's power (16.8 mV at the workload's power), measured from the bump
+landings. The second full sign-off run (*Full sign-off*) measured 14.3 mV
+on VSS and 10.9 mV on VDD at the workload's 73.9 mW, an estimate
+(*WESTPORT-CLC power grid*). The drop in the package and bumps above the
+landings adds to it, so the chip's share must be budgeted on top of the
+block's.
 
 Hand-off views
 --------------
 
-``make views`` builds these views from the routed database into
-``build/westport_clc/views/``.
+``make views`` writes these files from the routed database into
+``build/westport_clc/views/``, with the timing reports below. ``make
+check_views`` holds the abstract to the pin plan and the timing models to
+the port budgets, and runs among the project checks of ``make signoff``.
+The
+timing models and the parasitics are each written in a session that has
+loaded one corner alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - File
+     - Corner or mode
+     - What you do with it
+   * - ``westport_clc.gds``
+     - all
+     - Merge it into the chip's GDS. The kit's register files have no
+       layout and appear as empty cells, which you replace by the layout of
+       the memories.
+   * - ``westport_clc.lef``
+     - all
+     - Place and route the chip around the block. It gives the outline,
+       the signal pins on M4 and M5 at the edges, VDD and VSS on M9, and
+       every layer that the block uses as blocked over the die.
+   * - ``westport_clc_ss.lib``
+     - SS, 0.63 V, 100 C, functional
+     - Time setup at the block's ports in the chip.
+   * - ``westport_clc_ff.lib``
+     - FF, 0.77 V, 25 C, functional
+     - Time hold at the block's ports in the chip.
+   * - ``westport_clc.v``
+     - all
+     - Simulate the chip at gate level, run LVS and time the chip flat. The
+       scan chains are stitched.
+   * - ``westport_clc_ss.spef``
+     - SS, maximum RC
+     - Time the chip flat at the slow corner, with the netlist.
+   * - ``westport_clc_ff.spef``
+     - FF, minimum RC
+     - Time the chip flat at the fast corner. ASAP7's extraction rules
+       hold one model, so both files carry the same values.
+   * - ``westport_clc_func.sdc``
+     - functional
+     - Read the block's own constraints in flat timing. Port budgets name a
+       register clock pin at the mean clock arrival as reference.
+   * - ``westport_clc_shift.sdc``
+     - scan shift
+     - The same for scan shift, which the timing models do not cover.
+   * - ``westport_clc.odb``
+     - all
+     - Open the routed database in the router for an ECO.
+   * - ``westport_clc.def``
+     - all
+     - The routed layout for tools that can't read the database, such as
+       sign-off.
+
+The timing models carry the 5% derates of the constraints but no clock
+uncertainty, and they were written without the driving cells of the
+constraints, which would otherwise count the driver into every arc. Each
+clock pin gives its tree's least and greatest delay as
+``min_clock_tree_path`` and ``max_clock_tree_path``. For ``clk`` at a
+30 ps transition these are 172 and 218 ps at SS and 108 and 139 ps at FF.
+
+Timing reports
+--------------
+
+``make timing_reports`` times the routed database at the slow corner (SS,
+0.63 V, 100 C, maximum RC) and the fast corner (FF, 0.77 V, 25 C, minimum
+RC) in the functional and the scan shift mode, one session for each, and
+``make views`` builds the reports too. Each session loads only its own
+corner, reads that corner's SPEF from the views and the mode's constraints
+with the clock trees propagated, so the derates, uncertainty and port
+budgets are those of sign-off. The files are in
+``build/westport_clc/views/timing/``, where MODE is ``func`` or ``shift``
+and CORNER is ``SS`` or ``FF``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the routed block. The kit's fakeregfile macros have no layout, so
-       they appear as empty cells, to be replaced by the layout of the
-       memories.
-   * - LEF
-     - outline, signal pins, routing obstructions, and the VDD and VSS pins
-       on M9
-   * - Liberty
-     - timing model at the slow and the fast corner, one file each
-   * - netlist
-     - the final Verilog netlist, with the scan chains stitched
-   * - SPEF
-     - the routed block's parasitics. ASAP7 has one RC set, so one file
-       serves all corners.
-   * - SDC
-     - the block's constraints for the functional and the scan shift mode
+   * - ``summary.txt``
+     - one row for each mode and corner: worst setup slack, setup TNS and
+       failing endpoints, then the same for hold, in ps
+   * - ``MODE_CORNER_summary.rpt``
+     - the same figures for each capturing clock with its number of timed
+       endpoints, and the worst slew, capacitance and fanout slack
+   * - ``MODE_CORNER_setup.rpt``, ``MODE_CORNER_hold.rpt``
+     - the five worst paths captured by each clock, crossings included,
+       with the clock paths expanded
+   * - ``MODE_CORNER_ports.rpt``
+     - the three worst setup and hold paths from the inputs and to the
+       outputs of each port group: grant, status, congestion, credit, ring,
+       test access port, scan and reset
+   * - ``MODE_CORNER_electrical.rpt``
+     - the worst pin of the slew, capacitance and fanout checks, then every
+       pin over its limit
+
+The electrical checks release ``test_mode`` and ``scan_en``, because the
+nets behind them switch when the mode changes. Paths through the register
+files rest on their typical-only views and are estimates. The router's
+extraction reads about 9% more wire capacitance than sign-off's, so these
+reports give setup slack a few ps below sign-off's (see the run record
+*Timing reports against sign-off*).
+
+Port timing of the views
+------------------------
+
+The port budgets count from the mean arrival of the clock at the block's
+registers, and the Liberty arcs count from the clock pin. ``make
+check_views`` therefore adds the clock tree delay to each setup time and
+takes it off each clock-to-output time. The mean arrival lies between the
+least and the greatest tree delay of the model, and the check takes
+whichever of the two leaves the block less time. The clock uncertainty is
+taken off the period, because sign-off applies it on top of each budget,
+and the budget's minimum delay outside is 0. A port then meets its budget
+when all of these hold:
+
+- The required input time, the period less the uncertainty, the setup
+  time and the greatest tree delay, is at least the budget.
+- The output time, the clock-to-output time less the least tree delay, is
+  at most the period less the uncertainty and the budget.
+- An input's hold time is at most the least tree delay less the hold
+  uncertainty.
+- An output's earliest clock-to-output time, less the greatest tree delay,
+  is at least the hold uncertainty.
+
+The tables are read at a 30 ps transition on the clock pins and 20 ps on
+the data pins, about what the BUFx4_ASAP7_75t_R driver of sign-off gives
+at SS, and at a 5 fF load on each output. The table below comes from the
+views that ``make views`` wrote from the routed database of commit
+e437b87. The margin is the required input time less the budget, or the
+output time's limit less the output time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Budget (ps)
+     - Required input time or output time at SS (ps)
+     - Margin at SS (ps)
+     - Hold margin at FF (ps)
+   * - grant inputs
+     - 500
+     - 913.3
+     - 413.3
+     - 16.3
+   * - grant ready
+     - 500
+     - 436.2
+     - 273.8
+     - 125.2
+   * - status inputs
+     - 560
+     - 944.2
+     - 384.2
+     - 31.9
+   * - status ready
+     - 560
+     - 379.5
+     - 270.5
+     - 83.9
+   * - ``plane_congestion``
+     - 680
+     - 959.8
+     - 279.8
+     - 34.4
+   * - credit outputs
+     - 625
+     - 355.1
+     - 229.9
+     - 31.2
+   * - credit ready
+     - 625
+     - 708.6
+     - 83.6
+     - 20.4
+   * - ring inputs
+     - 4,000
+     - 9,826.6
+     - 5,826.6
+     - 15.8
+   * - ring outputs
+     - 4,000
+     - 548.7
+     - 5,411.3
+     - 180.9
+
+The check holds the test access port and scan pins to 40% of their clock
+period in the same way. Their smallest margin at SS is 225.1 ps
+(``scan_out`` on ``clk``) and their smallest hold margin at FF 15.3 ps
+(``scan_in[15]``). The credit ready inputs have the least margin, because
+each must steer its plane queue's output buffer within the cycle. The
+second full sign-off run (*Full sign-off*) timed that path flat on its own
+layout with 103.8 ps of slack. The check gives less mainly because it
+takes the greatest tree delay where sign-off takes the mean.
+
+The same check holds the LEF to the pin plan (*WESTPORT-CLC design plan*,
+section Pins). Every pin must touch only its own edge, north and south
+pins lie on M5 within 50 um of the edge's centre, west and east pins lie
+on M4 below the bank macros, and ``clk`` lies within 0.5 um of the centre
+of the north edge. Each edge must carry the plan's number of pins, VDD and
+VSS must lie on M9 alone, and the LEF and both models must have the same
+ports. Every port other than the clocks, the resets, ``ring_node_id``,
+``test_mode`` and ``scan_en``, which crossing bounds and case analysis
+time, must have a budget. A missing file, section or arc fails the check.
+
+On those views ``make check_views`` passed. A LEF with one grant pin moved
+to the south edge, and a Liberty with 200 ps added to the setup time of
+``credit1_ready``, each failed it. No chip-level timing run has read the
+models yet.
 
 Scan and test access
 --------------------
