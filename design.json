@@ -60,6 +60,7 @@
   "bench": {
     "top": "westport_clc_tb",
     "files": [
+      "tb/clc_tb_clock_pkg.sv",
       "tb/clc_tb_pkg.sv",
       "tb/clc_tb_traffic.sv",
       "tb/clc_tb_ring.sv",

@@ -58,6 +58,11 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Record each clock edge for the testbench's idle clock check
+  initial clc_tb_clock_pkg::add_register_file($sformatf("%m"));
+
+  always @(posedge rclk) clc_tb_clock_pkg::count_clock_edge($sformatf("%m"));
+
   // write the masked bits
   always_ff @(posedge wclk) begin
     if (wen_in) begin

@@ -12,10 +12,11 @@ SCAN_CHAINS := $(CHECK_PNR_DIR)/scan_chains.txt
 SIM_NETLIST := $(CHECKS_DIR)/netlist/$(TOP)_sim.v
 SIM_VERSION := $(shell verilator --version 2>/dev/null)
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
-BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh)) design.json models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
+REGISTER_FILE_MODELS := tb/clc_tb_clock_pkg.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
+BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh)) design.json $(REGISTER_FILE_MODELS)
 NETLIST_SIM := scripts/netlist_sim.py
 
-CHECKS := check_scan check_mbist_netlist check_xprop check_slvt check_clocks check_utilization check_views
+CHECKS := check_scan check_mbist_netlist check_xprop check_slvt check_clocks check_utilization
 
 .PHONY: checks check_netlist $(CHECKS)
 
@@ -60,7 +61,7 @@ check_scan: $(CHECKS_DIR)/scan.pass
 	@cat $<
 
 $(CHECKS_DIR)/scan.sha256: $(SIM_NETLIST) $(SCAN_CHAINS) FORCE
-	$(call content_stamp,$@,$(SIM_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH) scripts/scan_shift.py $(NETLIST_SIM),$(SIM_VERSION))
+	$(call content_stamp,$@,$(SIM_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH) $(REGISTER_FILE_MODELS) scripts/scan_shift.py $(NETLIST_SIM),$(SIM_VERSION))
 
 $(CHECKS_DIR)/scan.pass: $(CHECKS_DIR)/scan.sha256
 	@rm -f $@

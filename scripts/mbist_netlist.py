@@ -38,7 +38,8 @@ def main():
         options = [f"+incdir+{folder}" for folder in bench["inc"]]
         if bench.get("timescale"):
             options += ["--timescale", bench["timescale"]]
-        sources = [args.netlist, *netlist_sim.cell_models(), *netlist_sim.REGISTER_FILE_MODELS, *bench["files"]]
+        bench_files = [path for path in bench["files"] if path not in netlist_sim.REGISTER_FILE_MODELS]
+        sources = [args.netlist, *netlist_sim.cell_models(), *netlist_sim.REGISTER_FILE_MODELS, *bench_files]
         binary = netlist_sim.build(bench["top"], sources, os.path.join(args.out, "model"),
                                    args.threads, args.build_timeout, options)
     except (OSError, KeyError, IndexError, ValueError, netlist_sim.SimulationError) as error:

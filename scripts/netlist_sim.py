@@ -12,7 +12,9 @@ import time
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELL_MODEL_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell")
-REGISTER_FILE_MODELS = ["models/fakeregfile_128x64.sv", "models/fakeregfile_64x64.sv"]
+# The register file models count their clock edges in a testbench package,
+# which is compiled ahead of them
+REGISTER_FILE_MODELS = ["tb/clc_tb_clock_pkg.sv", "models/fakeregfile_128x64.sv", "models/fakeregfile_64x64.sv"]
 FLAVOUR = re.compile(r"_ASAP7_75t_(?:L|SL)\b")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(", re.M)
 

@@ -481,6 +481,64 @@ module westport_clc_tb;
       $display("%s: MBIST_STATUS %04h", where, value);
   endfunction
 
+  // Register file clocks
+
+  function automatic bit quiet_cycle();
+    return traffic.idle() && !ring.busy() && traffic.ready_low_run == 0 && rst_n === 1'b1;
+  endfunction
+
+  // Count every register file clock edge over a window that starts 16 cycles
+  // after the last accepted request or credit message, and fail each clock that ran
+  task automatic check_idle_clocks(string where);
+    longint edges_before[string];
+    longint ran;
+    int quiet;
+    int waited;
+    bit disturbed;
+    int window;
+    window = 64;
+
+    // Wait for the ports and the ring to settle
+    quiet = 0;
+    waited = 0;
+    while (quiet <= 16 && waited < 20000) begin
+      @(negedge clk);
+      quiet = quiet_cycle() ? quiet + 1 : 0;
+      waited++;
+    end
+    if (quiet <= 16) begin
+      traffic.report_drain(where, waited);
+      bench_error($sformatf("%s: no quiet window for the register file clock check in %0d cycles", where, waited));
+      return;
+    end
+
+    // Take the edge counts at the start of the window
+    edges_before = clc_tb_clock_pkg::clock_edges;
+    if (edges_before.num() != BANKS + PLANES)
+      bench_error($sformatf("%s: clock edges recorded for %0d register files, expected %0d", where,
+                            edges_before.num(), BANKS + PLANES));
+    foreach (edges_before[name])
+      if (edges_before[name] == 0)
+        bench_error($sformatf("%s: no clock edge ever recorded for register file %s", where, name));
+
+    disturbed = 0;
+    repeat (window) begin
+      @(negedge clk);
+      if (!quiet_cycle()) disturbed = 1;
+    end
+    if (disturbed) bench_error($sformatf("%s: traffic, a ring access or a reset fell into the idle clock window", where));
+
+    // Compare each register file's count
+    foreach (edges_before[name]) begin
+      ran = clc_tb_clock_pkg::clock_edges[name] - edges_before[name];
+      if (ran != 0)
+        bench_error($sformatf("%s: the clock of register file %s ran %0d times in %0d idle cycles", where, name, ran,
+                              window));
+    end
+    $display("%s: %0d register file clocks stopped over %0d idle cycles at %0.1f ns", where, edges_before.num(), window,
+             now_ns());
+  endtask
+
   // Tests
 
   task automatic test_sustained();
@@ -514,7 +572,7 @@ module westport_clc_tb;
     $display("FIGURE updates_per_cycle %0.3f", rate);
     if (rate < 3.96) bench_error($sformatf("sustained rate %0.3f updates per cycle is below 3.96", rate));
 
-    traffic.drain("sustained");
+    check_idle_clocks("sustained");
     $display("sustained: %0d requests, %0d grants passed, %0d refused", traffic.accepted_requests,
              traffic.model.grants_passed, traffic.model.grants_refused);
     check_registers("sustained");
@@ -529,7 +587,7 @@ module westport_clc_tb;
     for (int i = 0; i < 32; i++) begin
       voq = voq_in_bank(stimulus.voq(), i % BANKS);
       stimulus.send_grant(voq, stimulus.random.range(0, 200), (i % 2 == 1) ? LANE_GRANT1 : LANE_GRANT0);
-      traffic.drain("latency");
+      check_idle_clocks("latency");
     end
     if (traffic.latency_count != 32) bench_error($sformatf("latency: %0d of 32 grants measured", traffic.latency_count));
     if (traffic.latency_min != 8 || traffic.latency_max != 8)
@@ -564,7 +622,7 @@ module westport_clc_tb;
         @(negedge clk);
         stimulus.top_up(4, bank);
       end
-      traffic.drain("hotspot bank");
+      check_idle_clocks("hotspot bank");
     end
     read_holds(holds);
     if (holds == 0) bench_error("hotspot: no dispatch hold counted with every lane on one bank");
@@ -647,7 +705,7 @@ module westport_clc_tb;
     voq = stimulus.voq();
     for (int i = 0; i < 200; i++)
       stimulus.push_row(4'b0110, 32'h0, stimulus.random_status(voq ^ 12'h1, -3, 3, 10, 0), stimulus.grant(voq, 1), 32'h0);
-    traffic.drain("hotspot full rate");
+    check_idle_clocks("hotspot full rate");
     check_registers("hotspot");
   endtask
 
@@ -717,7 +775,7 @@ module westport_clc_tb;
       stimulus.push_row(4'b0101, word, 32'h0, stimulus.grant(voq, 6), 32'h0);
     end
     stimulus.push_row(4'b1111, with_parity(stimulus.status(voq, 9) | 32'h20), stimulus.status(voq, 7), stimulus.grant(voq, 1), stimulus.grant(voq, 1));
-    traffic.drain("ordering malformed");
+    check_idle_clocks("ordering malformed");
     if (traffic.model.status_malformed != 11)
       bench_error($sformatf("ordering: the model counted %0d malformed messages", traffic.model.status_malformed));
     check_registers("ordering");
@@ -857,7 +915,7 @@ module westport_clc_tb;
         bench_error($sformatf("planes: plane %0d sent %0d messages in 60 cycles of ready", p,
                               traffic.transferred[p] - sent_before[p]));
     end
-    traffic.drain("planes full");
+    check_idle_clocks("planes full");
 
     // Disable a plane holding messages
     $display("planes: disabling a plane that holds messages");
@@ -893,7 +951,7 @@ module westport_clc_tb;
     traffic.plane_forbidden = 4'b0000;
     write_register(REG_PLANE_ENABLE, 32'hF);
     write_register(REG_CONGESTION_WEIGHT, 4);
-    traffic.drain("planes none enabled");
+    check_idle_clocks("planes none enabled");
     check_registers("planes");
   endtask
 
@@ -971,7 +1029,7 @@ module westport_clc_tb;
     stimulus.send_grant(voq, 1000);
     stimulus.send_status(voq, 0, 0);
     stimulus.send_grant(voq, 2);
-    traffic.drain("saturation states");
+    check_idle_clocks("saturation states");
     if (traffic.model.saturations_low == 0 || traffic.model.saturations_high == 0)
       bench_error("saturation: the model saw no saturation");
     check_registers("saturation");
@@ -1152,7 +1210,7 @@ module westport_clc_tb;
       stimulus.top_up(2);
     end
     stimulus.clear_lanes();
-    traffic.drain("core reset mid-traffic");
+    check_idle_clocks("core reset mid-traffic");
     check_registers("core reset mid-traffic");
 
     // Reset at several phases (R6)
@@ -1350,7 +1408,7 @@ module westport_clc_tb;
     stimulus.send_grant(voq_b, 50);
     mbist_wait(value, "mbist pass");
     expect_mbist(value, 16'h0001, "mbist pass");
-    traffic.drain("mbist pass");
+    check_idle_clocks("mbist pass");
     if (traffic.clear_table_on_reopen) bench_error("mbist: ready never closed for the run");
     tap.instruction(IR_MBIST_CONTROL);
     tap.scan_dr(64'h0, 1, captured);
@@ -1485,7 +1543,7 @@ module westport_clc_tb;
     expect_mbist(value, 16'h0001, "mbist second pass");
     mbist_run_bit(0);
     stimulus.send_grant(voq_b, 9);
-    traffic.drain("mbist end");
+    check_idle_clocks("mbist end");
     check_registers("mbist");
   endtask
 
@@ -1553,7 +1611,7 @@ module westport_clc_tb;
       stimulus.clear_lanes();
       traffic.set_ready(100);
       traffic.congestion_change_percent = 0;
-      traffic.drain("random");
+      check_idle_clocks($sformatf("random phase %0d", phase));
       check_registers($sformatf("random phase %0d", phase));
     end
   endtask
