@@ -12,7 +12,7 @@ sources=(rtl/clc_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/clc_pkg.sv ] || sources+=("$file")
 done
-sources+=(models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv)
+sources+=(tb/clc_tb_clock_pkg.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv)
 sources+=("$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 sources+=(tb/clc_tb_pkg.sv tb/clc_tb_traffic.sv tb/clc_tb_ring.sv tb/clc_tb_tap.sv tb/westport_clc_tb.sv)
 

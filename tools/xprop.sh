@@ -44,13 +44,15 @@ rtl=(rtl/clc_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/clc_pkg.sv ] || rtl+=("$file")
 done
-rtl+=(models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv "$cell_models/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+rtl+=(tb/clc_tb_clock_pkg.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv)
+rtl+=("$cell_models/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 simulate rtl "${rtl[@]}" || failed="$failed rtl"
 
 # Layout netlist on the kit's cell models, without their timing
 if [ -n "$netlist" ]; then
   cells=("$cell_models"/asap7sc7p5t_*.v)
-  simulate netlist -nospecify "$netlist" "${cells[@]}" models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv \
+  simulate netlist -nospecify "$netlist" "${cells[@]}" tb/clc_tb_clock_pkg.sv \
+    models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv \
     || failed="$failed netlist"
 fi
 
