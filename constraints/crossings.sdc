@@ -60,24 +60,29 @@ set_input_delay 0 -clock tck [get_ports trst_n]
 set_input_delay 0 -clock clk -add_delay [get_ports trst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_node_id*]
 
+# A reset pin ends at flops and, through the forced clock enable, at the
+# enables of the clock gates
+set reset_endpoints [list {*}[all_registers] {*}[get_pins -hierarchical *u_icg/ENA]]
+
 # The core reset pin is asynchronous and reaches the core through its
-# synchronizer, or straight to every flop in test mode. Bound its skew.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers]
+# synchronizer, or straight to every flop and clock gate in test mode.
+# Bound its skew.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n] -to $reset_endpoints
 # Cut hold on the core reset pin
-set_false_path -hold -from [get_ports rst_n] -to [all_registers]
+set_false_path -hold -from [get_ports rst_n] -to $reset_endpoints
 
 # The ring reset pin is asynchronous and reaches synchronizers in ring_clk
 # and in clk. Bound its skew.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n] -to [all_registers]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n] -to $reset_endpoints
 # Cut hold on the ring reset pin
-set_false_path -hold -from [get_ports ring_rst_n] -to [all_registers]
+set_false_path -hold -from [get_ports ring_rst_n] -to $reset_endpoints
 
 # The test access port reset is asynchronous at the TAP flops, as IEEE
 # 1149.1 requires, and reaches the MBIST results through a synchronizer in
 # clk. Bound recovery and its skew.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports trst_n] -to [all_registers]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports trst_n] -to $reset_endpoints
 # Cut hold and removal on the test access port reset
-set_false_path -hold -from [get_ports trst_n] -to [all_registers]
+set_false_path -hold -from [get_ports trst_n] -to $reset_endpoints
 
 # In test mode the core reset synchronizer passes its pin straight
 # through, so rst_n reaches the ready and valid pins without a register.
