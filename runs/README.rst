@@ -4,9 +4,11 @@ Runs
 Every run that decided something is listed here, with a short record of
 its own in this folder. A run that failed is listed too.
 
-The RTL is frozen at commit 23df916, the RTL of the signed-off layout.
-After freeze an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL is frozen at commit 23df916. After freeze an RTL change needs a
+reason from a report, a review or a failing test. The one change since,
+at commit afe67b0, loads the test access port's registers and the MBIST
+settle counter from two-way selects, because the equivalence report showed
+an unknown value in their reference (*Equivalence with unknowns free*).
 
 At synthesis, WNS and TNS are timed at the slow corner (SS, 0.63 V, 100 C)
 in functional mode with ideal clocks and wires estimated by fan-out,
@@ -134,6 +136,33 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 8,697
      - Full sign-off
+   * - TAP and MBIST registers from two-way selects, exceptions narrowed to their registers
+     - placement, stopped in the scan stitch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Full sign-off
+   * - chain ends taken from the next band, test_mode nets repaired
+     - GDS and sign-off without the bench checks, sdc failed
+     - 75.1
+     - 0
+     - 8.9
+     - 0
+     - 0
+     - 8,523
+     - Full sign-off; Exceptions by mode and endpoint
+   * - closure run: reset bounds end at the clock gate enables too, from an empty build
+     - GDS and full sign-off, SIGNOFF PASS
+     - 75.1
+     - 0
+     - 8.9
+     - 0
+     - 0
+     - 8,523
+     - Full sign-off; Timing reports against sign-off
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

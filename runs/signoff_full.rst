@@ -164,3 +164,122 @@ The hold margin at FF is 8.6 ps, thin but positive in every mode. The
 register file timing rests on the kit's typical-only views with the 10%
 derate, and the power and drop on the specification's figures for the
 register files, so both are estimates.
+
+Closure run: SIGNOFF PASS with the outline goal
+-----------------------------------------------
+
+After the second run the limits gained the frozen outline as a goal
+(``die_area_um2`` at most 22,420), and four changes went in: the test
+access port and MBIST registers that left an unknown value in the
+equivalence reference (*Equivalence with unknowns free*), the exceptions
+narrowed to the mode and the registers of their reasons (*Exceptions by
+mode and endpoint*), a testbench check of register file clocks that run
+while idle, and the hand-off views and timing reports.
+
+The first layout of the new netlist stopped in the scan stitch at
+placement:
+
+.. code-block:: text
+
+   Error: place.tcl, 12 scan stitch: no flop of a clk chain is reset and free of synchronizer inputs
+
+The flops are cut into 15 bands by height, and each chain must end on a
+flop that a reset sets and that is no synchronizer input. The top band
+held no such flop. A band without one now swaps its edge flop for the
+nearest eligible flop of the next band that has another, which keeps the
+chains at 729 and 730 flops.
+
+The next layout was judged by sign-off without the testbench checks. It
+failed one item:
+
+.. code-block:: text
+
+   FAIL  sdc          21 of 22 items passed, 2017 s
+           fail input_delay/shift: rst_n: [-0.2032, -0.2032] ns against the mean clock arrival at SS (min at most 0, max at least 4)
+
+In scan shift ``rst_n`` reaches the enable of every clock gate through the
+forced clock enable. The narrowed reset bounds ended at registers alone,
+so those 24 paths were timed from the pin's zero input delay as if it were
+a port budget. The reset bounds and hold cuts now end at the flops and the
+clock gate enables. The same layout had moved the repair of the nets
+behind ``test_mode`` into global routing, where the timer had seen no slew
+on them (*Timing reports against sign-off*).
+
+The closure run (``make signoff SIGNOFF_FLAGS=--record`` from an empty
+build folder, commit cd4092b, four threads with eight for detailed
+routing) passed every check that applies, and wrote its figures to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, structure, placement, design, grid, lvs, crossings, equiv,
+         macros, routing, rtl, electrical, parasitics, slack, corners, power, bench,
+         coverage, ir, exceptions, constrained, clocks, sdc, gatesim, drc, mutants, goals
+   PASS  mutants      2 of 2 items passed, 2682 s
+           note: survivor 26 (all): rtl/clc_bank.sv:142: g_bank[7].u_bank.slot_request[52] inverted (Yosys's $dff, pin Q, bit 8 of 43)
+   PASS  goals        3 of 3 items passed
+           bench_updates_per_cycle 3.999 (at least 3.96)
+           bench_grant_latency_cycles 8 (at most 10)
+           die_area_um2 22418 (at most 22420)
+   figures: ... synth_cells=48956 die_area_um2=22418 core_area_um2=21555 cell_area_um2=8523
+            power_mw=73.798 period_ns=1.25 setup_slack_ns=0.075094 hold_slack_ns=0.008888
+   SIGNOFF PASS westport_clc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run (f3edf55)
+     - Closure run (cd4092b)
+   * - setup, func at SS, TT, FF (ps)
+     - 103.8, 262.6, 347.8
+     - 75.1, 248.9, 333.6
+   * - setup, shift at SS, TT, FF (ps)
+     - 440.0, 679.8, 813.0
+     - 370.3, 619.4, 765.8
+   * - hold, both modes at SS, TT, FF (ps)
+     - 33.3, 18.7, 8.6
+     - 23.8, 14.4, 8.9
+   * - synthesized cells
+     - 49,495
+     - 48,956
+   * - placed cells, final utilization
+     - 57,707, 55.6%
+     - 56,120, 54.8%
+   * - cell area (um2)
+     - 8,697
+     - 8,523
+   * - power (mW)
+     - 73.9
+     - 73.8
+   * - VDD drop at the workload's power
+     - 10.9 mV, 1.55%
+     - 10.8 mV, 1.54%
+   * - VSS drop at the workload's power
+     - 14.3 mV, 2.04%
+     - 14.2 mV, 2.03%
+   * - clock latency and skew of ``clk`` at SS (ps)
+     - 197, 24.7
+     - 203, 24.4
+   * - port registers from the mean clock arrival (ps)
+     - 16.7
+     - 9.6
+   * - exceptions, excepted endpoints
+     - 20, 2,826
+     - 20, 2,802
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+   * - lines and branches covered
+     - 99.5%, 95.3%
+     - 99.5%, 95.3%
+
+The worst functional path at SS is now the bank update of bank 1, from its
+register file's read data through the forward multiplexers, the 14-bit
+add and saturation and the merge to its write data (75.1 ps, an estimate,
+since it starts and ends at a typical-only view). The ``credit1_ready``
+path, the worst of the second run, has 83.6 ps in the hand-off timing
+reports of this layout. In shift mode the
+worst path is the 1,250 ps bound from ``rst_n`` to bank 0's clock gate
+enable. Setup fell by 29 ps at SS, within what a new synthesis and
+placement move. Every bar still holds.
