@@ -135,9 +135,9 @@ signal can pass over the block, so route to its pins at the edges.
 
 Static drop within the block is at most 3% per rail at 1.25 times the peak
 workload's power (16.8 mV at the workload's power), measured from the bump
-landings. The second full sign-off run (*Full sign-off*) measured 14.3 mV
-on VSS and 10.9 mV on VDD at the workload's 73.9 mW, an estimate
-(*WESTPORT-CLC power grid*). The drop in the package and bumps above the
+landings. The closure run (run record *Full sign-off*, commit cd4092b)
+measured 14.2 mV on VSS and 10.8 mV on VDD at the workload's 73.8 mW, an
+estimate (*WESTPORT-CLC power grid*). The drop in the package and bumps above the
 landings adds to it, so the chip's share must be budgeted on top of the
 block's.
 
@@ -206,7 +206,8 @@ uncertainty, and they were written without the driving cells of the
 constraints, which would otherwise count the driver into every arc. Each
 clock pin gives its tree's least and greatest delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. For ``clk`` at a
-30 ps transition these are 172 and 218 ps at SS and 108 and 139 ps at FF.
+30 ps transition these are 174 and 236 ps at SS and 110 and 143 ps at FF
+in the views of the closure run (commit cd4092b).
 
 Timing reports
 --------------
@@ -274,73 +275,73 @@ when all of these hold:
 
 The tables are read at a 30 ps transition on the clock pins and 20 ps on
 the data pins, about what the BUFx4_ASAP7_75t_R driver of sign-off gives
-at SS, and at a 5 fF load on each output. The table below comes from the
-views that ``make views`` wrote from the routed database of commit
-e437b87. The margin is the required input time less the budget, or the
-output time's limit less the output time.
+at SS, and at a 5 fF load on each output. The check prints, for each port
+group, the time that the block takes inside and the time that it leaves
+outside (the period less the uncertainty and the inside time), which must
+be at least the budget. The table below comes from the views of the
+closure run (commit cd4092b).
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
      - Budget (ps)
-     - Required input time or output time at SS (ps)
+     - Time left outside at SS (ps)
      - Margin at SS (ps)
      - Hold margin at FF (ps)
    * - grant inputs
      - 500
-     - 913.3
-     - 413.3
-     - 16.3
+     - 960.9
+     - 460.9
+     - 25.5
    * - grant ready
      - 500
-     - 436.2
-     - 273.8
-     - 125.2
+     - 752.3
+     - 252.3
+     - 112.5
    * - status inputs
      - 560
-     - 944.2
-     - 384.2
-     - 31.9
+     - 964.6
+     - 404.6
+     - 28.3
    * - status ready
      - 560
-     - 379.5
-     - 270.5
-     - 83.9
+     - 758.2
+     - 198.2
+     - 107.1
    * - ``plane_congestion``
      - 680
-     - 959.8
-     - 279.8
-     - 34.4
+     - 936.7
+     - 256.7
+     - 30.3
    * - credit outputs
      - 625
-     - 355.1
-     - 229.9
-     - 31.2
+     - 773.5
+     - 148.5
+     - 30.0
    * - credit ready
      - 625
-     - 708.6
-     - 83.6
-     - 20.4
+     - 681.3
+     - 56.3
+     - 29.0
    * - ring inputs
      - 4,000
-     - 9,826.6
-     - 5,826.6
-     - 15.8
+     - 9,834.1
+     - 5,834.1
+     - 16.0
    * - ring outputs
      - 4,000
-     - 548.7
-     - 5,411.3
-     - 180.9
+     - 9,129.7
+     - 5,129.7
+     - 228.4
 
 The check holds the test access port and scan pins to 40% of their clock
-period in the same way. Their smallest margin at SS is 225.1 ps
-(``scan_out`` on ``clk``) and their smallest hold margin at FF 15.3 ps
-(``scan_in[15]``). The credit ready inputs have the least margin, because
-each must steer its plane queue's output buffer within the cycle. The
-second full sign-off run (*Full sign-off*) timed that path flat on its own
-layout with 103.8 ps of slack. The check gives less mainly because it
-takes the greatest tree delay where sign-off takes the mean.
+period in the same way. Their smallest margin at SS is 325.7 ps
+(``scan_out`` on ``clk``) and their smallest hold margin at FF 18.4 ps
+(``scan_in[15]`` on ``ring_clk``). The credit ready inputs have the least
+margin, because each must steer its plane queue's output buffer within the
+cycle. The check takes the greatest tree delay of the model where
+sign-off takes the mean clock arrival, so it gives less than flat timing.
 
 The same check holds the LEF to the pin plan (*WESTPORT-CLC design plan*,
 section Pins). Every pin must touch only its own edge, north and south
@@ -352,10 +353,11 @@ ports. Every port other than the clocks, the resets, ``ring_node_id``,
 ``test_mode`` and ``scan_en``, which crossing bounds and case analysis
 time, must have a budget. A missing file, section or arc fails the check.
 
-On those views ``make check_views`` passed. A LEF with one grant pin moved
-to the south edge, and a Liberty with 200 ps added to the setup time of
-``credit1_ready``, each failed it. No chip-level timing run has read the
-models yet.
+On the views of the closure run ``make check_views`` passed. A LEF with
+one grant pin moved to the south edge, and a Liberty with 200 ps added to
+the setup time of ``credit1_ready``, each failed it (run record *Hand-off
+views and their check*). No chip-level timing run has read the models
+yet.
 
 Scan and test access
 --------------------

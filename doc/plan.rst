@@ -789,8 +789,10 @@ these.
    * - synthesized cells
      - 46,800 at depth 8
      - 45,210 at depth 8 and 48,557 at depth 10 (first synthesis); 49,495
-       at depth 10 on the RTL of the first full layout
-     - first synthesis, counted by unit (``make cells``)
+       at depth 10 on the RTL of the first full layout; 48,956 on the RTL
+       and constraints of the closure run (commit cd4092b)
+     - first synthesis, counted by unit (``make cells``), and the closure
+       run
    * - cell area after scan insertion, with taps
      - 7,300 um²
      - 8,045 um² (7,933 of cells with scan flops, 112 of taps)
@@ -803,6 +805,10 @@ these.
      - 8 planned, 9 on the cell estimate
      - 10, nearest 48,000 cells at the first synthesis
      - chosen from the synthesized cell count
+   * - peak power
+     - 82 mW (52 mW register files, 30 mW logic)
+     - 73.8 mW (52.1 mW register files, 21.7 mW logic), an estimate
+     - sign-off power of the closure run on the sustained run's activity
 
 Figures and runs
 ----------------

@@ -180,8 +180,9 @@ on the high side.
 
 .. Table written by scripts/ir_map.py (make ir_maps). Edit the script, not the table.
 
-``make ir_maps`` wrote this table from the sign-off ir check on the routed
-layout of commit e437b87, at the sustained workload's 73.9 mW.
+``make ir_maps`` wrote this table from the closure run (make signoff
+SIGNOFF_FLAGS=--record from an empty build folder, commit cd4092b), at the
+sustained workload's 73.8 mW.
 
 .. list-table::
    :header-rows: 1
@@ -190,17 +191,17 @@ layout of commit e437b87, at the sustained workload's 73.9 mW.
      - VDD
      - VSS
    * - Drop at the workload's power (sign-off)
-     - 10.9 mV (1.55%)
-     - 14.3 mV (2.04%)
+     - 10.8 mV (1.54%)
+     - 14.2 mV (2.03%)
    * - Drop at 1.25 times that power
-     - 13.6 mV (1.94%)
-     - 17.9 mV (2.55%)
+     - 13.5 mV (1.93%)
+     - 17.7 mV (2.53%)
    * - Limit
      - 21.0 mV (3%)
      - 21.0 mV (3%)
    * - Margin
-     - 7.4 mV
-     - 3.1 mV
+     - 7.5 mV
+     - 3.3 mV
    * - Worst point
      - ``g_bank[2].u_bank.u_sram.u_macro`` at (73.0, 49.1) um
      - ``g_bank[7].u_bank.u_sram.u_macro`` at (329.5, 48.7) um
@@ -208,8 +209,8 @@ layout of commit e437b87, at the sustained workload's 73.9 mW.
      - x = 109.6 um, 36.6 um away
      - x = 274.7 um, 54.7 um away, beyond the outer landings
    * - Other pins within 5 um in x, at 1.25 times
-     - 6.9 to 9.5 mV
-     - 6.8 to 10.8 mV
+     - 6.5 to 9.4 mV
+     - 6.6 to 10.6 mV
 
 .. End of the table written by scripts/ir_map.py.
 
@@ -267,4 +268,4 @@ the table, for example:
 .. code-block:: text
 
    make ir_maps IR_RUN=build/signoff/westport_clc \
-     IR_RUN_NAME="the full sign-off run of commit f3edf55, at the workload's 73.9 mW"
+     IR_RUN_NAME="the closure run (commit cd4092b), at the workload's 73.8 mW"
