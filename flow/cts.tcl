@@ -132,6 +132,47 @@ read_mode_constraints
 estimate_parasitics -placement
 detailed_placement
 
+# Move each register file's clock buffer up its gated tree, one buffer at a
+# time, while that brings its clock pin at least 5 ps nearer the mean
+# arrival of the flops. A gated tree one level deeper than the others
+# otherwise clocks its register file a whole buffer late.
+proc pin_arrival {iterm} {
+  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+
+estimate_parasitics -placement
+set flop_arrivals [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[string match *.u_macro/* [get_full_name $pin]]} continue
+  get_property $pin arrival_max_rise
+}]
+set mean_arrival [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+puts [format "cts: mean flop clock arrival %.1f ps" $mean_arrival]
+
+for {set index 0} {[set buffer [$block findInst macro_clock_buffer_$index]] ne "NULL"} {incr index} {
+  set sink [lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }] 0]
+  while 1 {
+    set arrival [pin_arrival $sink]
+    set input [$buffer findITerm A]
+    set driver [lindex [lmap iterm [[$input getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }] 0]
+    set tree_buffer [$driver getInst]
+    if {![string match BUF* [[$tree_buffer getMaster] getName]]} break
+    set step [expr {[pin_arrival $driver] - [pin_arrival [$tree_buffer findITerm A]]}]
+    if {abs($arrival - $step - $mean_arrival) > abs($arrival - $mean_arrival) - 5} break
+    set upper [[$tree_buffer findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    puts [format "cts: [$buffer getName] moved above [$tree_buffer getName], %.1f ps to %.1f ps" \
+      $arrival [pin_arrival $sink]]
+  }
+}
+
 # Buffer the nets that the tree and its reconnection left over their limits.
 # -case_ports takes in scan_en, which the functional mode holds at 0.
 estimate_parasitics -placement
