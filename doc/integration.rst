@@ -135,7 +135,7 @@ signal can pass over the block, so route to its pins at the edges.
 
 Static drop within the block is at most 3% per rail at 1.25 times the peak
 workload's power (16.8 mV at the workload's power), measured from the bump
-landings. The closure run (run record *Full sign-off*, commit cd4092b)
+landings. The closure run (run record *Full sign-off*, commit 54a25fc)
 measured 14.2 mV on VSS and 10.8 mV on VDD at the workload's 73.8 mW, an
 estimate (*WESTPORT-CLC power grid*). The drop in the package and bumps above the
 landings adds to it, so the chip's share must be budgeted on top of the
@@ -206,8 +206,8 @@ uncertainty, and they were written without the driving cells of the
 constraints, which would otherwise count the driver into every arc. Each
 clock pin gives its tree's least and greatest delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. For ``clk`` at a
-30 ps transition these are 174 and 236 ps at SS and 110 and 143 ps at FF
-in the views of the closure run (commit cd4092b).
+30 ps transition these are 174 and 222 ps at SS and 109 and 137 ps at FF
+in the views of the closure run (commit 54a25fc).
 
 Timing reports
 --------------
@@ -279,7 +279,7 @@ at SS, and at a 5 fF load on each output. The check prints, for each port
 group, the time that the block takes inside and the time that it leaves
 outside (the period less the uncertainty and the inside time), which must
 be at least the budget. The table below comes from the views of the
-closure run (commit cd4092b).
+closure run (commit 54a25fc).
 
 .. list-table::
    :header-rows: 1
@@ -291,52 +291,52 @@ closure run (commit cd4092b).
      - Hold margin at FF (ps)
    * - grant inputs
      - 500
-     - 960.9
-     - 460.9
-     - 25.5
+     - 1,017.1
+     - 517.1
+     - 9.7
    * - grant ready
      - 500
-     - 752.3
-     - 252.3
-     - 112.5
+     - 841.7
+     - 341.7
+     - 107.3
    * - status inputs
      - 560
-     - 964.6
-     - 404.6
-     - 28.3
+     - 1,019.9
+     - 459.9
+     - 13.8
    * - status ready
      - 560
-     - 758.2
-     - 198.2
-     - 107.1
+     - 844.8
+     - 284.8
+     - 100.6
    * - ``plane_congestion``
      - 680
-     - 936.7
-     - 256.7
-     - 30.3
+     - 1,008.5
+     - 328.5
+     - 21.0
    * - credit outputs
      - 625
-     - 773.5
-     - 148.5
-     - 30.0
+     - 810.7
+     - 185.7
+     - 35.2
    * - credit ready
      - 625
-     - 681.3
-     - 56.3
-     - 29.0
+     - 705.3
+     - 80.3
+     - 16.0
    * - ring inputs
      - 4,000
-     - 9,834.1
-     - 5,834.1
-     - 16.0
+     - 9,835.2
+     - 5,835.2
+     - 16.1
    * - ring outputs
      - 4,000
-     - 9,129.7
-     - 5,129.7
-     - 228.4
+     - 9,190.7
+     - 5,190.7
+     - 229.0
 
 The check holds the test access port and scan pins to 40% of their clock
-period in the same way. Their smallest margin at SS is 325.7 ps
+period in the same way. Their smallest margin at SS is 358.0 ps
 (``scan_out`` on ``clk``) and their smallest hold margin at FF 18.4 ps
 (``scan_in[15]`` on ``ring_clk``). The credit ready inputs have the least
 margin, because each must steer its plane queue's output buffer within the

@@ -723,8 +723,12 @@ below include the 5% derate.
      - 450 ps available
 
 SRAM inputs need about 50 ps of hold at every corner. The SRAM clock pins
-hang on the register tree rather than on a macro tree of their own. The
-port registers sit in one region of the tree, which keeps the clock skew
+hang on the register tree rather than on a macro tree of their own: each
+register file takes a buffer of its own from its unit's gated tree, at the
+level of that tree that puts its clock pin nearest the mean arrival of the
+flops. The project's clock check holds the spread of all ``clk`` sinks,
+register files included, to the 40 ps of setup uncertainty. The port
+registers sit in one region of the tree, which keeps the clock skew
 between them small. At most 35% of the cells may be SLVT.
 
 Cell estimate
@@ -790,7 +794,7 @@ these.
      - 46,800 at depth 8
      - 45,210 at depth 8 and 48,557 at depth 10 (first synthesis); 49,495
        at depth 10 on the RTL of the first full layout; 48,956 on the RTL
-       and constraints of the closure run (commit cd4092b)
+       and constraints of the closure run (commit 54a25fc)
      - first synthesis, counted by unit (``make cells``), and the closure
        run
    * - cell area after scan insertion, with taps

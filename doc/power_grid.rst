@@ -180,9 +180,9 @@ on the high side.
 
 .. Table written by scripts/ir_map.py (make ir_maps). Edit the script, not the table.
 
-``make ir_maps`` wrote this table from the closure run (make signoff
-SIGNOFF_FLAGS=--record from an empty build folder, commit cd4092b), at the
-sustained workload's 73.8 mW.
+``make ir_maps`` wrote this table from the closure run on the rebalanced
+register file clocks (make signoff SIGNOFF_FLAGS=--record from an empty
+build folder, commit 54a25fc), at the sustained workload's 73.8 mW.
 
 .. list-table::
    :header-rows: 1
@@ -195,13 +195,13 @@ sustained workload's 73.8 mW.
      - 14.2 mV (2.03%)
    * - Drop at 1.25 times that power
      - 13.5 mV (1.93%)
-     - 17.7 mV (2.53%)
+     - 17.8 mV (2.54%)
    * - Limit
      - 21.0 mV (3%)
      - 21.0 mV (3%)
    * - Margin
      - 7.5 mV
-     - 3.3 mV
+     - 3.2 mV
    * - Worst point
      - ``g_bank[2].u_bank.u_sram.u_macro`` at (73.0, 49.1) um
      - ``g_bank[7].u_bank.u_sram.u_macro`` at (329.5, 48.7) um
@@ -268,4 +268,4 @@ the table, for example:
 .. code-block:: text
 
    make ir_maps IR_RUN=build/signoff/westport_clc \
-     IR_RUN_NAME="the closure run (commit cd4092b), at the workload's 73.8 mW"
+     IR_RUN_NAME="the closure run (commit 54a25fc), at the workload's 73.8 mW"
