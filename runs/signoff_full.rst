@@ -283,3 +283,93 @@ reports of this layout. In shift mode the
 worst path is the 1,250 ps bound from ``rst_n`` to bank 0's clock gate
 enable. Setup fell by 29 ps at SS, within what a new synthesis and
 placement move. Every bar still holds.
+
+The project's clock check failed on the closure run's layout, with the
+``clk`` sinks spread over 51.3 ps at SS against its 40 ps, because plane
+queue 3's register file was clocked a whole buffer late (run record
+*Project checks of the final netlist*). The clock tree stage now places
+each register file's clock buffer at the level of its gated tree that
+brings the pin nearest the mean flop arrival (commit 54a25fc).
+
+Closure run on the rebalanced register file clocks
+--------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran again from an empty build
+folder at commit 54a25fc, and its figures replace those of the run above
+in ``runs/signoff.csv`` (commit 18b4b80).
+
+.. code-block:: text
+
+   cts: mean flop clock arrival 224.3 ps
+   cts: macro_clock_buffer_2 moved above clkbuf_2_1__f_g_bank_2__u_bank__0899_, 244.1 ps to 216.3 ps
+   cts: macro_clock_buffer_6 moved above clkbuf_2_1__f_g_bank_6__u_bank__0899_, 250.9 ps to 225.1 ps
+   cts: macro_clock_buffer_8 moved above clkbuf_0_g_plane_0__u_plane_queue__0288_, 252.4 ps to 226.7 ps
+   cts: macro_clock_buffer_9 moved above clkbuf_0_g_plane_1__u_plane_queue__0288_, 248.7 ps to 220.4 ps
+   cts: macro_clock_buffer_11 moved above clkbuf_2_0__f_g_plane_3__u_plane_queue__0288_, 269.8 ps to 224.9 ps
+   ...
+   PASS  mutants      2 of 2 items passed
+           note: survivor 26 (all): rtl/clc_bank.sv:142: g_bank[7].u_bank.slot_request[52] inverted (Yosys's $dff, pin Q, bit 8 of 43)
+   PASS  goals        3 of 3 items passed
+   figures: ... synth_cells=48956 die_area_um2=22418 core_area_um2=21555 cell_area_um2=8493
+            power_mw=73.804 period_ns=1.25 setup_slack_ns=0.086296 hold_slack_ns=0.008964
+   SIGNOFF PASS westport_clc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run (f3edf55)
+     - Closure run (cd4092b)
+     - Closure run, clocks rebalanced (54a25fc)
+   * - setup, func at SS, TT, FF (ps)
+     - 103.8, 262.6, 347.8
+     - 75.1, 248.9, 333.6
+     - 86.3, 247.2, 328.9
+   * - setup, shift at SS, TT, FF (ps)
+     - 440.0, 679.8, 813.0
+     - 370.3, 619.4, 765.8
+     - 414.5, 628.4, 755.5
+   * - hold, both modes at SS, TT, FF (ps)
+     - 33.3, 18.7, 8.6
+     - 23.8, 14.4, 8.9
+     - 27.0, 17.4, 9.0
+   * - placed cells, final utilization
+     - 57,707, 55.6%
+     - 56,120, 54.8%
+     - 55,619, 54.7%
+   * - cell area (um2)
+     - 8,697
+     - 8,523
+     - 8,493
+   * - power (mW)
+     - 73.9
+     - 73.8
+     - 73.8
+   * - VDD, VSS drop at the workload's power
+     - 1.55%, 2.04%
+     - 1.54%, 2.03%
+     - 1.54%, 2.03%
+   * - clock latency and skew of ``clk`` at SS (ps)
+     - 197, 24.7
+     - 203, 24.4
+     - 206, 36.2
+   * - port registers from the mean clock arrival (ps)
+     - 16.7
+     - 9.6
+     - 21.6
+   * - project clock check, spread of ``clk`` sinks at SS (ps)
+     - 34.7
+     - 51.3 (fail)
+     - see *Project checks of the final netlist*
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+The worst functional path at SS now runs in bank 7 from the count of free
+message places through the issue decision to the write enable of a
+conflict queue entry (*Timing reports against sign-off*). Sign-off's skew
+figure for ``clk`` rose from 24.4 to 36.2 ps and the port registers now
+lie within 21.6 ps of the mean arrival, against 62.5 ps allowed. Which
+registers set the larger figure was not looked into; every setup and hold
+check that the skew enters passes.
