@@ -128,3 +128,74 @@ four-state check was removed.
    clk        10957     195.3     205.0     230.0      34.7      40.0  ok
    check_floorplan: PASS
    checks: PASS, 6 checks on build/westport_clc/pnr/11_final.odb
+
+Checks of the closure run
+-------------------------
+
+``make checks`` ran on the layout of the closure run (commit cd4092b)
+after its SIGNOFF PASS. Five checks passed and the clock check failed:
+
+.. code-block:: text
+
+   scan_shift: PASS, 16 chains and 11182 flops shifted with their listed length and polarity
+   mbist: PASS test=mbist,seed=10 in 183 s
+   mbist: PASS test=mbist_fault,seed=11,sram_fault=bank5,plane2,fault_bits=420 in 18 s
+   xprop: PASS, no control output unknown after reset
+   clock      sinks    min ps   mean ps    max ps   skew ps  limit ps  verdict
+   clk        10957     199.2     211.6     250.5      51.3      40.0  FAIL
+     clk latest 250.5 ps at g_plane[3].u_plane_queue.u_sram.u_macro/rclk
+   check_floorplan: PASS
+   checks: FAIL, check_clocks
+
+The flops alone spread over 26 ps (199.2 to 225.2 ps). Six register file
+clock pins came later, and plane queue 3's at 250.5 ps. Each register file
+takes a buffer of its own, driven from the net above the leaf buffer of
+its unit's gated tree that lies nearest its pins. Plane queue 3's gated
+tree was built one level deeper than the others, so that net was a whole
+BUFx8 (42 ps) below the clock gate, and the register file came 39 ps after
+the mean arrival. Sign-off's clock and slack checks passed, since the
+skew is timed on every path, but the project's check holds all sinks to
+the 40 ps of setup uncertainty.
+
+The clock tree stage now moves each register file's buffer up its gated
+tree, one buffer at a time, while that brings its pin at least 5 ps nearer
+the mean flop arrival (commit 54a25fc). On the same placement five of the
+twelve buffers moved (banks 2 and 6, plane queues 0, 1 and 3), and the
+routed layout gave:
+
+.. code-block:: text
+
+   clock      sinks    min ps   mean ps    max ps   skew ps  limit ps  verdict
+   clk        10957     198.7     213.9     236.5      37.8      40.0  ok     (SS)
+   clk        10957     118.7     127.6     140.8      22.1      40.0  ok     (FF)
+
+The views check was left out of this run's list of checks by an edit of
+``scripts/checks.mk`` and was run by hand on the same views, where it
+passed (run record *Hand-off views and their check*). It is back in the
+list.
+
+Checks of the closure run on the rebalanced clocks
+--------------------------------------------------
+
+``make checks`` ran on the layout of the closure run at commit 54a25fc
+after its SIGNOFF PASS, and all seven checks passed:
+
+.. code-block:: text
+
+   scan_shift: PASS, 16 chains and 11182 flops shifted with their listed length and polarity
+   mbist: PASS test=mbist,seed=10 in 345 s
+   mbist: PASS test=mbist_fault,seed=11,sram_fault=bank5,plane2,fault_bits=420 in 46 s
+   xprop: 1058 samples, 64 credit messages, 2 ring flits, 0 unknown values
+   xprop: PASS, no control output unknown after reset
+   flavours: LVT 4518 (8.1%), RVT 49574 (89.1%), SLVT 1527 (2.7%)
+   clock      sinks    min ps   mean ps    max ps   skew ps  limit ps  verdict
+   clk        10957     198.7     213.9     236.5      37.8      40.0  ok     (SS)
+   clk        10957     118.7     127.6     140.8      22.1      40.0  ok     (FF)
+   check_floorplan: PASS
+   check_views: PASS, pins and port budgets of build/westport_clc/views/westport_clc.lef and 2 timing models
+   checks: PASS, 7 checks on build/westport_clc/pnr/11_final.odb
+
+The latest ``clk`` sink at SS is now a flop of plane queue 1's output
+register. The five register files whose buffers moved came to 216 to
+227 ps in the clock tree stage's own estimate, against a mean flop arrival
+of 224 ps there. The spread leaves 2.2 ps under the check's 40 ps.
