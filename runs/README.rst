@@ -155,13 +155,31 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 8,523
      - Full sign-off; Exceptions by mode and endpoint
    * - closure run: reset bounds end at the clock gate enables too, from an empty build
-     - GDS and full sign-off, SIGNOFF PASS
+     - GDS and full sign-off, SIGNOFF PASS; project clock check failed
      - 75.1
      - 0
      - 8.9
      - 0
      - 0
      - 8,523
+     - Full sign-off; Project checks of the final netlist
+   * - release run of the same layout from a clean clone (commit a3af1a2), checks stopped
+     - GDS and full sign-off at the release bars, SIGNOFF PASS
+     - 75.1
+     - 0
+     - 8.9
+     - 0
+     - 0
+     - 8,523
+     - Release 1.0
+   * - closure run, register file clocks nearer the mean arrival, from an empty build
+     - GDS and full sign-off, SIGNOFF PASS
+     - 86.3
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 8,493
      - Full sign-off; Timing reports against sign-off
 
 From global routing on, WNS and TNS are those of the functional mode at SS

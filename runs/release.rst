@@ -1,0 +1,96 @@
+Release 1.0
+===========
+
+The release run rebuilds the block from a clean clone of the repository
+into an empty build folder with ``make signoff SIGNOFF_FLAGS=--release``,
+four threads and eight for detailed routing. ``--release`` holds the run
+to the release bars, at which nothing may be open and the record check
+must find every main figure within 2% of ``runs/signoff.csv`` (a slack
+within 2% of the period), which the closure run wrote.
+
+First release run
+-----------------
+
+The first release run (commit a3af1a2) rebuilt the layout of the first
+closure run (commit cd4092b) bit for bit: its final DEF and synthesized
+netlist have the same checksums. Sign-off gave:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+           setup_slack_ns pass 0.075094, recorded as 0.075094 (within 0.025)
+           hold_slack_ns pass 0.008888, recorded as 0.008888 (within 0.025)
+           excepted_endpoints pass 2802, recorded as 2802 (within 0.02)
+   SIGNOFF PASS westport_clc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its project checks were stopped after the scan check, because the same
+layout had already failed the project's clock check in the closure run
+(run record *Project checks of the final netlist*). The register file
+clocks were rebalanced (commit 54a25fc), the closure run was made again
+and recorded (commit 18b4b80), and the release was run again on that.
+
+Release run
+-----------
+
+The release run (commit 18b4b80, a clean clone into an empty build folder)
+rebuilt the layout of the closure run on the rebalanced clocks (commit
+54a25fc) bit for bit: the final DEFs have the same checksum. Every
+recorded figure equals the closure run's.
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, structure, design, placement, grid, equiv, crossings, lvs,
+         macros, rtl, coverage, parasitics, electrical, slack, corners, bench, power,
+         routing, exceptions, constrained, clocks, sdc, ir, gatesim, drc, mutants, goals
+   PASS  record       19 of 19 items passed
+           setup_slack_ns 0.086296, recorded as 0.086296 (within 0.025)
+           hold_slack_ns 0.008964, recorded as 0.008964 (within 0.025)
+           power_mw 73.804, recorded as 73.804 (within 1.48)
+           excepted_endpoints 2802, recorded as 2802 (within 0.02)
+   PASS  ir           2 of 2 items passed
+           drop/VDD 1.5429 % (at most 2.4), 10.8 mV at g_bank[2].u_bank.u_sram.u_macro (73.012, 49.104)
+           drop/VSS 2.0293 % (at most 2.4), 14.2 mV at g_bank[7].u_bank.u_sram.u_macro (329.458, 48.72)
+   SIGNOFF PASS westport_clc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure run (54a25fc)
+     - Release run (18b4b80)
+   * - setup, func and shift at SS (ps)
+     - 86.3, 414.5
+     - 86.3, 414.5
+   * - hold, worst of both modes (ps)
+     - 9.0 at FF
+     - 9.0 at FF
+   * - die, cell area (um2)
+     - 22,418, 8,493
+     - 22,418, 8,493
+   * - synthesized and placed cells
+     - 48,956, 55,619
+     - 48,956, 55,619
+   * - power (mW)
+     - 73.8
+     - 73.8
+   * - VDD, VSS drop at the workload's power
+     - 1.54%, 2.03%
+     - 1.54%, 2.03%
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - lines and branches covered
+     - 99.5%, 95.3%
+     - 99.5%, 95.3%
+   * - project checks
+     - 7 of 7 pass
+     - the same layout as the closure run's, whose checks pass
+
+The project checks of the closure run, on the same layout, are in the run
+record *Project checks of the final netlist*.
+
+What the release holds open is listed in the README: one equivalent
+mutant, 9.0 ps of hold at FF, timing reports a few ps more pessimistic
+than sign-off, functional-only timing models, and the estimates that rest
+on the register files' typical-only views and the specification's power
+figures. No ATPG was run, and the scan test shifts only.

@@ -12,21 +12,20 @@ block, `westport_clc`, in a 5:1 strip under a row of power bumps.
 
 ## Targets and results
 
-Figures come from the closure run, a full `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder at commit cd4092b,
-recorded in `runs/signoff.csv` and described in `runs/signoff_full.rst`,
-unless another run is named.
+Figures come from the release run at commit 18b4b80. It rebuilt the
+layout of the closure run (commit 54a25fc, `runs/signoff_full.rst`), and
+every recorded figure agrees with that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 40 ps setup uncertainty | setup slack at least 0 | +75.1 ps in `func`, +370.3 ps in `shift` | sign-off slack |
-| Hold at SS, TT and FF, 8 ps uncertainty | hold slack at least 0 | +8.9 ps (worst of both modes, at FF) | sign-off slack |
+| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 40 ps setup uncertainty | setup slack at least 0 | +86.3 ps in `func`, +414.5 ps in `shift` | sign-off slack |
+| Hold at SS, TT and FF, 8 ps uncertainty | hold slack at least 0 | +9.0 ps (worst of both modes, at FF) | sign-off slack |
 | Ring clock 100 MHz, scan shift 100 MHz, test clock 50 MHz | met in every mode | met | sign-off slack |
-| Port budgets (grant 500, status 560, congestion 680, credit 625 ps, ring 4 ns) | as the specification | met, port registers within 9.6 ps of the mean clock arrival at SS | sign-off sdc, clocks |
+| Port budgets (grant 500, status 560, congestion 680, credit 625 ps, ring 4 ns) | as the specification | met, port registers within 21.6 ps of the mean clock arrival at SS | sign-off sdc, clocks; `make check_views` |
 | Outline | 5:1 at 52% starting utilization; die at most 22,420 um2 | 334.80 x 66.96 um, 22,418 um2, 51.94% | floorplan stage, sign-off goals |
 | Layers | signals M1 to M7, power on M8 and M9 | met | sign-off routing, `make check_floorplan` |
-| SLVT share | at most 35% of cells | see `runs/project_checks.rst` | `make check_slvt` |
-| Static IR drop at 1.25 times peak power | at most 3% per rail (2.4% at the workload's power) | VDD 1.54%, VSS 2.03% at the workload's power (1.93% and 2.53% at 1.25 times it); estimates | sign-off ir |
+| SLVT share | at most 35% of cells | 2.7% (1,527 of 55,619 cells) | `make check_slvt` |
+| Static IR drop at 1.25 times peak power | at most 3% per rail | VDD 1.93%, VSS 2.54% (13.5 and 17.8 mV of 21 mV); 1.54% and 2.03% at the workload's power; estimates | sign-off ir, `doc/power_grid.rst` |
 | Sustained rate, VOQs spread evenly | 4 updates per cycle (at least 3.96) | 3.999 | bench run `test=sustained` |
 | Grant to head of an empty plane queue | at most 10 cycles | 8 | bench run `test=latency` |
 | Size | about 48,000 cells | 48,956 synthesized, CONFLICT_DEPTH 10 | `make cells` |
@@ -34,32 +33,50 @@ unless another run is named.
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
 | Equivalence | RTL and netlists equal | synthesized and placed netlists proved equal with the reference's unknowns left free | sign-off equiv, `make equivalence`, `make equivalence_layout` |
 | Testbench quality | 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | 29 of 30 and 20 of 20; 99.5% lines, 95.3% branches | sign-off mutants, coverage |
-| Scan and MBIST on the final netlist | pass | see `runs/project_checks.rst` | `make check_scan`, `make check_mbist_netlist` |
+| Scan and MBIST on the final netlist | pass | all 16 chains shift with their listed length and polarity; MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits | `make check_scan`, `make check_mbist_netlist` |
+| Clock spread of `clk` sinks, register files included | the 40 ps of setup uncertainty (project check) | 37.8 ps at SS, 22.1 ps at FF | `make check_clocks` |
+
+## Release 1.0
+
+Release 1.0 is the layout of commit 18b4b80, built from a clean clone into
+an empty build folder by `make signoff SIGNOFF_FLAGS=--release`
+(`runs/release.rst`). That run gives **SIGNOFF PASS** at the only level,
+`westport_clc`, at the release bars: 30 checks passed, among them the
+record check against the closure run in `runs/signoff.csv`, and frozen,
+antenna, levels and faults do not apply. The release run rebuilt the
+closure run's layout bit for bit, and the project's own checks (`make
+checks`, seven of them) pass on that layout (`runs/project_checks.rst`).
 
 ## Status
 
-The closure run gives **SIGNOFF PASS** at the only level, `westport_clc`
-(29 checks passed; frozen, antenna, levels, faults and record do not
-apply), with the die-area goal of the frozen outline in the limits.
-Figures resting on the register files' typical-only timing views and on
-the specification's power figures for them (timing of their paths, power,
-IR drop) are estimates.
+What is closed: the outline joins the limits as a goal and is met; the
+equivalence proofs run with the reference's unknowns left free, after the
+RTL change at commit afe67b0 that removed the only unknown; every timing
+exception applies only in the mode and at the registers that its reason
+covers; the testbench catches a register file clock that stays on while
+idle; the hand-off views, the timing reports at both corners in both
+modes and the grid plan with drop maps at 1.25 times peak power are
+built from the routed database. Figures resting on the register files'
+typical-only timing views and on the specification's power figures for
+them (timing of their paths, power, IR drop) are estimates.
 
 The RTL is frozen at commit 23df916. After freeze it changed once, at
 commit afe67b0, because the equivalence report showed an unknown value in
 the reference of the test access port and the MBIST settle counter
 (`runs/equivalence_free.rst`).
 
-Known weaknesses, none of which fails a check:
+What is open, as known weaknesses, none of which fails a check:
 
 - One mutant survives, and it is equivalent: it inverts bit 8 of the
   ceiling field of status lane 1 in bank 7, which is constant zero for a
   status request and read only by the balance check of a grant, so no
   output can show it.
-- Hold at FF has 8.9 ps of margin.
-- The hand-off timing reports use the router's extraction, which reads
-  about 9% more wire capacitance than sign-off's, so their setup slack is
-  up to 16 ps below sign-off's (`runs/timing_reports.rst`).
+- Hold at FF has 9.0 ps of margin, and the port hold margins in the
+  fast timing model are as low as 9.7 ps (grant inputs).
+- The hand-off timing reports are more pessimistic than sign-off: the
+  router's extraction reads about 9% more wire capacitance, and its timer
+  gives one OA331 cell 11 ps more delay, so functional setup at SS reads
+  65.7 ps against sign-off's 86.3 ps (`runs/timing_reports.rst`).
 - The timing models of the views cover the functional mode only, and
   their writer leaves out exceptions that end at named registers.
 - The register file clock check of the testbench sees a gate that stays
@@ -67,6 +84,9 @@ Known weaknesses, none of which fails a check:
 - The project's MBIST script, meant for the final netlist, failed when run
   on the synthesized netlist; sign-off's gate-level runs of the same tests
   on that netlist pass. The cause was not looked into.
+- The register files' own supply connection takes about 11 mV of the VSS
+  drop at 1.25 times peak power, where the plan gave them 3.5 mV; the
+  total still holds with 3.2 mV to spare (`doc/power_grid.rst`).
 - The bank pipeline model takes about three of its five minutes. It is cut
   down to one row and at most five requests in flight (`murphi/README.rst`).
 - The scan test shifts every chain but runs no capture cycle, and no ATPG
