@@ -181,6 +181,15 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 8,493
      - Full sign-off; Timing reports against sign-off
+   * - release 1.0, the rebalanced layout from a clean clone (commit 18b4b80)
+     - GDS and full sign-off at the release bars, SIGNOFF PASS; checks pass
+     - 86.3
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 8,493
+     - Release 1.0
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

@@ -84,10 +84,23 @@ recorded figure equals the closure run's.
      - 99.5%, 95.3%
    * - project checks
      - 7 of 7 pass
-     - the same layout as the closure run's, whose checks pass
+     - 7 of 7 pass
 
-The project checks of the closure run, on the same layout, are in the run
-record *Project checks of the final netlist*.
+``make checks`` then ran on the release build itself and passed:
+
+.. code-block:: text
+
+   scan_shift: PASS, 16 chains and 11182 flops shifted with their listed length and polarity
+   mbist: PASS test=mbist,seed=10 in 460 s
+   mbist: PASS test=mbist_fault,seed=11,sram_fault=bank5,plane2,fault_bits=420 in 59 s
+   xprop: PASS, no control output unknown after reset
+   flavours: LVT 4518 (8.1%), RVT 49574 (89.1%), SLVT 1527 (2.7%)
+   clk        10957     198.7     213.9     236.5      37.8      40.0  ok
+   check_views: PASS, pins and port budgets of build/westport_clc/views/westport_clc.lef and 2 timing models
+   checks: PASS, 7 checks on build/westport_clc/pnr/11_final.odb
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed 6 of 6 steps
+at commit 434beb2, in 20 minutes beside the release run's checks.
 
 What the release holds open is listed in the README: one equivalent
 mutant, 9.0 ps of hold at FF, timing reports a few ps more pessimistic

@@ -45,7 +45,9 @@ an empty build folder by `make signoff SIGNOFF_FLAGS=--release`
 record check against the closure run in `runs/signoff.csv`, and frozen,
 antenna, levels and faults do not apply. The release run rebuilt the
 closure run's layout bit for bit, and the project's own checks (`make
-checks`, seven of them) pass on that layout (`runs/project_checks.rst`).
+checks`: scan shift, MBIST through the test access port, four-state
+control outputs, SLVT share, clock spread, utilization and the views)
+pass, 7 of 7, on the release run's own build.
 
 ## Status
 
