@@ -51,16 +51,21 @@ pass, 7 of 7, on the release run's own build.
 
 ## Status
 
-What is closed: the outline joins the limits as a goal and is met; the
-equivalence proofs run with the reference's unknowns left free, after the
-RTL change at commit afe67b0 that removed the only unknown; every timing
-exception applies only in the mode and at the registers that its reason
-covers; the testbench catches a register file clock that stays on while
-idle; the hand-off views, the timing reports at both corners in both
-modes and the grid plan with drop maps at 1.25 times peak power are
-built from the routed database. Figures resting on the register files'
-typical-only timing views and on the specification's power figures for
-them (timing of their paths, power, IR drop) are estimates.
+Closed in this release:
+
+- The outline joins the limits as a goal, and the die meets it.
+- The equivalence proofs run with the reference's unknowns left free,
+  after the RTL change at commit afe67b0 that removed the only unknown.
+- Every timing exception applies only in the mode and at the registers
+  that its reason covers.
+- The testbench catches a register file clock that stays on while idle.
+- The hand-off views, the timing reports at both corners in both modes and
+  the grid plan with drop maps at 1.25 times peak power are built from the
+  routed database.
+
+Figures resting on the register files' typical-only timing views and on
+the specification's power figures for them (timing of their paths, power,
+IR drop) are estimates.
 
 The RTL is frozen at commit 23df916. After freeze it changed once, at
 commit afe67b0, because the equivalence report showed an unknown value in
