@@ -1,5 +1,10 @@
 # Simulator and router rules of the project checks
 
+# Netlist simulations run in the four-state simulator through
+# tools/sim_netlist.sh. Its version joins the content stamps of the checks.
+NETLIST_SIMULATOR := $(shell poppy --version 2>/dev/null)
+NETLIST_SIMULATOR_HOOK := tools/sim_netlist.sh
+
 # $(call write_layout_netlist,DATABASE,NETLIST) writes the netlist of a
 # layout database, without taps and fill
 define write_layout_netlist
