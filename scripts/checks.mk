@@ -10,13 +10,12 @@ CHECK_STAGE ?= 11_final
 CHECK_DB := $(CHECK_PNR_DIR)/$(CHECK_STAGE).odb
 SCAN_CHAINS := $(CHECK_PNR_DIR)/scan_chains.txt
 SIM_NETLIST := $(CHECKS_DIR)/netlist/$(TOP)_sim.v
-SIM_VERSION := $(shell verilator --version 2>/dev/null)
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
 REGISTER_FILE_MODELS := tb/clc_tb_clock_pkg.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh)) design.json $(REGISTER_FILE_MODELS)
 NETLIST_SIM := scripts/netlist_sim.py
 
-CHECKS := check_scan check_mbist_netlist check_xprop check_slvt check_clocks check_utilization check_views
+CHECKS := check_scan check_mbist_netlist check_mbist_synth check_xprop check_slvt check_clocks check_utilization check_views
 
 .PHONY: checks check_netlist $(CHECKS)
 
@@ -61,7 +60,7 @@ check_scan: $(CHECKS_DIR)/scan.pass
 	@cat $<
 
 $(CHECKS_DIR)/scan.sha256: $(SIM_NETLIST) $(SCAN_CHAINS) FORCE
-	$(call content_stamp,$@,$(SIM_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH) $(REGISTER_FILE_MODELS) scripts/scan_shift.py $(NETLIST_SIM),$(SIM_VERSION))
+	$(call content_stamp,$@,$(SIM_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH) $(REGISTER_FILE_MODELS) scripts/scan_shift.py $(NETLIST_SIM) $(NETLIST_SIMULATOR_HOOK),$(NETLIST_SIMULATOR))
 
 $(CHECKS_DIR)/scan.pass: $(CHECKS_DIR)/scan.sha256
 	@rm -f $@
@@ -73,12 +72,33 @@ check_mbist_netlist: $(CHECKS_DIR)/mbist.pass
 	@cat $<
 
 $(CHECKS_DIR)/mbist.sha256: $(SIM_NETLIST) FORCE
-	$(call content_stamp,$@,$(SIM_NETLIST) $(BENCH_FILES) scripts/mbist_netlist.py $(NETLIST_SIM),$(SIM_VERSION))
+	$(call content_stamp,$@,$(SIM_NETLIST) $(BENCH_FILES) scripts/mbist_netlist.py $(NETLIST_SIM) $(NETLIST_SIMULATOR_HOOK),$(NETLIST_SIMULATOR))
 
 $(CHECKS_DIR)/mbist.pass: $(CHECKS_DIR)/mbist.sha256
 	@rm -f $@
 	@python3 scripts/mbist_netlist.py $(SIM_NETLIST) --out $(CHECKS_DIR)/mbist --threads $(THREADS)
 	@echo "check_mbist_netlist: PASS on $(CHECK_NETLIST)" > $@
+
+# Run the same memory test runs on the synthesized netlist
+CHECK_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+SYNTH_SIM_NETLIST := $(CHECKS_DIR)/netlist/$(TOP)_synth_sim.v
+
+$(CHECKS_DIR)/synth_netlist.sha256: $(CHECK_SYNTH_NETLIST) FORCE
+	$(call content_stamp,$@,$(CHECK_SYNTH_NETLIST) $(NETLIST_SIM),)
+
+$(SYNTH_SIM_NETLIST): $(CHECKS_DIR)/synth_netlist.sha256
+	@python3 $(NETLIST_SIM) prepare $(CHECK_SYNTH_NETLIST) $@
+
+check_mbist_synth: $(CHECKS_DIR)/mbist_synth.pass
+	@cat $<
+
+$(CHECKS_DIR)/mbist_synth.sha256: $(SYNTH_SIM_NETLIST) FORCE
+	$(call content_stamp,$@,$(SYNTH_SIM_NETLIST) $(BENCH_FILES) scripts/mbist_netlist.py $(NETLIST_SIM) $(NETLIST_SIMULATOR_HOOK),$(NETLIST_SIMULATOR))
+
+$(CHECKS_DIR)/mbist_synth.pass: $(CHECKS_DIR)/mbist_synth.sha256
+	@rm -f $@
+	@python3 scripts/mbist_netlist.py $(SYNTH_SIM_NETLIST) --out $(CHECKS_DIR)/mbist_synth --threads $(THREADS)
+	@echo "check_mbist_synth: PASS on $(CHECK_SYNTH_NETLIST)" > $@
 
 # Hold the SLVT share of the netlist's cells to the specification's 35%
 check_slvt: $(CHECK_NETLIST)

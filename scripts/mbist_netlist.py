@@ -25,7 +25,6 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", required=True, help="build and log folder")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--build-timeout", type=int, default=3600)
     parser.add_argument("--run-timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -34,14 +33,10 @@ def main():
             bench, runs, period_ns = bench_runs(json.load(handle))
         print(f"mbist: testbench {bench['top']} with {len(runs)} memory test runs on {args.netlist}")
 
-        # Build the testbench around the netlist in place of the RTL
+        # Put the testbench around the netlist in place of the RTL
         options = [f"+incdir+{folder}" for folder in bench["inc"]]
-        if bench.get("timescale"):
-            options += ["--timescale", bench["timescale"]]
         bench_files = [path for path in bench["files"] if path not in netlist_sim.REGISTER_FILE_MODELS]
-        sources = [args.netlist, *netlist_sim.cell_models(), *netlist_sim.REGISTER_FILE_MODELS, *bench_files]
-        binary = netlist_sim.build(bench["top"], sources, os.path.join(args.out, "model"),
-                                   args.threads, args.build_timeout, options)
+        sources = [*options, args.netlist, *netlist_sim.REGISTER_FILE_MODELS, *bench_files]
     except (OSError, KeyError, IndexError, ValueError, netlist_sim.SimulationError) as error:
         print(f"mbist_netlist: FAIL, {error}")
         return 1
@@ -52,10 +47,15 @@ def main():
         name = plusargs.replace("+", "").replace(" ", ",")
         log = os.path.join(args.out, f"{name}.log")
         print(f"mbist: running {plusargs}", flush=True)
-        code, lines, seconds = netlist_sim.run(binary, [*plusargs.split(), f"+period_ns={period_ns}"],
-                                               log, args.run_timeout)
+        try:
+            code, lines, seconds = netlist_sim.simulate(bench["top"], sources,
+                                                        [*plusargs.split(), f"+period_ns={period_ns}"],
+                                                        log, args.threads, args.run_timeout)
+        except netlist_sim.SimulationError as error:
+            print(f"mbist_netlist: FAIL, {error}")
+            return 1
         verdict = netlist_sim.last_verdict(lines)
-        errors = [line for line in lines if "BENCH FAIL" in line or "%Error" in line or "ERROR" in line]
+        errors = [line for line in lines if "BENCH FAIL" in line or "ERROR" in line or "error:" in line]
         for line in lines:
             if line.startswith("mbist") and ("fail bits" in line or "stuck" in line):
                 print(f"  {line}")

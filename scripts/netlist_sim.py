@@ -3,7 +3,6 @@
 
 import argparse
 import glob
-import hashlib
 import os
 import re
 import subprocess
@@ -12,6 +11,7 @@ import time
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELL_MODEL_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell")
+SIMULATOR_HOOK = os.path.join("tools", "sim_netlist.sh")
 # The register file models count their clock edges in a testbench package,
 # which is compiled ahead of them
 REGISTER_FILE_MODELS = ["tb/clc_tb_clock_pkg.sv", "models/fakeregfile_128x64.sv", "models/fakeregfile_64x64.sv"]
@@ -72,69 +72,27 @@ def prepare(source, target):
     print(f"netlist: {len(cells)} instances, {renamed} LVT and SLVT cells on RVT models, written to {target}")
 
 
-def digest(path):
-    with open(path, "rb") as handle:
-        return hashlib.sha256(handle.read()).hexdigest()
-
-
-def build(top, sources, folder, threads, timeout, options=()):
-    """Build a Verilator model and return the path of its binary."""
-    os.makedirs(folder, exist_ok=True)
-    log = os.path.join(folder, "build.log")
-    binary = os.path.join(folder, top)
-
-    # The netlist gives about 200 MB of C++. At -O1 it builds in about 11
-    # minutes on four threads, half the time of the default -Os, and runs
-    # about as fast.
-    command = ["verilator", "--binary", "--timing", "-j", str(threads),
-               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", top, "-Mdir", folder, "-o", top, *options, *sources]
-
-    # Reuse a model built by the same command from sources of the same content
-    record = os.path.join(folder, "build.sha256")
-    signature = " ".join(command) + "\n" + "".join(f"{digest(source)} {source}\n" for source in sources)
-    if os.path.exists(binary) and os.path.exists(record):
-        with open(record) as handle:
-            if handle.read() == signature:
-                print(f"build: {top} is up to date in {folder}")
-                return binary
-    if os.path.exists(record):
-        os.remove(record)
-
-    print(f"build: {top} from {len(sources)} files, log in {log}", flush=True)
+def simulate(top, sources, plusargs, log, threads, timeout):
+    """Run a bench around the netlist in the four-state simulator and return
+    its exit code, output lines and seconds. The simulator hook adds the
+    kit's cell models and keeps its compiled image in a cache beside the log."""
+    cache = os.path.join(os.path.dirname(log) or ".", "cache")
+    command = [SIMULATOR_HOOK, log, cache, top, *sources, *plusargs]
+    environment = dict(os.environ, THREADS=str(threads), SIM_TIMEOUT=str(timeout))
     start = time.time()
-    with open(log, "w") as handle:
-        try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-        except FileNotFoundError:
-            raise SimulationError("verilator is not on the PATH")
-        except subprocess.TimeoutExpired:
-            raise SimulationError(f"build of {top} did not end within {timeout} s")
-    if result.returncode != 0 or not os.path.exists(binary):
-        with open(log) as handle:
-            tail = handle.readlines()[-15:]
-        sys.stdout.write("".join(tail))
-        raise SimulationError(f"build of {top} failed, exit {result.returncode}")
-    with open(record, "w") as handle:
-        handle.write(signature)
-    print(f"build: done in {time.time() - start:.0f} s", flush=True)
-    return binary
-
-
-def run(binary, plusargs, log, timeout):
-    """Run a model from the repository root and return its exit code and output lines."""
-    command = [binary, *plusargs, "+verilator+rand+reset+2"]
-    start = time.time()
-    with open(log, "w") as handle:
-        try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-            code = result.returncode
-        except subprocess.TimeoutExpired:
-            code = "timeout"
+    try:
+        result = subprocess.run(command, env=environment, timeout=timeout + 60)
+        code = result.returncode
+    except FileNotFoundError:
+        raise SimulationError(f"{SIMULATOR_HOOK} not found")
+    except subprocess.TimeoutExpired:
+        code = "timeout"
+    if not os.path.exists(log):
+        raise SimulationError(f"the simulator wrote no log {log}")
     with open(log, encoding="utf-8", errors="replace") as handle:
         lines = [line.rstrip("\n") for line in handle]
+    if code == 124:
+        code = "timeout"
     return code, lines, time.time() - start
 
 

@@ -68,7 +68,6 @@ def main():
     parser.add_argument("--out", required=True, help="build and log folder")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--build-timeout", type=int, default=3600)
     parser.add_argument("--run-timeout", type=int, default=1200)
     args = parser.parse_args()
 
@@ -87,15 +86,13 @@ def main():
             for index, (_, length, polarity, _) in sorted(chains.items()):
                 handle.write(f"{index} {length} {1 if polarity == 'inverting' else 0}\n")
 
-        # Build the netlist with the bench and shift
-        sources = [args.netlist, *netlist_sim.cell_models(), *netlist_sim.REGISTER_FILE_MODELS, BENCH]
-        binary = netlist_sim.build("scan_shift_tb", sources, os.path.join(args.out, "model"),
-                                   args.threads, args.build_timeout, ["--timescale", "1ns/1ps"])
+        # Shift with the bench around the netlist
+        sources = [args.netlist, *netlist_sim.REGISTER_FILE_MODELS, BENCH]
         log = os.path.join(args.out, "shift.log")
         print(f"scan: shifting at {SHIFT_PERIOD_NS:g} ns, log in {log}", flush=True)
-        code, lines, seconds = netlist_sim.run(
-            binary, [f"+chains={table}", f"+period_ns={SHIFT_PERIOD_NS}", f"+seed={args.seed}"],
-            log, args.run_timeout)
+        code, lines, seconds = netlist_sim.simulate(
+            "scan_shift_tb", sources, [f"+chains={table}", f"+period_ns={SHIFT_PERIOD_NS}", f"+seed={args.seed}"],
+            log, args.threads, args.run_timeout)
     except (OSError, netlist_sim.SimulationError) as error:
         print(f"scan_shift: FAIL, {error}")
         return 1
