@@ -15,7 +15,7 @@ REGISTER_FILE_MODELS := tb/clc_tb_clock_pkg.sv models/fakeregfile_128x64.sv mode
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh)) design.json $(REGISTER_FILE_MODELS)
 NETLIST_SIM := scripts/netlist_sim.py
 
-CHECKS := check_scan check_mbist_netlist check_mbist_synth check_xprop check_slvt check_clocks check_utilization check_views
+CHECKS := check_scan check_scan_capture check_mbist_netlist check_mbist_synth check_xprop check_slvt check_clocks check_utilization check_views
 
 .PHONY: checks check_netlist $(CHECKS)
 
@@ -66,6 +66,23 @@ $(CHECKS_DIR)/scan.pass: $(CHECKS_DIR)/scan.sha256
 	@rm -f $@
 	@python3 scripts/scan_shift.py $(SIM_NETLIST) $(SCAN_CHAINS) --out $(CHECKS_DIR)/scan --threads $(THREADS)
 	@echo "check_scan: PASS on $(CHECK_NETLIST) with $(SCAN_CHAINS)" > $@
+
+# Load random patterns into every chain, capture once on each clock and
+# compare with a parallel-load evaluation of the same netlist
+CAPTURE_PATTERNS ?= 64
+CAPTURE_BENCH := tests/scan/scan_capture_tb.sv
+
+check_scan_capture: $(CHECKS_DIR)/scan_capture.pass
+	@cat $<
+
+$(CHECKS_DIR)/scan_capture.sha256: $(SIM_NETLIST) $(CHECK_NETLIST) $(SCAN_CHAINS) FORCE
+	$(call content_stamp,$@,$(SIM_NETLIST) $(CHECK_NETLIST) $(SCAN_CHAINS) $(CAPTURE_BENCH) $(REGISTER_FILE_MODELS) $(LIB_SS) scripts/scan_capture.py scripts/scan_shift.py $(NETLIST_SIM) $(NETLIST_SIMULATOR_HOOK),$(NETLIST_SIMULATOR) $(CAPTURE_PATTERNS))
+
+$(CHECKS_DIR)/scan_capture.pass: $(CHECKS_DIR)/scan_capture.sha256
+	@rm -f $@
+	@python3 scripts/scan_capture.py $(SIM_NETLIST) $(SCAN_CHAINS) --netlist $(CHECK_NETLIST) \
+	  --out $(CHECKS_DIR)/scan_capture --patterns $(CAPTURE_PATTERNS) --threads $(THREADS) --liberty $(LIB_SS)
+	@echo "check_scan_capture: PASS on $(CHECK_NETLIST) with $(SCAN_CHAINS), $(CAPTURE_PATTERNS) patterns" > $@
 
 # Run the memory test runs of the testbench on the netlist
 check_mbist_netlist: $(CHECKS_DIR)/mbist.pass
