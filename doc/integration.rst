@@ -362,13 +362,91 @@ yet.
 Scan and test access
 --------------------
 
-For scan test, hold ``test_mode`` at 1. The reset synchronizers then pass
-the reset pins straight through, and ``scan_en`` at 1 opens every clock gate
-and shifts the chains. Shift and capture run at 100 MHz on ``clk`` and
-``ring_clk``. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``,
-chains 0 to 14 on ``clk`` and chain 15 on ``ring_clk``. The flow writes each
-chain's order, length and polarity with the netlist. The test access port
-and the reset synchronizers are not on the chains.
+For scan test, hold ``test_mode`` at 1. A low ``rst_n`` or ``ring_rst_n``
+then asserts its reset straight from the pin, and ``scan_en`` at 1 opens
+every clock gate and shifts the chains. Shift and capture run at 100 MHz on
+``clk`` and ``ring_clk``. There are 16 chains from ``scan_in[i]`` to
+``scan_out[i]``, and the flow writes each chain's order, length and
+polarity into the chain list beside the netlist. The test access port and
+the reset synchronizers are not on the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Polarity
+   * - 0, 2, 7, 12
+     - ``clk``
+     - 730
+     - non-inverting
+   * - 1, 3 to 6, 8 to 11, 13, 14
+     - ``clk``
+     - 729
+     - inverting
+   * - 15
+     - ``ring_clk``
+     - 243
+     - inverting
+
+The figures are those of the final layout. Take them from the chain list of
+the netlist that you test, because a new layout can move a flop from one
+chain to another.
+
+Capture patterns
+~~~~~~~~~~~~~~~~
+
+Apply each pattern in this order:
+
+1. Hold ``test_mode`` at 1, ``trst_n`` at 0 and ``tck`` at 0 for the whole
+   test. The test access port has no chain, so it stays in reset.
+2. Set the functional inputs, ``rst_n`` and ``ring_rst_n`` to the pattern's
+   values and keep them until the next pattern is shifted in.
+3. With ``scan_en`` at 1, shift as many cycles as the longest chain holds,
+   with ``clk`` and ``ring_clk`` rising together. A shorter chain takes its
+   bits in the last cycles of the load.
+4. With both clocks low, set ``scan_en`` to 0 and strobe the outputs.
+5. Give one pulse on ``clk`` with ``ring_clk`` and ``tck`` low, then one
+   pulse on ``ring_clk`` with ``clk`` and ``tck`` low.
+6. With both clocks low, set ``scan_en`` to 1. The load of the next pattern
+   shifts out this one's captured values.
+
+Each scan flop has an inverting output. Count the flops of a chain from 0
+next to ``scan_in`` and let L be the chain's length. A value v that the
+flop at position k must hold (the inverse of its ``QN``) is shifted in as v
+XOR (k mod 2). The value that it captures leaves ``scan_out`` as v XOR
+((L - k) mod 2), in cycle L - 1 - k of the unload. The unload of the
+last pattern needs one more load of 730 cycles, so n patterns take (n + 1)
+x 730 shift cycles and a capture of three cycles each. At 100 MHz a pattern
+takes 7.3 us, and 64 patterns take 0.48 ms.
+
+Rising both clocks together in the shift is safe because no chain crosses
+between ``clk`` and ``ring_clk``. Keep the two capture pulses apart, as in
+step 5, because the ring bridge's synchronizers carry data between the two
+clocks and are timed as asynchronous.
+
+What the capture test covers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's capture test applies 64 such patterns, with random load
+values and random functional inputs, to the final netlist in the simulator
+and compares every unloaded bit and every output with a three-valued
+evaluation of the same netlist from the cells' Liberty functions. It shows
+that the chains load and unload every flop, that the capture clocks reach
+each flop through its clock gate, and that the logic between the flops
+computes what the cells' functions say. On the final layout 11,100 of the
+11,182 scan flops captured both a 0 and a 1 (run record *Scan capture
+test*).
+
+No ATPG was run, so there is no fault coverage figure, and these patterns
+are no production test set. The simulation has no delays, so it tests no
+transition fault and does not exercise ``scan_en`` or the capture at
+speed. The register files are not loaded, so whatever their read data
+reaches is unknown in the test and is not compared. Because ``trst_n`` is
+held low, the test access port is not tested, and the MBIST engine's
+control flops and results stay in reset and capture only their reset
+values.
 
 The test access port follows IEEE 1149.1 with a 4-bit instruction register
 and IDCODE 0x05743001. ``tdo`` is 0 outside Shift-IR and Shift-DR rather
