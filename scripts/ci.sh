@@ -40,6 +40,10 @@ step placement make place place_checks check_floorplan BUILD="$build" THREADS="$
 # prove the placed netlist with its scan chains equal to the RTL
 step equivalence make equivalence_layout BUILD="$build" THREADS="$threads"
 
+# shift, capture a few patterns and run MBIST on the placed netlist
+step scan_mbist make check_scan check_scan_capture check_mbist_netlist CHECK_STAGE=7_place \
+  CAPTURE_PATTERNS=16 BUILD="$build" THREADS="$threads"
+
 # hold the constraints and taps of the placed design to the limits
 step early signoff run "$config" --early "$build/pnr/7_place.def" \
   --out build/signoff/ci_early -j "$threads"
