@@ -190,6 +190,24 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 8,493
      - Release 1.0
+   * - MBIST runs on the synthesized netlist, two-state model (commit ccc24b3)
+     - project check, failed: every register file failed its March test
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - MBIST on the synthesized netlist
+   * - netlist benches in the four-state simulator, scan capture test (commit 611fc54)
+     - project checks on the release 1.0 layout, 9 of 9 pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,493
+     - MBIST on the synthesized netlist; Scan capture test
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

@@ -1,0 +1,349 @@
+Scan capture test
+=================
+
+The shift test moves data through every chain but never clocks the logic
+between the flops in test mode. The capture test loads random patterns
+into the chains, gives one capture edge on ``clk`` and one on ``ring_clk``
+and unloads, as a tester would, on the final netlist in the four-state
+simulator. Its expected values come from a separate model: a three-valued,
+zero-delay evaluation of the layout netlist itself, with every cell's
+function read from the kit's SS Liberty (RVT, LVT and SLVT), the load
+values placed straight into the flops and the same two capture edges.
+Register file outputs are unknown in the model, and a bit that the model
+leaves unknown is counted, never compared.
+
+The runs below were made at commit 611fc54 on the closure layout (commit
+54a25fc, the layout of release 1.0), through ``make check_scan_capture``
+and the script's own options for the bad inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - File
+   * - Layout netlist (model)
+     - ``build/westport_clc/pnr/westport_clc.v`` (sha256 34b53e56a9f6...)
+   * - Netlist on RVT models (simulation)
+     - ``build/westport_clc/checks/netlist/westport_clc_sim.v``
+   * - Chain list
+     - ``build/westport_clc/pnr/scan_chains.txt`` (sha256 9e0718b395a5...)
+
+::
+
+   python3 scripts/scan_capture.py build/westport_clc/checks/netlist/westport_clc_sim.v \
+     build/westport_clc/pnr/scan_chains.txt --netlist build/westport_clc/pnr/westport_clc.v \
+     --out OUT --patterns 64
+
+Patterns
+--------
+
+Each pattern holds random values on every functional input (grants,
+status, ``plane_congestion``, credit ready, ring input, ``ring_node_id``,
+``tms``, ``tdi``) and loads a random value into every chain flop, from seed
+1. ``test_mode`` is 1, ``trst_n`` 0 and ``tck`` low throughout. ``rst_n`` is
+low in patterns 1, 9, 17 and so on, and ``ring_rst_n`` in patterns 2, 10,
+18 and so on, 8 of the 64 each. The flops outside the chains start unknown
+in the model and are clocked four times with the inputs held, as they are
+during the shift.
+
+Results
+-------
+
+The 64 patterns passed::
+
+   scan_capture: simulation took 10 s, exit 0, verdict: CAPTURE PASS
+   scan_capture: outputs 22144 bits compared, 0 unknown, 0 mismatches
+   scan_capture: PASS, 64 patterns, 697018 chain bits and 22144 output bits compared with no mismatch, 18630 unknown, 11100 of 11182 scan flops captured both values
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Flops observed
+     - Bits compared
+     - Unknown bits
+     - Mismatches
+   * - 0
+     - clk
+     - 730
+     - 730
+     - 46,715
+     - 5
+     - 0
+   * - 1
+     - clk
+     - 729
+     - 729
+     - 45,104
+     - 1,552
+     - 0
+   * - 2
+     - clk
+     - 730
+     - 730
+     - 45,434
+     - 1,286
+     - 0
+   * - 3
+     - clk
+     - 729
+     - 729
+     - 45,199
+     - 1,457
+     - 0
+   * - 4
+     - clk
+     - 729
+     - 729
+     - 45,744
+     - 912
+     - 0
+   * - 5
+     - clk
+     - 729
+     - 729
+     - 45,835
+     - 821
+     - 0
+   * - 6
+     - clk
+     - 729
+     - 729
+     - 45,055
+     - 1,601
+     - 0
+   * - 7
+     - clk
+     - 730
+     - 730
+     - 45,578
+     - 1,142
+     - 0
+   * - 8
+     - clk
+     - 729
+     - 729
+     - 43,932
+     - 2,724
+     - 0
+   * - 9
+     - clk
+     - 729
+     - 729
+     - 44,380
+     - 2,276
+     - 0
+   * - 10
+     - clk
+     - 729
+     - 729
+     - 46,320
+     - 336
+     - 0
+   * - 11
+     - clk
+     - 729
+     - 729
+     - 45,584
+     - 1,072
+     - 0
+   * - 12
+     - clk
+     - 730
+     - 730
+     - 45,601
+     - 1,119
+     - 0
+   * - 13
+     - clk
+     - 729
+     - 729
+     - 45,485
+     - 1,171
+     - 0
+   * - 14
+     - clk
+     - 729
+     - 729
+     - 45,500
+     - 1,156
+     - 0
+   * - 15
+     - ring_clk
+     - 243
+     - 243
+     - 15,552
+     - 0
+     - 0
+   * - all chains
+     -
+     - 11,182
+     - 11,182
+     - 697,018
+     - 18,630
+     - 0
+   * - outputs
+     -
+     - 346 bits
+     -
+     - 22,144
+     - 0
+     - 0
+
+A flop counts as observed when at least one of its unloaded bits was
+known and compared. The unknown bits are 2.6% of the unload, and every one
+of them traces back to register file read data: 10,012 to the plane queues
+(``buffer`` and ``output_message``) and 8,618 to the banks (mostly
+``forward_word`` and ``message``).
+
+Flops that captured both values
+-------------------------------
+
+A flop captured both values when a capture edge reached it through its
+clock gates in one pattern with a known 0 and in another with a known 1,
+both compared and matching. 11,100 of the 11,182 scan flops did. The model
+finds the reason for the other 82. It sets the held pins ``test_mode`` and
+``trst_n`` unknown in turn to see which one holds a constant, and settles
+the netlist with every input and flop unknown to find ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Registers
+     - Reason
+   * - 50
+     - ``u_dispatch.lane_request`` (42), ``u_plane_select.queue_message`` (8)
+     - input tied to a constant in the netlist (the constant fields of a
+       lane request and of a queued message, which synthesis keeps as
+       registers)
+   * - 23
+     - ``u_mbist`` (address, element, tail count, run and result flags),
+       ``u_run_sync.meta``
+     - input constant, held by ``trst_n``: the MBIST engine is reset
+       through the ``trst_n`` synchronizer, and the run level of the test
+       access port is 0
+   * - 4
+     - ``g_bank[*].u_bank`` (``saturation_low``, ``grant_passed``,
+       ``message_valid``)
+     - one value when known, unknown in the other patterns from register
+       file read data
+   * - 5
+     - ``g_bank[2,4].u_bank.update_forward``, ``u_dispatch.lane_valid[0,1]``,
+       ``drained``
+     - no held pin or tie behind them, and the random patterns never gave
+       the other value. They captured 0 in every pattern. The two lanes
+       are the status lanes, which need correct parity and zero reserved
+       bits, ``drained`` needs every stage and queue empty, and the other
+       six banks set ``update_forward`` in one pattern each
+
+No scan flop sat behind a clock gate that stayed closed in every pattern,
+so every scan flop took a capture edge.
+
+Flops on no chain
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Registers
+     - Reason
+   * - 44
+     - ``u_tap.data_shift``, ``instruction_shift``, ``u_status_sync``
+     - test access port on ``tck``, never clocked while ``tck`` is held
+       low, so unknown
+   * - 10
+     - ``u_tap.state``, ``instruction``, ``mbist_run``, ``tdo``
+     - test access port, held in reset by the asynchronous ``trst_n``.
+       ``tdo`` takes the falling edge of ``tck``
+   * - 8
+     - ``u_core_reset``, ``u_ring_reset``, ``u_ring_reset_core``,
+       ``u_test_reset``
+     - reset synchronizers of ``rst_n``, ``ring_rst_n`` (in ``ring_clk``
+       and ``clk``) and ``trst_n``, which follow their pins
+
+Two bad inputs
+--------------
+
+Each bad input was run with the same 64 patterns and failed.
+
+A copy of the simulated netlist in which the AO32x1 in front of
+``g_bank[1].u_bank.forward_word[33]``, the first flop of chain 0, is
+replaced by a 0 tie cell (``--tie 'g_bank[1].u_bank.forward_word[33]$_DFFE_PP_=0'``).
+The expected values still come from the good netlist. The flop reads 0
+in the 16 patterns in which it should have captured 1::
+
+   capture: pattern 6 chain 0 position 0 g_bank[1].u_bank.forward_word[33]$_DFFE_PP_ reads 0, expected 1
+   scan_capture: simulation took 8 s, exit 0, verdict: CAPTURE FAIL: 16 mismatches, 0 in the outputs and the rest in 1 chains
+   scan_capture: FAIL, CAPTURE FAIL: 16 mismatches, 0 in the outputs and the rest in 1 chains
+
+A chain list with positions 100 and 101 of chain 3 swapped
+(``--swap 3:100``), which holds the same flops, lengths and polarities
+and so passes the shift test. The model's check of each chain link
+against the netlist names the three links that differ, and the
+simulation shows 125 mismatches in 8 chains, because the two flops feed
+logic of their own::
+
+   scan_capture: chain 3 position 100: SI of g_bank[0].u_bank.slot_request[36]$_DFF_P_ comes from g_bank[0].u_bank.slot_request[166]$_DFF_P_, not g_bank[0].u_bank.u_queue.entries[4][14]$_DFFE_PP_
+   capture: pattern 0 chain 3 position 101 g_bank[0].u_bank.slot_request[166]$_DFF_P_ reads 0, expected 1
+   scan_capture: FAIL, 3 chain links differ from the netlist; CAPTURE FAIL: 125 mismatches, 0 in the outputs and the rest in 8 chains
+
+Run time
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Patterns
+     - Total
+     - Simulation
+     - Result
+   * - final netlist
+     - 64
+     - 26 s
+     - 10 s
+     - PASS
+   * - final netlist
+     - 4
+     - 19 s
+     - 3 s
+     - PASS
+   * - placed netlist (``7_place``)
+     - 4
+     - 17 s
+     - 2 s
+     - PASS
+   * - tied gate
+     - 64
+     - 26 s
+     - 8 s
+     - FAIL
+   * - swapped chain list
+     - 64
+     - 24 s
+     - 6 s
+     - FAIL
+
+About 12 s of each run go to reading the netlist and the Liberty. The
+placed netlist was written from ``7_place.odb`` by ``make check_netlist
+CHECK_STAGE=7_place``. It has no clock tree yet and joins some ``scan_out``
+pins to their nets by ``assign``, which the model takes as buffers. Its 4
+patterns gave the same counts as on the final netlist.
+
+What the test does not show
+---------------------------
+
+No ATPG was run, so there is no fault coverage figure, and the random
+patterns are no production test set. The simulation has no delays, so
+transition faults are untested, and neither the timing of ``scan_en`` nor
+the capture at speed is exercised. The register files are never loaded,
+so the logic behind their read data is compared only where another input
+decides the value. The test access port is held in reset and ``tck`` never
+pulses, so its logic, and the MBIST engine that ``trst_n`` holds in reset,
+are not tested by capture. The model and the simulation both read the
+layout netlist, so a fault that synthesis put into the netlist would
+appear in both and pass. Equivalence with the RTL covers that.
