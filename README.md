@@ -33,7 +33,7 @@ every recorded figure agrees with that run.
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
 | Equivalence | RTL and netlists equal | synthesized and placed netlists proved equal with the reference's unknowns left free | sign-off equiv, `make equivalence`, `make equivalence_layout` |
 | Testbench quality | 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | 29 of 30 and 20 of 20; 99.5% lines, 95.3% branches | sign-off mutants, coverage |
-| Scan and MBIST on the final netlist | pass | all 16 chains shift with their listed length and polarity; MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits | `make check_scan`, `make check_mbist_netlist` |
+| Scan and MBIST in simulation on the final netlist | pass | all 16 chains shift with their listed length and polarity; 64 capture patterns compare 697,018 chain bits and 22,144 output bits with no mismatch (18,630 bits unknown), and 11,100 of 11,182 scan flops capture both values; MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits, on the synthesized netlist too | `make check_scan`, `make check_scan_capture`, `make check_mbist_netlist`, `make check_mbist_synth` |
 | Clock spread of `clk` sinks, register files included | the 40 ps of setup uncertainty (project check) | 37.8 ps at SS, 22.1 ps at FF | `make check_clocks` |
 
 ## Release 1.0
@@ -88,28 +88,30 @@ What is open, as known weaknesses, none of which fails a check:
   their writer leaves out exceptions that end at named registers.
 - The register file clock check of the testbench sees a gate that stays
   open after the block goes quiet, not extra clocking during traffic.
-- The project's MBIST script, meant for the final netlist, failed when run
-  on the synthesized netlist; sign-off's gate-level runs of the same tests
-  on that netlist pass. The cause was not looked into.
 - The register files' own supply connection takes about 11 mV of the VSS
   drop at 1.25 times peak power, where the plan gave them 3.5 mV; the
   total still holds with 3.2 mV to spare (`doc/power_grid.rst`).
 - The bank pipeline model takes about three of its five minutes. It is cut
   down to one row and at most five requests in flight (`murphi/README.rst`).
-- The scan test shifts every chain but runs no capture cycle, and no ATPG
-  was run.
+- No ATPG was run, so there is no fault coverage figure. The capture test
+  applies random patterns without delays, so it tests no transition fault
+  and does not exercise `scan_en` or the capture at speed. It leaves the
+  register files unloaded, so the 18,630 bits that depend on their read
+  data are not compared, and it holds the test access port and the MBIST
+  engine in reset (`runs/scan_capture.rst`).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, synthesis with the SLVT share, layout through placement held to the floorplan and scan targets, equivalence of the placed netlist, and early sign-off (about 15 minutes on four threads) |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, synthesis with the SLVT share, layout through placement held to the floorplan and scan targets, equivalence of the placed netlist, scan shift, 16 capture patterns and MBIST on the placed netlist, and early sign-off (about 15 minutes on four threads) |
 | `make signoff` | rebuilds the layout from RTL to GDS and the hand-off views, runs the sign-off command and the project's own checks |
 | `make views` | GDS, LEF, Liberty and SPEF (slow and fast), netlist, SDC of both modes, the routed database and its DEF, and the timing reports, in `build/westport_clc/views/` |
 | `make timing_reports` | setup, hold, port and electrical reports in both modes at SS and FF from the routed database |
 | `make ir_maps` | the drop maps of both rails at 1.25 times peak power, from a sign-off run |
 | `make model` | the two Murphi models of the bank pipeline and the register ring (outside CI, about 4 minutes) |
-| `make checks` | the project's own checks on the final netlist: scan shift, MBIST through the test access port, four-state control outputs, SLVT share, clock insertion and skew, utilization, and the views' pins and port budgets |
+| `make checks` | the project's own checks on the final netlist: scan shift, scan capture, MBIST through the test access port (on the synthesized netlist too), four-state control outputs, SLVT share, clock insertion and skew, utilization, and the views' pins and port budgets |
+| `make check_scan_capture` | loads random patterns into every chain, captures once on `clk` and once on `ring_clk`, and compares the unload and the outputs with a three-valued evaluation of the same netlist (`CAPTURE_PATTERNS=64`) |
 | `tb/run.sh` | the twelve testbench runs on the RTL in Verilator |
 
 `build/` is a scratch folder and may be a link to a cache. Every result
