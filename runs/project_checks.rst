@@ -199,3 +199,15 @@ The latest ``clk`` sink at SS is now a flop of plane queue 1's output
 register. The five register files whose buffers moved came to 216 to
 227 ps in the clock tree stage's own estimate, against a mean flop arrival
 of 224 ps there. The spread leaves 2.2 ps under the check's 40 ps.
+
+After release 1.0
+-----------------
+
+The scan shift and MBIST simulations above ran in a two-state model whose
+results depended on an evaluation order that nothing held (run record
+*MBIST on the synthesized netlist*). From commit 5f27893 they run in the
+four-state simulator, MBIST runs on the synthesized netlist as well, and
+``check_scan_capture`` runs the capture cycle that the shift test lacked
+(run record *Scan capture test*). ``make checks`` now holds nine checks
+and takes under two minutes. On the closure layout at commit fe34a3b all
+nine passed.
