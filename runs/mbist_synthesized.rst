@@ -43,7 +43,7 @@ first. A four-flop shift register on one clock buffer shows it:
      - ``QN`` of the four flops, edge after edge with one 1 shifted in
    * - Verilator 5.046, kit cell models
      - ``0100``, ``1011``, ``0101``: every stage takes its new input in the same edge
-   * - Poppy, kit cell models, ``-nospecify``
+   * - four-state simulator, kit cell models without timing
      - ``x100``, ``0111``, ``0001``, ``1101``: one stage an edge
 
 Whether a given pair of flops races depends on the order that Verilator
@@ -55,7 +55,7 @@ the plane queue sequence counters were taken an edge early.
 The design is not at fault. The same synthesized netlist passes both runs
 in Verilator when its flip-flops and clock gates are modeled as
 edge-triggered registers with non-blocking updates, as sign-off's models
-from the Liberty are, and it passes in Poppy with the kit's models.
+from the Liberty are, and it passes in the four-state simulator with the kit's models.
 
 Fix
 ---
