@@ -367,8 +367,14 @@ then asserts its reset straight from the pin, and ``scan_en`` at 1 opens
 every clock gate and shifts the chains. Shift and capture run at 100 MHz on
 ``clk`` and ``ring_clk``. There are 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``, and the flow writes each chain's order, length and
-polarity into the chain list beside the netlist. The test access port and
-the reset synchronizers are not on the chains.
+polarity into the chain list beside the netlist.
+
+Sixty-two flops are on no chain. The 54 of the test access port run on
+``tck`` and keep the asynchronous ``trst_n`` that IEEE 1149.1 requires, and
+the kit has no scan flop with an asynchronous reset. The 8 flops of the four
+reset synchronizers (``rst_n`` and ``trst_n`` on ``clk``, ``ring_rst_n`` on
+``clk`` and on ``ring_clk``) stay plain so that the reset that the logic sees
+in capture is the pin's, never a value shifted in.
 
 .. list-table::
    :header-rows: 1
