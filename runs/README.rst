@@ -171,7 +171,7 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 0
      - 8,523
-     - Release 1.0
+     - Releases
    * - closure run, register file clocks nearer the mean arrival, from an empty build
      - GDS and full sign-off, SIGNOFF PASS
      - 86.3
@@ -189,7 +189,7 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 0
      - 8,493
-     - Release 1.0
+     - Releases
    * - MBIST runs on the synthesized netlist, two-state model (commit ccc24b3)
      - project check, failed: every register file failed its March test
      - -
@@ -208,6 +208,15 @@ The twelve register files add 3,119 um2 by their Liberty.
      - -
      - 8,493
      - MBIST on the synthesized netlist; Scan capture test
+   * - release 1.1, the same layout from a clean clone (commit 6ff719d)
+     - GDS and full sign-off at the release bars, SIGNOFF PASS; checks pass, 9 of 9
+     - 86.3
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 8,493
+     - Releases
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 The release run rebuilds the block from a clean clone of the repository
 into an empty build folder with ``make signoff SIGNOFF_FLAGS=--release``,
@@ -8,8 +11,8 @@ to the release bars, at which nothing may be open and the record check
 must find every main figure within 2% of ``runs/signoff.csv`` (a slack
 within 2% of the period), which the closure run wrote.
 
-First release run
------------------
+First release run of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first release run (commit a3af1a2) rebuilt the layout of the first
 closure run (commit cd4092b) bit for bit: its final DEF and synthesized
@@ -29,8 +32,8 @@ layout had already failed the project's clock check in the closure run
 clocks were rebalanced (commit 54a25fc), the closure run was made again
 and recorded (commit 18b4b80), and the release was run again on that.
 
-Release run
------------
+Release run of 1.0
+~~~~~~~~~~~~~~~~~~
 
 The release run (commit 18b4b80, a clean clone into an empty build folder)
 rebuilt the layout of the closure run on the rebalanced clocks (commit
@@ -107,3 +110,79 @@ mutant, 9.0 ps of hold at FF, timing reports a few ps more pessimistic
 than sign-off, functional-only timing models, and the estimates that rest
 on the register files' typical-only views and the specification's power
 figures. No ATPG was run, and the scan test shifts only.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the scan capture test and MBIST on the synthesized
+netlist to ``make checks``, and moves the netlist simulations to the
+four-state simulator (run records *Scan capture test* and *MBIST on the
+synthesized netlist*). No design file changed since release 1.0, so no
+closure run was needed, and the record check compares with the closure
+run of release 1.0.
+
+The release run (commit 6ff719d, a clean clone into an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release THREADS=4``, 57 minutes) rebuilt
+the layout of release 1.0 bit for bit: the final DEF and the synthesized
+netlist have the same checksums as the closure run's. Every recorded
+figure equals the closure run's.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+           setup_slack_ns 0.086296, recorded as 0.086296 (within 0.025)
+           hold_slack_ns 0.008964, recorded as 0.008964 (within 0.025)
+           power_mw 73.804, recorded as 73.804 (within 1.48)
+   PASS  ir           2 of 2 items passed
+           drop/VDD 1.5429 % (at most 2.4), 10.8 mV at g_bank[2].u_bank.u_sram.u_macro (73.012, 49.104)
+           drop/VSS 2.0293 % (at most 2.4), 14.2 mV at g_bank[7].u_bank.u_sram.u_macro (329.458, 48.72)
+   SIGNOFF PASS westport_clc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make checks`` then ran on the release build and passed, 9 of 9:
+
+.. code-block:: text
+
+   scan_shift: PASS, 16 chains and 11182 flops shifted with their listed length and polarity
+   scan_capture: PASS, 64 patterns, 697018 chain bits and 22144 output bits compared with
+     no mismatch, 18630 unknown, 11100 of 11182 scan flops captured both values
+   mbist_netlist: PASS, 2 runs on build/westport_clc/checks/netlist/westport_clc_sim.v
+   mbist_netlist: PASS, 2 runs on build/westport_clc/checks/netlist/westport_clc_synth_sim.v
+   xprop: PASS, no control output unknown after reset
+   flavours: LVT 4518 (8.1%), RVT 49574 (89.1%), SLVT 1527 (2.7%)
+   clk        10957     198.7     213.9     236.5      37.8      40.0  ok
+   check_views: PASS, pins and port budgets of build/westport_clc/views/westport_clc.lef and 2 timing models
+   checks: PASS, 9 checks on build/westport_clc/pnr/11_final.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (18b4b80)
+     - Release 1.1 (6ff719d)
+   * - setup, func and shift at SS (ps)
+     - 86.3, 414.5
+     - 86.3, 414.5
+   * - hold, worst of both modes (ps)
+     - 9.0 at FF
+     - 9.0 at FF
+   * - die, cell area (um2)
+     - 22,418, 8,493
+     - 22,418, 8,493
+   * - power (mW), VDD and VSS drop
+     - 73.8, 1.54%, 2.03%
+     - 73.8, 1.54%, 2.03%
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - project checks
+     - 7 of 7 pass, about 25 minutes
+     - 9 of 9 pass, under 2 minutes
+   * - scan capture, 64 patterns
+     - not run
+     - 697,018 chain bits and 22,144 output bits, no mismatch
+   * - MBIST on the synthesized netlist
+     - failed in the two-state model
+     - both runs pass
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed 7 of 7 steps
+at commit 6ff719d in 16 minutes, beside the release run.

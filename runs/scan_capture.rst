@@ -198,6 +198,9 @@ of them traces back to register file read data: 10,012 to the plane queues
 (``buffer`` and ``output_message``) and 8,618 to the banks (mostly
 ``forward_word`` and ``message``).
 
+The release 1.1 run (commit 6ff719d, a clean clone into an empty build
+folder) gave the same figures on its own build of the same layout.
+
 Flops that captured both values
 -------------------------------
 

@@ -12,9 +12,10 @@ block, `westport_clc`, in a 5:1 strip under a row of power bumps.
 
 ## Targets and results
 
-Figures come from the release run at commit 18b4b80. It rebuilt the
-layout of the closure run (commit 54a25fc, `runs/signoff_full.rst`), and
-every recorded figure agrees with that run.
+Figures come from the release 1.1 run at commit 6ff719d. It rebuilt the
+layout of the closure run (commit 54a25fc, `runs/signoff_full.rst`) and
+of release 1.0 bit for bit, and every recorded figure agrees with those
+runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,6 +37,32 @@ every recorded figure agrees with that run.
 | Scan and MBIST in simulation on the final netlist | pass | all 16 chains shift with their listed length and polarity; 64 capture patterns compare 697,018 chain bits and 22,144 output bits with no mismatch (18,630 bits unknown), and 11,100 of 11,182 scan flops capture both values; MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits, on the synthesized netlist too | `make check_scan`, `make check_scan_capture`, `make check_mbist_netlist`, `make check_mbist_synth` |
 | Clock spread of `clk` sinks, register files included | the 40 ps of setup uncertainty (project check) | 37.8 ps at SS, 22.1 ps at FF | `make check_clocks` |
 
+## Release 1.1
+
+Release 1.1 is commit 6ff719d, built from a clean clone into an empty
+build folder by `make signoff SIGNOFF_FLAGS=--release` (`runs/release.rst`).
+That run gives **SIGNOFF PASS** at `westport_clc` at the release bars, 30
+checks passed with the record check among them, and `make checks` passes,
+9 of 9, on its own build. The layout is that of release 1.0.
+
+Release 1.1 adds two project checks and changes how the netlists are
+simulated:
+
+- `make check_scan_capture` loads 64 random patterns into the 16 chains,
+  captures once on `clk` and once on `ring_clk`, and compares every
+  unloaded bit and every output with a three-valued evaluation of the same
+  netlist (`runs/scan_capture.rst`). It was seen to fail on a netlist with
+  one gate tied to a constant and on a chain list with two flops swapped.
+- `make check_mbist_synth` runs the passing and the stuck-bit MBIST runs on
+  the synthesized netlist, as `make check_mbist_netlist` does on the final
+  one.
+- The scan and MBIST benches run around the netlists in the four-state
+  simulator. The two-state model used before took a flop's new value at a
+  shared clock edge wherever its evaluation order fell that way, which
+  made the MBIST runs fail on the synthesized netlist
+  (`runs/mbist_synthesized.rst`).
+- CI shifts, captures 16 patterns and runs MBIST on the placed netlist.
+
 ## Release 1.0
 
 Release 1.0 is the layout of commit 18b4b80, built from a clean clone into
@@ -51,7 +78,14 @@ pass, 7 of 7, on the release run's own build.
 
 ## Status
 
-Closed in this release:
+Closed in release 1.1:
+
+- Scan capture is shown on the final netlist, and on the placed netlist
+  in CI.
+- MBIST passes on the synthesized netlist as well as the final one, and
+  the cause of the earlier failure is written down.
+
+Closed in release 1.0:
 
 - The outline joins the limits as a goal, and the die meets it.
 - The equivalence proofs run with the reference's unknowns left free,
