@@ -13,7 +13,8 @@ module clc_bank
   // crossbar lanes, in lane order status0, status1, grant0, grant1
   input  logic [3:0]       lane_valid,
   input  logic [3:0][2:0]  lane_bank,
-  input  logic [3:0][43:0] lane_request,
+  input  logic [1:0][STATUS_FIELDS-1:0] lane_status,
+  input  logic [1:0][GRANT_FIELDS-1:0]  lane_grant,
 
   // table clear
   input  logic             clear_valid,
@@ -59,6 +60,8 @@ module clc_bank
   logic [3:0]       lane_match;
 
   logic [3:0]       slot_valid;
+  logic [1:0][STATUS_FIELDS-1:0] slot_status;
+  logic [1:0][GRANT_FIELDS-1:0]  slot_grant;
   logic [3:0][43:0] slot_request;
   logic             clear_write;
   logic [6:0]       clear_write_row;
@@ -140,8 +143,16 @@ module clc_bank
   end
 
   always_ff @(posedge bank_clk) begin
-    slot_request    <= lane_request;
+    slot_status     <= lane_status;
+    slot_grant      <= lane_grant;
     clear_write_row <= clear_row;
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_request[slot]     = status_request(slot_status[slot]);
+      slot_request[slot + 2] = grant_request(slot_grant[slot]);
+    end
   end
 
   // Issue the oldest request

@@ -1,5 +1,7 @@
 // Request dispatch to the banks
-module clc_dispatch #(
+module clc_dispatch
+  import clc_pkg::*;
+#(
   parameter int CONFLICT_DEPTH = 8
 ) (
   input  logic             clk,
@@ -16,7 +18,8 @@ module clc_dispatch #(
   // crossbar lane registers
   output logic [3:0]       lane_valid,
   output logic [3:0][2:0]  lane_bank,
-  output logic [3:0][43:0] lane_request,
+  output logic [1:0][STATUS_FIELDS-1:0] lane_status,
+  output logic [1:0][GRANT_FIELDS-1:0]  lane_grant,
 
   // one credit from each bank per issued request
   input  logic [7:0]       credit_return,
@@ -104,8 +107,11 @@ module clc_dispatch #(
   end
 
   always_ff @(posedge clk) begin
-    lane_bank    <= bank;
-    lane_request <= request;
+    lane_bank <= bank;
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_status[lane] <= {request[lane][42:22], request[lane][16:14]};
+      lane_grant[lane]  <= request[lane + 2][42:0];
+    end
   end
 
   // Keep one credit per free entry of each bank queue

@@ -12,4 +12,18 @@ package clc_pkg;
     logic       clear;
   } mbist_port_t;
 
+  // Crossbar requests. The lane fixes the kind, and a status request has
+  // no limit and only three tag bits, so only the other fields are
+  // registered on the way to the bank queues.
+  localparam int STATUS_FIELDS = 24;
+  localparam int GRANT_FIELDS = 43;
+
+  function automatic logic [43:0] status_request(logic [STATUS_FIELDS-1:0] fields);
+    return {1'b0, fields[23:3], 5'd0, fields[2:0], 14'd0};
+  endfunction
+
+  function automatic logic [43:0] grant_request(logic [GRANT_FIELDS-1:0] fields);
+    return {1'b1, fields};
+  endfunction
+
 endpackage

@@ -33,6 +33,7 @@ module clc_plane_select (
   logic [1:0]      first_plane;
   logic [1:0]      second_plane;
   logic [3:0][4:0] sequence_number;
+  logic [3:0][61:0] queue_fields;
 
   logic [3:0]      given_first;
   logic [3:0]      given;
@@ -132,10 +133,18 @@ module clc_plane_select (
     end
   end
 
+  // The plane number is fixed for each queue and joins the message after
+  // the register.
   always_ff @(posedge clk) begin
     for (int plane = 0; plane < 4; plane++) begin
-      queue_message[plane] <= {given_first[plane] ? pick_message[0] : pick_message[1],
-                               device_id, pipeline_id, 2'(plane), sequence_number[plane]};
+      queue_fields[plane] <= {given_first[plane] ? pick_message[0] : pick_message[1],
+                              device_id, pipeline_id, sequence_number[plane]};
+    end
+  end
+
+  always_comb begin
+    for (int plane = 0; plane < 4; plane++) begin
+      queue_message[plane] = {queue_fields[plane][61:5], 2'(plane), queue_fields[plane][4:0]};
     end
   end
 

@@ -2,7 +2,7 @@
 module westport_clc
   import clc_pkg::*;
 #(
-  parameter int CONFLICT_DEPTH = 10
+  parameter int CONFLICT_DEPTH = 11
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -84,7 +84,8 @@ module westport_clc
   logic             take;
   logic [3:0]       lane_valid;
   logic [3:0][2:0]  lane_bank;
-  logic [3:0][43:0] lane_request;
+  logic [1:0][STATUS_FIELDS-1:0] lane_status;
+  logic [1:0][GRANT_FIELDS-1:0]  lane_grant;
   logic [7:0]       credit_return;
   logic             clear_active;
   logic [6:0]       clear_row;
@@ -218,7 +219,8 @@ module westport_clc
     .class_ceiling    (class_ceiling),
     .lane_valid       (lane_valid),
     .lane_bank        (lane_bank),
-    .lane_request     (lane_request),
+    .lane_status      (lane_status),
+    .lane_grant       (lane_grant),
     .credit_return    (credit_return),
     .clear_request    (clear_request),
     .clear_active     (clear_active),
@@ -240,7 +242,8 @@ module westport_clc
       .clock_force     (clock_force),
       .lane_valid      (lane_valid),
       .lane_bank       (lane_bank),
-      .lane_request    (lane_request),
+      .lane_status     (lane_status),
+      .lane_grant      (lane_grant),
       .clear_valid     (clear_active),
       .clear_row       (clear_row),
       .credit_return   (credit_return[bank]),
