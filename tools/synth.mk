@@ -31,6 +31,22 @@ $(SYNTH_NETLIST) $(SYNTH_HIER_NETLIST) &: $(SYNTH_DIR)/inputs.sha256
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]|FLOW-046|Warning|PROOF-001" $(SYNTH_DIR)/synth.log || true
 
+# Synthesize again with the register policy free, which drops every
+# register that is constant from reset on, and fail on any that it drops
+CONSTANT_DIR := $(BUILD)/synth_free
+
+$(CONSTANT_DIR)/registers.tsv: $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	@echo "constant registers: synthesis with the register policy free, log in $(@D)/synth.log"
+	@$(GATESYN) tools/synth.tcl out=$(@D) policy=free threads=$(THREADS) sdc=$(SDC_FUNC) top=$(TOP) \
+	  files=$(subst $(space),$(comma),$(RTL)) libs=$(subst $(space),$(comma),$(strip $(LIB_SS))) \
+	  $(addprefix parameter=,$(SYNTH_PARAMETERS)) > $(@D)/synth.log 2>&1 \
+	  || { tail -40 $(@D)/synth.log; exit 1; }
+
+.PHONY: check_constant_registers
+check_constant_registers: $(CONSTANT_DIR)/registers.tsv tools/constant_registers.py
+	@python3 tools/constant_registers.py $<
+
 # Write the RTL as the reference for equivalence
 $(EQCHECK_DIR)/reference.sha256: FORCE
 	$(call content_stamp,$@,$(RTL) $(LIB_SS),$(TOOL_VERSIONS) $(SYNTH_PARAMETERS))

@@ -28,10 +28,16 @@ flow_source $platform/setRC.tcl
 # test access port, which keeps its asynchronous reset and is not scanned.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
 
-# Keep every register of the source under its own name and polarity
+# Keep every register of the source under its own name and polarity. The
+# check of constant registers runs with policy=free, which lets synthesis
+# drop and join registers that are constant or equal from reset on.
 set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
+if {[dict exists $setting policy] && [dict get $setting policy] eq "free"} {
+  set_register_policy free
+} else {
+  set_register_policy keep
+  set_keep_registers
+}
 set_reset_inputs {rst_n ring_rst_n trst_n}
 
 # Keep the units apart so that cells can be counted by unit
