@@ -37,6 +37,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
+# Count the spare groups that the spares stage adds after global placement
+set spare_area 0.0
+foreach {cell master_name} $spare_cells {
+  set spare_area [expr {$spare_area + [master_area [$db findMaster $master_name]]}]
+}
+set spare_groups [expr {[lindex $spare_grid 0] * [lindex $spare_grid 1] + [llength $spare_units] / 2}]
+set spare_area [expr {$spare_groups * $spare_area}]
+set cell_area [expr {$cell_area + $spare_area}]
+
 # Size the core for the starting utilization
 set utilization 0.52
 set aspect 5.0
@@ -78,8 +87,15 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set rows $chosen
 }
 
-puts [format "floorplan: cells %.1f um2 (scan included), macros %.1f um2, taps %.1f um2" \
-  $cell_area $macro_area $tap_total]
+# Keep the outline frozen with the RTL, 240 rows or 334.80 x 66.96 um. A
+# later netlist only reports the rows that 52% would give it.
+set frozen_rows 240
+puts "floorplan: 52% starting utilization gives $rows rows, the frozen outline has $frozen_rows"
+lassign [outline $frozen_rows] die_width die_height core_width core_height tap_total
+set rows $frozen_rows
+
+puts [format "floorplan: cells %.1f um2 (scan and %d spare groups of %.1f um2 included), macros %.1f um2, taps %.1f um2" \
+  $cell_area $spare_groups $spare_area $macro_area $tap_total]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
   $die_width $die_height $core_width $core_height $rows]
 puts [format "floorplan: starting utilization %.2f%%" \

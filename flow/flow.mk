@@ -46,7 +46,9 @@ $(eval $(call pnr_stage,3_macros,macros.tcl,$(PNR_DIR)/2_scan.odb))
 $(eval $(call pnr_stage,4_pins,pins.tcl,$(PNR_DIR)/3_macros.odb))
 $(eval $(call pnr_stage,5_taps,tapcells.tcl,$(PNR_DIR)/4_pins.odb))
 $(eval $(call pnr_stage,6_pdn,pdn.tcl,$(PNR_DIR)/5_taps.odb))
-$(eval $(call pnr_stage,7_place,place.tcl scan_stitch.tcl,$(PNR_DIR)/6_pdn.odb))
+$(eval $(call pnr_stage,7_global,place_global.tcl scan_stitch.tcl,$(PNR_DIR)/6_pdn.odb))
+$(eval $(call pnr_stage,7_spares,spares.tcl,$(PNR_DIR)/7_global.odb))
+$(eval $(call pnr_stage,7_place,place.tcl,$(PNR_DIR)/7_spares.odb))
 
 # Stages behind the clock tree read both corners, and some call the router's
 # own commands through its hooks

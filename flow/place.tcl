@@ -1,15 +1,9 @@
 # Placement
 
 source $::env(FLOW_DIR)/setup.tcl
-open_stage 6_pdn
+open_stage 7_spares
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
-
-# Spread the cells
-global_placement -timing_driven -routability_driven -density 0.60
-
-# Stitch the chains while the flops stand at their global places
-source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Buffer the high-fanout nets. -case_ports takes scan_en in too, which
 # functional case analysis holds at 0 and would otherwise leave unbuffered.

@@ -74,3 +74,35 @@ set scan_twins {
   DFFLQNx2 SDFLx2
   DFFLQNx3 SDFLx3
 }
+
+# Spare cells of one group, all RVT, placed in two halves side by side. The
+# flops take the second tie cell and stay free of dont_touch, because a
+# dont_touch flop stops the clock tree builder.
+set spare_cells {
+  tie_1   TIELOx1_ASAP7_75t_R
+  inv_1   INVx1_ASAP7_75t_R
+  inv_2   INVx1_ASAP7_75t_R
+  inv_3   INVx2_ASAP7_75t_R
+  inv_4   INVx2_ASAP7_75t_R
+  buf_1   BUFx4_ASAP7_75t_R
+  nand2_1 NAND2x1_ASAP7_75t_R
+  nand2_2 NAND2x1_ASAP7_75t_R
+  nor2_1  NOR2x1_ASAP7_75t_R
+  nor2_2  NOR2x1_ASAP7_75t_R
+  aoi22_1 AOI22x1_ASAP7_75t_R
+  oai21_1 OAI21x1_ASAP7_75t_R
+  xor2_1  XOR2x2_ASAP7_75t_R
+  tie_2   TIELOx1_ASAP7_75t_R
+  flop_1  DFFHQNx1_ASAP7_75t_R
+  flop_2  DFFHQNx1_ASAP7_75t_R
+}
+
+# Spare groups: a grid of rows and columns over the strip, and one group
+# beside the control logic of each bank, the dispatch, the plane selector
+# and the ring node, found by the prefix of its cells' names
+set spare_grid {3 19}
+set spare_units {}
+for {set bank 0} {$bank < 8} {incr bank} {
+  lappend spare_units bank$bank "g_bank\\\[$bank\\\].u_bank."
+}
+lappend spare_units dispatch u_dispatch. select u_plane_select. ring u_ring_node.
