@@ -62,6 +62,12 @@ doc/layout.png: $(BUILD)/pnr/11_final.odb scripts/layout_picture.py
 	  $(foreach lef,$(foreach flavour,R L SL,asap7sc7p5t_28_$(flavour)_1x_220121a) fakeregfile_128x64 fakeregfile_64x64,\
 	  --lef $(PLATFORM_DIR)/lef/$(lef).lef)
 
+# The integration notes' map of the spare cell groups
+doc/spares.png: $(BUILD)/pnr/11_final.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(BUILD)/pnr/11_final.def $@ --width 1600 --spares --bumps $(BUILD)/pnr/bumps.txt \
+	  $(foreach lef,$(foreach flavour,R L SL,asap7sc7p5t_28_$(flavour)_1x_220121a) fakeregfile_128x64 fakeregfile_64x64,\
+	  --lef $(PLATFORM_DIR)/lef/$(lef).lef)
+
 # Drop maps of both rails at 1.25 times the workload's power, and the grid
 # plan's table of worst points, from a sign-off run. IR_RUN_NAME says in the
 # table which run that was.

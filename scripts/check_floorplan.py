@@ -149,6 +149,8 @@ def check_utilization(folder, sizes):
             max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     components = read_components(os.path.join(folder, "5_taps.def"), units)
+    spares = read_components(os.path.join(folder, "7_spares.def"), units)
+    components.update({name: spare for name, spare in spares.items() if name.startswith("spare_")})
     used = sum(sizes[master][0] * sizes[master][1] for master, _ in components.values())
     utilization = 100.0 * used / core_area
     report("starting utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,

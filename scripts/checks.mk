@@ -15,7 +15,7 @@ REGISTER_FILE_MODELS := tb/clc_tb_clock_pkg.sv models/fakeregfile_128x64.sv mode
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh)) design.json $(REGISTER_FILE_MODELS)
 NETLIST_SIM := scripts/netlist_sim.py
 
-CHECKS := check_scan check_scan_capture check_mbist_netlist check_mbist_synth check_xprop check_slvt check_clocks check_utilization check_views
+CHECKS := check_constant_registers check_scan check_scan_capture check_mbist_netlist check_mbist_synth check_xprop check_slvt check_clocks check_utilization check_views
 
 .PHONY: checks check_netlist $(CHECKS)
 

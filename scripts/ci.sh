@@ -31,8 +31,8 @@ step macro_views make macro_views BUILD="$build"
 step function signoff run "$config" --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j "$threads"
 
-# synthesize, count cells and hold the SLVT share
-step synthesis make cells BUILD="$build" THREADS="$threads"
+# synthesize, count cells and hold the SLVT share, and find constant registers
+step synthesis make cells check_constant_registers BUILD="$build" THREADS="$threads"
 
 # lay out through placement and hold it to the floorplan and scan targets
 step placement make place place_checks check_floorplan BUILD="$build" THREADS="$threads"

@@ -25,6 +25,8 @@ STYLE = {
     "VSS": (0x2e86ab, 0x2e86ab, 6),
     "macros": (0xf2b134, 0x8a5a00, 0),
     "landing": (0xffffff, 0x202020, 1),
+    "spares": (0x000000, 0x000000, 0),
+    "unit_spares": (0xe00000, 0xe00000, 0),
     "pins": (0x202020, 0x202020, 0),
     "text": (0x000000, 0x000000, 0),
 }
@@ -70,7 +72,7 @@ def statements(path):
 
 def read_def(path, sizes):
     units = 1000.0
-    design = {"die": None, "cells": [], "macros": [], "pins": [], "straps": []}
+    design = {"die": None, "cells": [], "macros": [], "spares": [], "pins": [], "straps": []}
     for section, words in statements(path):
         if section is None and words[0] == "UNITS":
             units = float(words[3])
@@ -91,6 +93,8 @@ def read_def(path, sizes):
             box = (x, y, x + width, y + height)
             kind = "macros" if master.startswith("fakeregfile") else "cells"
             design[kind].append((name.replace("\\", ""), box))
+            if name.startswith("spare_"):
+                design["spares"].append((name, box))
         elif section == "PINS":
             if "LAYER" not in words or "PLACED" not in words and "FIXED" not in words:
                 continue
@@ -147,6 +151,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF with cell and macro sizes")
     parser.add_argument("--bumps", required=True, help="bump landings: net, x, y and size in um")
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
+    parser.add_argument("--spares", action="store_true", help="mark the spare cell groups, those beside a unit in red")
     args = parser.parse_args()
 
     # Read the layout
@@ -225,10 +230,27 @@ def main():
     label(PIN_GROUPS["west"], left - gap - TEXT_SIZE / 2, side, rotated=True)
     label(PIN_GROUPS["east"], right + gap + TEXT_SIZE / 2, side, rotated=True)
 
+    # Mark each spare group, drawn larger than its cells so that it shows
+    if args.spares:
+        groups = {}
+        for name, (x0, y0, x1, y1) in design["spares"]:
+            group = name.split("_")[1]
+            box = groups.get(group, (x0, y0, x1, y1))
+            groups[group] = (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
+        if not groups:
+            print("layout_picture: no spare cells in the layout")
+            return 1
+        print(f"layout_picture: {len(groups)} spare groups")
+        grow = 1.2
+        for group, (x0, y0, x1, y1) in groups.items():
+            layer = layers["spares"] if group.startswith("grid") else layers["unit_spares"]
+            top.shapes(layer).insert(db.DBox(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
+
     # Say what the fills stand for in the corners above the die
     label("M9 straps hatched, bump landings boxed", left, upper + gap, size=0.8 * TEXT_SIZE,
           halign=db.HAlign.HAlignLeft, valign=db.VAlign.VAlignBottom)
-    label("standard cells grey, routing left out", right, upper + gap, size=0.8 * TEXT_SIZE,
+    legend = "spare groups black, beside a unit red" if args.spares else "standard cells grey, routing left out"
+    label(legend, right, upper + gap, size=0.8 * TEXT_SIZE,
           halign=db.HAlign.HAlignRight, valign=db.VAlign.VAlignBottom)
 
     # Render with the layers in their order, texts scaled with the layout

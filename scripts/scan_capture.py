@@ -34,6 +34,7 @@ OUTPUTS = [("grant0_ready", 1), ("grant1_ready", 1), ("status0_ready", 1), ("sta
            ("ring_out_valid", 1), ("ring_out_data", 64), ("tdo", 1), ("scan_out", 16)]
 HELD = {"test_mode": 1, "trst_n": 0, "tck": 0, "clk": 0, "ring_clk": 0}
 PULSED = ("clk", "ring_clk")
+TIED_INPUT = "input tied to a constant in the netlist"
 HOLDERS = ("test_mode", "trst_n")
 
 CELL_GROUPS_KEPT = {"pin", "bus", "ff", "statetable", "memory"}
@@ -817,7 +818,8 @@ class Model:
                 path.append((current, 0, record["name"]))
                 current = record["pins"]["CLK"][0]
             elif cell.kind == "logic" and cell.constant is not None:
-                raise CaptureError(f"clock net {self.net_names[current]} is tied by {record['name']}")
+                port, inversions, gates = "tied", 0, ()
+                break
             else:
                 raise CaptureError(f"clock net {self.net_names[current]} passes {cell.name} "
                                    f"({record['name']}), which is no buffer, inverter or clock gate")
@@ -1250,6 +1252,8 @@ def register_of(name):
     name = re.sub(r"(\[\d+\])+$", "", name)
     name = re.sub(r"\[\d+\]", "[*]", name)
     name = re.sub(r"(^|\.)_\d+_$", r"\1(unnamed)", name)
+    name = re.sub(r"^spare_[a-z0-9]+_", "spare_*_", name)
+    name = re.sub(r"^(spare_\*_[a-z0-9]+)_\d+$", r"\1_*", name)
     return name
 
 
@@ -1381,7 +1385,7 @@ class Explainer:
             if held:
                 reason += f", held by {' and '.join(held)}"
             elif self.tied(record, ["D"]):
-                reason = "input tied to a constant in the netlist"
+                reason = TIED_INPUT
             elif pass_one & ~(one | zero):
                 data = record["pins"]["D"][0]
                 sources = sorted(self.unknown_sources(data, port))
@@ -1398,6 +1402,12 @@ def outside_reason(model, record, result, mask):
     """Say why a flop is on no chain."""
     port, falling, _ = record["clock"]
     cell = record["type"]
+    if port == "tied":
+        source = model.buffered_source(record["pins"]["D"][0])
+        tied = source[0] == "cell" and model.instance_of[source[1]]["type"].constant is not None
+        if record["name"].startswith("spare_") and tied:
+            return "spare flop, clock and D tied"
+        return None
     if port == "tck":
         position = model.flops.index(record)
         one, zero = result["state"][position]
@@ -1656,6 +1666,11 @@ def main():
                f"{len(scan_flops) - both} in {len(groups)} groups did not")
     for (register, reason), count in sorted(groups.items(), key=lambda item: (-item[1], item[0])):
         log(lines, f"{count:>6}  {register}: {reason}")
+
+    # A register whose input the netlist ties serves no function
+    tied = sum(count for (_, reason), count in groups.items() if reason == TIED_INPUT)
+    if tied:
+        problems.append(f"{tied} scan flops hold a constant, their input tied in the netlist")
 
     # Flops on no chain
     outside = Counter()
