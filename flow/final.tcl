@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
-open_clocked_stage 10_drt
+open_clocked_stage 10_eco
 
 # Fill the gaps of every row. Decap cells are left out, because their M1
 # can break spacing to the routed wires.

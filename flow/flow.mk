@@ -17,12 +17,13 @@ VIEWS := $(GDS) $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib .v _ss.spef
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_DIR=$(CURDIR)/flow \
   THREADS=$(THREADS) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) $(VIEWS_ENV)
 
-.PHONY: floorplan place place_checks layout_pictures ir check_floorplan cts route final gds views check_views
+.PHONY: floorplan place place_checks layout_pictures ir check_floorplan cts route eco final gds views check_views
 
 floorplan: $(PNR_DIR)/6_pdn.odb
 place: $(PNR_DIR)/7_place.odb
 cts: $(PNR_DIR)/8_cts.odb
 route: $(PNR_DIR)/10_drt.odb
+eco: $(PNR_DIR)/10_eco.odb
 final: $(PNR_DIR)/11_final.odb $(PNR_DIR)/11_final.png $(PNR_DIR)/9_grt_congestion.png
 gds: $(GDS)
 views: $(VIEWS)
@@ -56,12 +57,15 @@ $(eval $(call pnr_stage,8_cts,cts.tcl corners.tcl,$(PNR_DIR)/7_place.odb $(ROUTE
 $(eval $(call pnr_stage,9_grt,grt.tcl corners.tcl,$(PNR_DIR)/8_cts.odb $(ROUTER_HOOK_FILES)))
 $(eval $(call pnr_stage,10_drt,drt.tcl corners.tcl,$(PNR_DIR)/9_grt.odb $(ROUTER_HOOK_FILES)))
 
-# Detailed routing takes more threads than the other stages, and only its
-# own stamp and session get them
-ROUTE_THREADS ?= 8
-$(PNR_DIR)/10_drt.sha256 $(PNR_DIR)/10_drt.odb: private override THREADS = $(ROUTE_THREADS)
+# Repair timing on the routed database and route the changed nets again
+$(eval $(call pnr_stage,10_eco,eco.tcl corners.tcl,$(PNR_DIR)/10_drt.odb $(PNR_DIR)/10_drt.spef $(ROUTER_HOOK_FILES)))
 
-$(eval $(call pnr_stage,11_final,final.tcl corners.tcl,$(PNR_DIR)/10_drt.odb))
+# Detailed routing takes more threads than the other stages, and only the
+# stamps and sessions of the routing stages get them
+ROUTE_THREADS ?= 8
+$(PNR_DIR)/10_drt.sha256 $(PNR_DIR)/10_drt.odb $(PNR_DIR)/10_eco.sha256 $(PNR_DIR)/10_eco.odb: private override THREADS = $(ROUTE_THREADS)
+
+$(eval $(call pnr_stage,11_final,final.tcl corners.tcl,$(PNR_DIR)/10_eco.odb))
 
 # Stop on an illegal macro or cell, an unconnected supply, an untimed
 # endpoint, or a constraint that named nothing in any stage
