@@ -135,9 +135,9 @@ signal can pass over the block, so route to its pins at the edges.
 
 Static drop within the block is at most 3% per rail at 1.25 times the peak
 workload's power (16.8 mV at the workload's power), measured from the bump
-landings. The closure run (run record *Full sign-off*, commit 54a25fc)
-measured 14.2 mV on VSS and 10.8 mV on VDD at the workload's 73.8 mW, an
-estimate (*WESTPORT-CLC power grid*). The drop in the package and bumps above the
+landings. The closure run of release 1.2 (run record *Spare cells and
+the closure of release 1.2*, commit f94ee1b) measured 14.3 mV on VSS and
+10.8 mV on VDD at the workload's 74.0 mW, an estimate (*WESTPORT-CLC power grid*). The drop in the package and bumps above the
 landings adds to it, so the chip's share must be budgeted on top of the
 block's.
 
@@ -206,8 +206,8 @@ uncertainty, and they were written without the driving cells of the
 constraints, which would otherwise count the driver into every arc. Each
 clock pin gives its tree's least and greatest delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. For ``clk`` at a
-30 ps transition these are 174 and 222 ps at SS and 109 and 137 ps at FF
-in the views of the closure run (commit 54a25fc).
+30 ps transition these are 171 and 212 ps at SS and 103 and 132 ps at FF
+in the views of the closure run of release 1.2 (commit f94ee1b).
 
 Timing reports
 --------------
@@ -279,7 +279,7 @@ at SS, and at a 5 fF load on each output. The check prints, for each port
 group, the time that the block takes inside and the time that it leaves
 outside (the period less the uncertainty and the inside time), which must
 be at least the budget. The table below comes from the views of the
-closure run (commit 54a25fc).
+closure run of release 1.2 (commit f94ee1b).
 
 .. list-table::
    :header-rows: 1
@@ -291,53 +291,53 @@ closure run (commit 54a25fc).
      - Hold margin at FF (ps)
    * - grant inputs
      - 500
-     - 1,017.1
-     - 517.1
-     - 9.7
+     - 954.2
+     - 454.2
+     - 7.1
    * - grant ready
      - 500
-     - 841.7
-     - 341.7
-     - 107.3
+     - 797.7
+     - 297.7
+     - 125.8
    * - status inputs
      - 560
-     - 1,019.9
-     - 459.9
-     - 13.8
+     - 988.9
+     - 428.9
+     - 9.0
    * - status ready
      - 560
-     - 844.8
-     - 284.8
-     - 100.6
+     - 838.1
+     - 278.1
+     - 99.6
    * - ``plane_congestion``
      - 680
-     - 1,008.5
-     - 328.5
-     - 21.0
+     - 987.1
+     - 307.1
+     - 22.4
    * - credit outputs
      - 625
-     - 810.7
-     - 185.7
-     - 35.2
+     - 871.5
+     - 246.5
+     - 37.6
    * - credit ready
      - 625
-     - 705.3
-     - 80.3
-     - 16.0
+     - 751.9
+     - 126.9
+     - 10.7
    * - ring inputs
      - 4,000
-     - 9,835.2
-     - 5,835.2
-     - 16.1
+     - 9,816.6
+     - 5,816.6
+     - 16.3
    * - ring outputs
      - 4,000
-     - 9,190.7
-     - 5,190.7
-     - 229.0
+     - 9,195.4
+     - 5,195.4
+     - 183.7
 
 The check holds the test access port and scan pins to 40% of their clock
-period in the same way. Their smallest margin at SS is 358.0 ps
-(``scan_out`` on ``clk``) and their smallest hold margin at FF 18.4 ps
+period in the same way. Their smallest margin at SS is 361.8 ps
+(``scan_out`` on ``clk``) and their smallest hold margin at FF 16.7 ps
 (``scan_in[15]`` on ``ring_clk``). The credit ready inputs have the least
 margin, because each must steer its plane queue's output buffer within the
 cycle. The check takes the greatest tree delay of the model where
@@ -353,7 +353,8 @@ ports. Every port other than the clocks, the resets, ``ring_node_id``,
 ``test_mode`` and ``scan_en``, which crossing bounds and case analysis
 time, must have a budget. A missing file, section or arc fails the check.
 
-On the views of the closure run ``make check_views`` passed. A LEF with
+On the views of the closure runs of releases 1.0 and 1.2 ``make
+check_views`` passed. A LEF with
 one grant pin moved to the south edge, and a Liberty with 200 ps added to
 the setup time of ``credit1_ready``, each failed it (run record *Hand-off
 views and their check*). No chip-level timing run has read the models
@@ -369,12 +370,14 @@ every clock gate and shifts the chains. Shift and capture run at 100 MHz on
 ``scan_out[i]``, and the flow writes each chain's order, length and
 polarity into the chain list beside the netlist.
 
-Sixty-two flops are on no chain. The 54 of the test access port run on
-``tck`` and keep the asynchronous ``trst_n`` that IEEE 1149.1 requires, and
-the kit has no scan flop with an asynchronous reset. The 8 flops of the four
-reset synchronizers (``rst_n`` and ``trst_n`` on ``clk``, ``ring_rst_n`` on
-``clk`` and on ``ring_clk``) stay plain so that the reset that the logic sees
-in capture is the pin's, never a value shifted in.
+Sixty-two functional flops are on no chain. The 54 of the test access
+port run on ``tck`` and keep the asynchronous ``trst_n`` that IEEE 1149.1
+requires, and the kit has no scan flop with an asynchronous reset. The 8
+flops of the four reset synchronizers (``rst_n`` and ``trst_n`` on ``clk``,
+``ring_rst_n`` on ``clk`` and on ``ring_clk``) stay plain so that the reset
+that the logic sees in capture is the pin's, never a value shifted in. The
+136 spare flops (`Spare cells`_) are on no chain either, because their
+clock and data inputs are tied low.
 
 .. list-table::
    :header-rows: 1
@@ -383,13 +386,9 @@ in capture is the pin's, never a value shifted in.
      - Clock
      - Flops
      - Polarity
-   * - 0, 2, 7, 12
+   * - 0 to 14
      - ``clk``
-     - 730
-     - non-inverting
-   * - 1, 3 to 6, 8 to 11, 13, 14
-     - ``clk``
-     - 729
+     - 727
      - inverting
    * - 15
      - ``ring_clk``
@@ -423,9 +422,9 @@ next to ``scan_in`` and let L be the chain's length. A value v that the
 flop at position k must hold (the inverse of its ``QN``) is shifted in as v
 XOR (k mod 2). The value that it captures leaves ``scan_out`` as v XOR
 ((L - k) mod 2), in cycle L - 1 - k of the unload. The unload of the
-last pattern needs one more load of 730 cycles, so n patterns take (n + 1)
-x 730 shift cycles and a capture of three cycles each. At 100 MHz a pattern
-takes 7.3 us, and 64 patterns take 0.48 ms.
+last pattern needs one more load of 727 cycles, so n patterns take (n + 1)
+x 727 shift cycles and a capture of three cycles each. At 100 MHz a pattern
+takes 7.3 us, and 64 patterns take 0.47 ms.
 
 Rising both clocks together in the shift is safe because no chain crosses
 between ``clk`` and ``ring_clk``. Keep the two capture pulses apart, as in
@@ -441,9 +440,10 @@ and compares every unloaded bit and every output with a three-valued
 evaluation of the same netlist from the cells' Liberty functions. It shows
 that the chains load and unload every flop, that the capture clocks reach
 each flop through its clock gate, and that the logic between the flops
-computes what the cells' functions say. On the final layout 11,100 of the
-11,182 scan flops captured both a 0 and a 1 (run record *Scan capture
-test*).
+computes what the cells' functions say. On the final layout of release
+1.2, 11,112 of the 11,148 scan flops captured both a 0 and a 1, and no
+scan flop's data input is tied to a constant (run records *Scan capture
+test* and *Constant registers removed*).
 
 No ATPG was run, so there is no fault coverage figure, and these patterns
 are no production test set. The simulation has no delays, so it tests no
@@ -458,6 +458,108 @@ The test access port follows IEEE 1149.1 with a 4-bit instruction register
 and IDCODE 0x05743001. ``tdo`` is 0 outside Shift-IR and Shift-DR rather
 than high impedance, so join several test access ports in a chain or
 through a multiplexer, not on a shared wire.
+
+Spare cells
+-----------
+
+The layout holds 68 groups of 16 spare cells for a functional change after
+masks. Each group has two INVx1, two INVx2, a BUFx4, two NAND2x1, two
+NOR2x1, an AOI22x1, an OAI21x1, an XOR2x2, two DFFHQNx1 and two TIELOx1,
+all RVT. Every input of a spare is tied low, the gates' inputs to the tie
+cell ``tie_1`` and the flops' D and CLK to ``tie_2``, and every output is
+open. The spares are on no scan chain and off the clock tree. Their
+leakage is part of the power and IR figures. The plan gives the mix and
+the spacing (*WESTPORT-CLC design plan*, section Spare cells).
+
+.. figure:: spares.png
+
+   Spare groups on the routed layout, drawn larger than their cells. Those
+   beside a unit are red.
+
+The cells are named ``spare_<group>_<cell>``, for example
+``spare_dispatch_aoi22_1`` or ``spare_grid31_flop_2``, and the tie nets
+``spare_<group>_low_1`` (gates) and ``spare_<group>_low_2`` (flops). A
+script finds them with the pattern ``spare_*``. The groups ``grid00`` to
+``grid56`` stand on a grid of three rows and 19 columns, numbered from the
+south-west corner along each row. At placement every standard cell lay
+within 19.5 um of a group's centre, measured along the routing directions,
+against the plan's 20 um. Eleven more
+groups stand beside the control logic of the units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Centre (um)
+     - Beside
+   * - ``bank0``
+     - 41.3, 30.8
+     - ``g_bank[0].u_bank``
+   * - ``bank1``
+     - 54.9, 42.9
+     - ``g_bank[1].u_bank``
+   * - ``bank2``
+     - 99.7, 43.5
+     - ``g_bank[2].u_bank``
+   * - ``bank3``
+     - 157.4, 44.0
+     - ``g_bank[3].u_bank``
+   * - ``bank4``
+     - 234.9, 41.3
+     - ``g_bank[4].u_bank``
+   * - ``bank5``
+     - 259.5, 24.3
+     - ``g_bank[5].u_bank``
+   * - ``bank6``
+     - 282.4, 39.4
+     - ``g_bank[6].u_bank``
+   * - ``bank7``
+     - 300.4, 27.8
+     - ``g_bank[7].u_bank``
+   * - ``dispatch``
+     - 121.5, 32.4
+     - ``u_dispatch``
+   * - ``select``
+     - 156.1, 30.5
+     - ``u_plane_select``
+   * - ``ring``
+     - 32.8, 5.1
+     - ``u_ring_node``
+
+The centres are those of the release 1.2 layout. A new layout moves them,
+so take them from its DEF.
+
+Using spares in a change after masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change after masks may alter only the metal and via layers. No cell is
+added, moved, resized or removed, and the fill and the power grid on M8
+and M9 stay as they are.
+
+1. Make the change in the RTL and synthesize it. Compare the new netlist
+   with the signed-off one to find the logic that changed, register by
+   register, and map that logic onto the cells of a group: inverters,
+   NAND, NOR, AOI22, OAI21 and XOR gates, flops, and the buffer for a
+   connection longer than about 50 um.
+2. Take the spares from the group nearest to the changed logic, or from
+   two neighbouring groups if one is not enough. Prefer the group beside
+   the unit. Unused inputs of a taken gate stay on their tie net.
+3. On the routed database, clear dont_touch on each taken gate and on its
+   tie net, disconnect the inputs from the tie net and connect them to
+   the new drivers. Connect a taken gate's output to its loads after
+   disconnecting their old driver. For a taken flop, connect CLK to a
+   leaf net of the clock tree in the same gated branch as the flops next
+   to it, and D to its data.
+4. Destroy the wiring of every net whose pins changed, route them with an
+   incremental global route and a detailed route, and fill again. Run the
+   sign-off command with a frozen table that keeps the placement and the
+   base layers of the signed-off layout, and prove the changed netlist
+   against the new RTL.
+
+A taken spare flop adds a sink to the clock tree without a new buffer, so
+check hold and the clock spread of that branch. The gates are RVT at the
+smallest drive, so a change on a path with little slack may need the
+buffer in front of a long wire or a large load.
 
 MBIST
 -----

@@ -425,7 +425,9 @@ Floorplan
 ---------
 
 The die is 5:1 at 52% starting utilization, counted as the netlist's cell
-area after scan insertion, with taps and macros, over the core area.
+area after scan insertion, with taps, spare cells and macros, over the core
+area. The spare cells count from release 1.2, whose RTL has fewer cells
+than the outline was frozen for; without them its start is 51.36%.
 
 .. list-table::
    :header-rows: 1
@@ -550,6 +552,87 @@ tracks on those layers, and the rest serve the bank logic and the via
 stacks of the power grid. The via stacks are placed where the floorplan
 leaves routing channels. The congestion map at global route gives the real
 figure.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout keeps groups of spare cells, so that a small functional change
+after masks can be made in the metal and via layers alone. The mix follows
+the logic that such a change is most likely to touch. In the control units
+(dispatch, plane selector and ring node, 2,845 cells at synthesis) 31% of
+the cells are inverters, 24% flops, 19% AND-OR and OR-AND gates, 12%
+AND and OR gates, 7% adder cells and 3% each NAND or NOR and XOR gates. In
+the banks without their conflict queue entries the AND-OR gates of the
+queue multiplexers lead with 42%, then inverters with 22%. A change of
+this kind adds a term to an enable, inverts a condition, selects between
+an old and a new value, adds a compare bit or a register stage, or drives
+a moved signal over a longer wire. NAND, NOR, AOI and OAI gates with
+inverters build every AND-OR function that such a change needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one group
+     - Count
+     - Use
+   * - INVx1, INVx2
+     - 2, 2
+     - inverted conditions, an inverter pair as a buffer
+   * - BUFx4
+     - 1
+     - a signal moved over up to about 150 um, the crossbar's span
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - added terms of enables and conditions
+   * - AOI22x1
+     - 1
+     - a 2:1 selection with an inverter
+   * - OAI21x1
+     - 1
+     - an OR term under an enable
+   * - XOR2x2
+     - 1
+     - a compare or parity bit
+   * - DFFHQNx1
+     - 2
+     - a register stage or a flag
+   * - TIELOx1
+     - 2
+     - ties of the gate inputs and of the flop inputs
+
+Every spare is RVT at the smallest drive that the synthesized logic uses
+for its kind, because 91% of the control units' cells are RVT and 84% have
+the smallest drive. Only the buffer is stronger, because the strongest
+RVT buffer that repair used widely in the layout of release 1.1 was BUFx4
+(404 cells). A metal change can't swap the threshold voltage of a spare,
+so a changed path has to meet timing with RVT cells.
+
+Groups stand on a grid over the whole strip and beside the control logic
+of each bank, the dispatch, the plane selector and the ring node. The core
+is 332.64 x 64.80 um, 240 rows of 0.27 um. A grid of three group rows and
+19 columns puts a point every 21.6 um (80 rows) up the core and every
+17.5 um along it. No point of a grid cell then lies further than 8.8 +
+10.8 = 19.6 um from its centre, measured along the routing directions, so
+every standard cell lies within 20 um of a group. Four rows would need 14
+columns at 23.8 um, with no room left for the shift of a group to a free
+place. A group beside a unit stands at the centre of the unit's registers,
+without the conflict queue entries, after global placement. That makes 57
+grid groups and 11 unit groups, 68 groups of 16 cells, 1,088 cells in
+all, and about 1.9% of the placed cells.
+
+Each group is placed as two halves of about 3.3 um in free row segments
+next to its point, clear of taps and macro halos, and the channels between
+the plane queues hold a group each for the port logic there. The spares
+stage measures the distance from every standard cell to the nearest group
+and stops above 20 um. A group's cells are named ``spare_<group>_<cell>``,
+such as ``spare_bank3_nand2_1`` or ``spare_grid07_flop_2``, with groups
+``bank0`` to ``bank7``, ``dispatch``, ``select``, ``ring`` and ``grid00``
+to ``grid56``. Their inputs are tied low, their outputs are open, and
+they are placed firm, so that the placer can't move them. The gates and
+their tie cell are dont_touch, so that repair leaves them. The flops are
+not, because a dont_touch flop stops the clock tree builder. Their clock
+input is tied low, which keeps them off the clock tree and off the scan
+chains, which are stitched before the spares are created.
 
 Power grid
 ----------
@@ -794,9 +877,10 @@ these.
      - 46,800 at depth 8
      - 45,210 at depth 8 and 48,557 at depth 10 (first synthesis); 49,495
        at depth 10 on the RTL of the first full layout; 48,956 on the RTL
-       and constraints of the closure run (commit 54a25fc)
-     - first synthesis, counted by unit (``make cells``), and the closure
-       run
+       and constraints of the closure run (commit 54a25fc); 47,913 at depth
+       11 on the RTL of release 1.2, without the constant registers
+     - first synthesis, counted by unit (``make cells``), the closure
+       run and *Constant registers removed*
    * - cell area after scan insertion, with taps
      - 7,300 um²
      - 8,045 um² (7,933 of cells with scan flops, 112 of taps)
@@ -807,7 +891,8 @@ these.
      - floorplan stage of the first full layout
    * - CONFLICT_DEPTH
      - 8 planned, 9 on the cell estimate
-     - 10, nearest 48,000 cells at the first synthesis
+     - 10, nearest 48,000 cells at the first synthesis; 11 from release
+       1.2, nearest 48,000 cells once the constant registers were removed
      - chosen from the synthesized cell count
    * - peak power
      - 82 mW (52 mW register files, 30 mW logic)

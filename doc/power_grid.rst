@@ -180,9 +180,9 @@ on the high side.
 
 .. Table written by scripts/ir_map.py (make ir_maps). Edit the script, not the table.
 
-``make ir_maps`` wrote this table from the closure run on the rebalanced
-register file clocks (make signoff SIGNOFF_FLAGS=--record from an empty
-build folder, commit 54a25fc), at the sustained workload's 73.8 mW.
+``make ir_maps`` wrote this table from the closure run of release 1.2 (make
+signoff SIGNOFF_FLAGS=--record, commit f94ee1b), at the sustained workload's
+74.0 mW.
 
 .. list-table::
    :header-rows: 1
@@ -191,26 +191,26 @@ build folder, commit 54a25fc), at the sustained workload's 73.8 mW.
      - VDD
      - VSS
    * - Drop at the workload's power (sign-off)
-     - 10.8 mV (1.54%)
-     - 14.2 mV (2.03%)
+     - 10.8 mV (1.55%)
+     - 14.3 mV (2.04%)
    * - Drop at 1.25 times that power
-     - 13.5 mV (1.93%)
-     - 17.8 mV (2.54%)
+     - 13.6 mV (1.94%)
+     - 17.9 mV (2.55%)
    * - Limit
      - 21.0 mV (3%)
      - 21.0 mV (3%)
    * - Margin
-     - 7.5 mV
-     - 3.2 mV
+     - 7.4 mV
+     - 3.1 mV
    * - Worst point
-     - ``g_bank[2].u_bank.u_sram.u_macro`` at (73.0, 49.1) um
+     - ``g_bank[5].u_bank.u_sram.u_macro`` at (261.9, 49.1) um
      - ``g_bank[7].u_bank.u_sram.u_macro`` at (329.5, 48.7) um
    * - Nearest feed point of the rail
-     - x = 109.6 um, 36.6 um away
+     - x = 224.7 um, 37.2 um away
      - x = 274.7 um, 54.7 um away, beyond the outer landings
    * - Other pins within 5 um in x, at 1.25 times
-     - 6.5 to 9.4 mV
-     - 6.6 to 10.6 mV
+     - 6.8 to 9.4 mV
+     - 6.8 to 10.8 mV
 
 .. End of the table written by scripts/ir_map.py.
 
@@ -241,7 +241,7 @@ V6 arrays onto the two VSS M7 straps within its 8.36 um width. At about
 largest branch currents of the VSS net (up to 1.7 mA) flow through them
 at the lowest M6 strap over a register file.
 
-On VDD the worst point is bank 2's register file, and bank 5's file is its
+On VDD the worst point is bank 5's register file, and bank 2's file is its
 mirror image. Each stands about halfway between two VDD landings, beside
 the M8 cut under an outer VSS landing, where M9 belongs to VSS and VDD has
 only one M8 row in four on the outer side. The file's own connection
@@ -268,4 +268,4 @@ the table, for example:
 .. code-block:: text
 
    make ir_maps IR_RUN=build/signoff/westport_clc \
-     IR_RUN_NAME="the closure run (commit 54a25fc), at the workload's 73.8 mW"
+     IR_RUN_NAME="the closure run (commit f94ee1b), at the workload's 74.0 mW"
