@@ -5,10 +5,13 @@ Every run that decided something is listed here, with a short record of
 its own in this folder. A run that failed is listed too.
 
 The RTL is frozen at commit 23df916. After freeze an RTL change needs a
-reason from a report, a review or a failing test. The one change since,
+reason from a report, a review or a failing test. The first change since,
 at commit afe67b0, loads the test access port's registers and the MBIST
 settle counter from two-way selects, because the equivalence report showed
 an unknown value in their reference (*Equivalence with unknowns free*).
+The second, at commit bbd99a5, registers only the varying fields of the
+crossbar requests and the plane queue messages, because the capture test
+found registers that held constants (*Constant registers removed*).
 
 At synthesis, WNS and TNS are timed at the slow corner (SS, 0.63 V, 100 C)
 in functional mode with ideal clocks and wires estimated by fan-out,
@@ -217,6 +220,51 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 8,493
      - Releases
+   * - constant registers removed, CONFLICT_DEPTH 11 (commit bbd99a5)
+     - synthesis; the check of constant registers passes
+     - -171
+     - -45,428
+     - -
+     - -
+     - -
+     - 6,963
+     - Constant registers removed
+   * - spares stage, outline sized from the smaller netlist (239 rows)
+     - GDS; spare flop clocks found open, outline not the frozen one
+     - 62.8 (router)
+     - 0
+     - 9.8 (router)
+     - 0
+     - 0
+     - -
+     - Spare cells and the closure of release 1.2
+   * - frozen outline with the spares counted, spare flop clocks tied
+     - detailed routing, sign-off slack, electrical and clocks
+     - 81.8
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - -
+     - Spare cells and the closure of release 1.2
+   * - ECO stage, hold margin 13 ps and 10 ps with every end padded
+     - ECO stage, 951 and 582 hold buffers, not kept
+     - 90.1 (router)
+     - 0
+     - 13.6, 12.8 (router)
+     - 0
+     - 0
+     - -
+     - Spare cells and the closure of release 1.2
+   * - closure run of release 1.2, ECO stage repairing only missed ends (commit f94ee1b)
+     - GDS and full sign-off, SIGNOFF PASS; checks pass, 10 of 10
+     - 98.4
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 8,534
+     - Spare cells and the closure of release 1.2
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT
