@@ -620,7 +620,7 @@ without the conflict queue entries, after global placement. That makes 57
 grid groups and 11 unit groups, 68 groups of 16 cells, 1,088 cells in
 all, and about 1.9% of the placed cells.
 
-Each group is placed as two halves of about 3.3 um in free row segments
+Each group is placed as two halves of about 3 um in free row segments
 next to its point, clear of taps and macro halos, and the channels between
 the plane queues hold a group each for the port logic there. The spares
 stage measures the distance from every standard cell to the nearest group
@@ -628,11 +628,13 @@ and stops above 20 um. A group's cells are named ``spare_<group>_<cell>``,
 such as ``spare_bank3_nand2_1`` or ``spare_grid07_flop_2``, with groups
 ``bank0`` to ``bank7``, ``dispatch``, ``select``, ``ring`` and ``grid00``
 to ``grid56``. Their inputs are tied low, their outputs are open, and
-they are placed firm, so that the placer can't move them. The gates and
-their tie cell are dont_touch, so that repair leaves them. The flops are
-not, because a dont_touch flop stops the clock tree builder. Their clock
-input is tied low, which keeps them off the clock tree and off the scan
-chains, which are stitched before the spares are created.
+they are placed firm, so that the placer can't move them. The gates, the
+two tie cells and the two tie nets of a group are dont_touch, so that
+repair leaves them. The flops are not, because a dont_touch flop stops the
+clock tree builder, and repair removes no cell for an open output, so all
+136 stay in the final layout. Their clock input is tied low, which keeps
+them off the clock tree. They are off the scan chains too, which are
+stitched before the spares are created.
 
 Power grid
 ----------

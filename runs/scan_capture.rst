@@ -350,3 +350,28 @@ pulses, so its logic, and the MBIST engine that ``trst_n`` holds in reset,
 are not tested by capture. The model and the simulation both read the
 layout netlist, so a fault that synthesis put into the netlist would
 appear in both and pass. Equivalence with the RTL covers that.
+
+Release 1.2
+-----------
+
+Two rules were added after this record. A scan flop whose data input is
+still known with every input and flop unknown holds a constant, and the
+test now fails on it. On the final netlist of release 1.1 it fails::
+
+    scan_capture: FAIL, 50 scan flops hold a constant, their input tied in the netlist
+
+A flop whose clock comes from a tie cell is no longer an error of the
+model. It is listed among the flops on no chain if it is a spare flop
+(``spare_*``) with its data input tied as well, and fails the test
+otherwise. On the final netlist of release 1.2 (closure run, commit
+f94ee1b) the test passes::
+
+    scan_capture: PASS, 64 patterns, 695332 chain bits and 22144 output bits compared with no mismatch, 18140 unknown, 11112 of 11148 scan flops captured both values
+    scan_capture: 198 flops on no chain
+       136  spare_*_flop_*: spare flop, clock and D tied
+
+Of the 36 scan flops that did not capture both values, none has a tied
+input. The other groups are of the kinds above: MBIST and run-sync flops held by
+``trst_n``, register file data, and flops that the random patterns never
+set to their other value. The tied-gate input above still fails, with 7
+mismatches on this netlist.
