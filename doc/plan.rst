@@ -898,8 +898,10 @@ these.
      - chosen from the synthesized cell count
    * - peak power
      - 82 mW (52 mW register files, 30 mW logic)
-     - 73.8 mW (52.1 mW register files, 21.7 mW logic), an estimate
-     - sign-off power of the closure run on the sustained run's activity
+     - 73.8 mW (52.1 mW register files, 21.7 mW logic) in release 1.0 and
+       74.0 mW (52.1 mW, 21.9 mW) in release 1.2, estimates
+     - sign-off power of each release's closure run on the sustained run's
+       activity
 
 Figures and runs
 ----------------

@@ -265,6 +265,15 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 8,534
      - Spare cells and the closure of release 1.2
+   * - release 1.2, the closure layout from a clean clone (commit d414a7c)
+     - GDS and full sign-off at the release bars, SIGNOFF PASS; checks pass, 10 of 10
+     - 98.4
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 8,534
+     - Releases
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

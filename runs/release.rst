@@ -186,3 +186,77 @@ figure equals the closure run's.
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed 7 of 7 steps
 at commit 6ff719d in 16 minutes, beside the release run.
+
+Release 1.2
+-----------
+
+Release 1.2 removes the constant registers from the RTL, sets
+CONFLICT_DEPTH to 11, adds the spare cells and the ECO stage, and adds the
+check of constant registers to ``make checks`` (run records *Constant
+registers removed* and *Spare cells and the closure of release 1.2*). The
+closure run at commit f94ee1b recorded its figures in
+``runs/signoff.csv``.
+
+The release run (commit d414a7c, a clean clone into an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release THREADS=4``, 67 minutes beside a CI
+run) rebuilt the closure run's layout bit for bit: the synthesized netlist
+and the final DEF have the same checksums. Every recorded figure equals
+the closure run's.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+           setup_slack_ns 0.09838, recorded as 0.09838 (within 0.025)
+           hold_slack_ns 0.009525, recorded as 0.009525 (within 0.025)
+           power_mw 73.973, recorded as 73.973 (within 1.48)
+   PASS  ir           2 of 2 items passed
+           drop/VDD 1.549 % (at most 2.4), 10.8 mV at g_bank[5].u_bank.u_sram.u_macro (261.922, 49.104)
+           drop/VSS 2.0413 % (at most 2.4), 14.3 mV at g_bank[7].u_bank.u_sram.u_macro (329.458, 48.72)
+   SIGNOFF PASS westport_clc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make checks`` then ran on the release build and passed, 10 of 10:
+
+.. code-block:: text
+
+   constant registers: PASS, none of 11210 register bits is constant
+   scan_shift: PASS, 16 chains and 11148 flops shifted with their listed length and polarity
+   scan_capture: PASS, 64 patterns, 695332 chain bits and 22144 output bits compared with
+     no mismatch, 18140 unknown, 11112 of 11148 scan flops captured both values
+   mbist_netlist: PASS, 2 runs on build/westport_clc/checks/netlist/westport_clc_sim.v
+   mbist_netlist: PASS, 2 runs on build/westport_clc/checks/netlist/westport_clc_synth_sim.v
+   xprop: PASS, no control output unknown after reset
+   flavours: LVT 3612 (6.4%), RVT 51202 (90.8%), SLVT 1558 (2.8%)
+   clk        10923     193.4     209.0     225.0      31.6      40.0  ok
+   check_views: PASS, pins and port budgets of build/westport_clc/views/westport_clc.lef and 2 timing models
+   checks: PASS, 10 checks on build/westport_clc/pnr/11_final.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (6ff719d)
+     - Release 1.2 (d414a7c)
+   * - setup, func and shift at SS (ps)
+     - 86.3, 414.5
+     - 98.4, 318.6
+   * - hold, worst of both modes (ps)
+     - 9.0 at FF
+     - 9.5 at FF
+   * - die, cell area (um2)
+     - 22,418, 8,493
+     - 22,418, 8,534
+   * - power (mW), VDD and VSS drop
+     - 73.8, 1.54%, 2.03%
+     - 74.0, 1.55%, 2.04%
+   * - synthesized and placed cells
+     - 48,956, 55,619
+     - 47,913, 56,372 (1,088 spares)
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - project checks
+     - 9 of 9
+     - 10 of 10
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed, 7 of 7, at
+commit d414a7c in 18 minutes, beside the release run.

@@ -212,8 +212,9 @@ clock gate enable. It lost 96 ps against release 1.0, because that bound
 depends on where placement puts the reset tree; it is no margin that
 release 1.0 listed. The VSS drop at 1.25 times peak power rose by 0.1 mV at
 the same worst point, bank 7's register file, while the workload's power
-rose by 0.2%, with the eleventh conflict queue entry of each bank. The
-drop per instance was not analysed further. Wire length fell by 10%. The
+rose by 0.2%: the flops take 0.28 mW less, the clock tree 0.26 mW and the
+other logic 0.20 mW more. Where the extra current near bank 7 comes from
+was not analysed. Wire length fell by 10%. The
 crossbar, which runs the length of the strip to all eight banks, now
 carries 42 fewer bits (20 for each status lane and 1 for each grant
 lane).

@@ -12,30 +12,74 @@ block, `westport_clc`, in a 5:1 strip under a row of power bumps.
 
 ## Targets and results
 
-Figures come from the release 1.1 run at commit 6ff719d. It rebuilt the
-layout of the closure run (commit 54a25fc, `runs/signoff_full.rst`) and
-of release 1.0 bit for bit, and every recorded figure agrees with those
-runs.
+Figures come from the closure run of release 1.2 at commit f94ee1b
+(`runs/spares_closure.rst`), whose figures `runs/signoff.csv` records.
+The release run at commit d414a7c rebuilt that layout bit for bit, and
+every recorded figure agrees with it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 40 ps setup uncertainty | setup slack at least 0 | +86.3 ps in `func`, +414.5 ps in `shift` | sign-off slack |
-| Hold at SS, TT and FF, 8 ps uncertainty | hold slack at least 0 | +9.0 ps (worst of both modes, at FF) | sign-off slack |
+| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 40 ps setup uncertainty | setup slack at least 0 | +98.4 ps in `func`, +318.6 ps in `shift` | sign-off slack |
+| Hold at SS, TT and FF, 8 ps uncertainty | hold slack at least 0 | +9.5 ps (worst of both modes, at FF) | sign-off slack |
 | Ring clock 100 MHz, scan shift 100 MHz, test clock 50 MHz | met in every mode | met | sign-off slack |
-| Port budgets (grant 500, status 560, congestion 680, credit 625 ps, ring 4 ns) | as the specification | met, port registers within 21.6 ps of the mean clock arrival at SS | sign-off sdc, clocks; `make check_views` |
-| Outline | 5:1 at 52% starting utilization; die at most 22,420 um2 | 334.80 x 66.96 um, 22,418 um2, 51.94% | floorplan stage, sign-off goals |
+| Port budgets (grant 500, status 560, congestion 680, credit 625 ps, ring 4 ns) | as the specification | met, port registers within 15.7 ps of the mean clock arrival at SS | sign-off sdc, clocks; `make check_views` |
+| Outline | 5:1 at 52% starting utilization; die at most 22,420 um2 | 334.80 x 66.96 um, 22,418 um2, 51.91% with the spare cells | floorplan stage, sign-off goals |
 | Layers | signals M1 to M7, power on M8 and M9 | met | sign-off routing, `make check_floorplan` |
-| SLVT share | at most 35% of cells | 2.7% (1,527 of 55,619 cells) | `make check_slvt` |
-| Static IR drop at 1.25 times peak power | at most 3% per rail | VDD 1.93%, VSS 2.54% (13.5 and 17.8 mV of 21 mV); 1.54% and 2.03% at the workload's power; estimates | sign-off ir, `doc/power_grid.rst` |
-| Sustained rate, VOQs spread evenly | 4 updates per cycle (at least 3.96) | 3.999 | bench run `test=sustained` |
+| SLVT share | at most 35% of cells | 2.8% (1,558 of 56,372 cells, spares included) | `make check_slvt` |
+| Static IR drop at 1.25 times peak power | at most 3% per rail | VDD 1.94%, VSS 2.55% (13.6 and 17.9 mV of 21 mV); 1.55% and 2.04% at the workload's power; estimates | sign-off ir, `doc/power_grid.rst` |
+| Sustained rate, VOQs spread evenly | 4 updates per cycle (at least 3.96) | 4.000 | bench run `test=sustained` |
 | Grant to head of an empty plane queue | at most 10 cycles | 8 | bench run `test=latency` |
-| Size | about 48,000 cells | 48,956 synthesized, CONFLICT_DEPTH 10 | `make cells` |
-| Power of the sustained workload | estimate | 73.8 mW (register files 52.1 mW by the specification's figures) | sign-off power |
+| Size | about 48,000 cells | 47,913 synthesized, CONFLICT_DEPTH 11; no register holds a constant | `make cells`, `make check_constant_registers` |
+| Power of the sustained workload | estimate | 74.0 mW (register files 52.1 mW by the specification's figures) | sign-off power |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
-| Equivalence | RTL and netlists equal | synthesized and placed netlists proved equal with the reference's unknowns left free | sign-off equiv, `make equivalence`, `make equivalence_layout` |
-| Testbench quality | 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | 29 of 30 and 20 of 20; 99.5% lines, 95.3% branches | sign-off mutants, coverage |
-| Scan and MBIST in simulation on the final netlist | pass | all 16 chains shift with their listed length and polarity; 64 capture patterns compare 697,018 chain bits and 22,144 output bits with no mismatch (18,630 bits unknown), and 11,100 of 11,182 scan flops capture both values; MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits, on the synthesized netlist too | `make check_scan`, `make check_scan_capture`, `make check_mbist_netlist`, `make check_mbist_synth` |
-| Clock spread of `clk` sinks, register files included | the 40 ps of setup uncertainty (project check) | 37.8 ps at SS, 22.1 ps at FF | `make check_clocks` |
+| Equivalence | RTL and netlists equal | synthesized and placed netlists, spare cells included, proved equal with the reference's unknowns left free | sign-off equiv, `make equivalence`, `make equivalence_layout` |
+| Testbench quality | 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.5% lines, 95.3% branches | sign-off mutants, coverage |
+| Scan and MBIST in simulation on the final netlist | pass | all 16 chains shift with their listed length and polarity; 64 capture patterns compare 695,332 chain bits and 22,144 output bits with no mismatch (18,140 bits unknown), and 11,112 of 11,148 scan flops capture both values; MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits, on the synthesized netlist too | `make check_scan`, `make check_scan_capture`, `make check_mbist_netlist`, `make check_mbist_synth` |
+| Clock spread of `clk` sinks, register files included | the 40 ps of setup uncertainty (project check) | 31.6 ps at SS, 22.7 ps at FF | `make check_clocks` |
+| Spare cells for changes after masks | about 1 to 2% of the cells, every cell within about 20 um of a group | 68 groups of 16, 1,088 cells (1.93%), every cell within 19.5 um | spares stage, `doc/integration.rst` |
+
+## Release 1.2
+
+Release 1.2 is commit d414a7c, built from a clean clone into an empty
+build folder by `make signoff SIGNOFF_FLAGS=--release` (`runs/release.rst`).
+That run gives **SIGNOFF PASS** at `westport_clc` at the release bars, 30
+checks passed with the record check against the closure run among them,
+and `make checks` passes, 10 of 10, on its own build. Its synthesized
+netlist and final DEF equal the closure run's (commit f94ee1b).
+
+Release 1.2 changes the RTL for the first time since release 1.0 and
+rebuilds the layout:
+
+- The constant registers that the capture test of release 1.1 found are
+  gone at their cause. The RTL registered constant fields of the crossbar
+  requests (50 bits in dispatch and 336 in the bank slots) and each plane
+  queue's plane number. Only the varying fields are registered now, which
+  removed 2,748 cells, and CONFLICT_DEPTH went from 10 to 11 to keep the
+  design nearest the planned 48,000 cells (`runs/constant_registers.rst`).
+  `make check_constant_registers` synthesizes the RTL with the register
+  policy that drops constant registers and fails if any is dropped, and
+  the capture test fails on a scan flop whose input the netlist ties.
+- A spares stage after global placement adds 68 groups of 16 RVT cells
+  (inverters, a buffer, NAND, NOR, AOI, OAI, XOR, two flops and two tie
+  cells) on a grid over the strip and beside the control logic of each
+  bank, the dispatch, the plane selector and the ring node. Their inputs
+  are tied, their outputs open, and they are on no scan chain and off the
+  clock tree. The plan derives the mix and spacing, and the integration
+  notes map the groups and give the procedure for a change after masks.
+- An ECO stage repairs timing on the routed database and routes the
+  changed nets again. On this layout it sized 45 cells and added 3 hold
+  buffers, which took setup at SS from 81.8 to 98.4 ps and hold at FF from
+  8.2 to 9.5 ps at sign-off (`runs/spares_closure.rst`).
+
+Against release 1.0 the setup and hold margins grew. The VSS drop at 1.25
+times peak power rose from 2.54% to 2.55% (by 0.1 mV, 3.1 mV under the
+limit). The workload's power rose by 0.2%, to 74.0 mW: the flops take
+0.28 mW less, while the clock tree takes 0.26 mW and the other logic
+0.20 mW more. The drop at bank 7's register file, the worst point, rose
+by 0.6%. Where the extra current near it comes from was not analysed. Setup in
+the shift mode fell from 414.5 to 318.6 ps. It is the 1,250 ps bound from
+`rst_n` to the bank clock gates, which is not a margin of release 1.0's
+list and depends on how placement spreads the reset tree.
 
 ## Release 1.1
 
@@ -78,6 +122,15 @@ pass, 7 of 7, on the release run's own build.
 
 ## Status
 
+Closed in release 1.2:
+
+- No register holds a constant. The 50 that the capture test found, and
+  the 336 bank slot bits behind them, are removed in the RTL.
+- The one mutant that survived release 1.1, an equivalent one, lay in a
+  removed constant register. All 30 and 20 drawn mutants are caught.
+- The layout keeps spare cells for a change after masks, and the flow has
+  an ECO stage on the routed database.
+
 Closed in release 1.1:
 
 - Scan capture is shown on the final netlist, and on the placed netlist
@@ -101,36 +154,43 @@ Figures resting on the register files' typical-only timing views and on
 the specification's power figures for them (timing of their paths, power,
 IR drop) are estimates.
 
-The RTL is frozen at commit 23df916. After freeze it changed once, at
+The RTL is frozen at commit 23df916. After freeze it changed twice: at
 commit afe67b0, because the equivalence report showed an unknown value in
 the reference of the test access port and the MBIST settle counter
-(`runs/equivalence_free.rst`).
+(`runs/equivalence_free.rst`), and at commit bbd99a5, because the capture
+test found registers that held constants (`runs/constant_registers.rst`).
 
 What is open, as known weaknesses, none of which fails a check:
 
-- One mutant survives, and it is equivalent: it inverts bit 8 of the
-  ceiling field of status lane 1 in bank 7, which is constant zero for a
-  status request and read only by the balance check of a grant, so no
-  output can show it.
-- Hold at FF has 9.0 ps of margin, and the port hold margins in the
-  fast timing model are as low as 9.7 ps (grant inputs).
+- Hold at FF has 9.5 ps of margin, and the port hold margins in the
+  fast timing model are as low as 7.1 ps (grant inputs, 9.7 ps in release
+  1.0).
 - The hand-off timing reports are more pessimistic than sign-off: the
-  router's extraction reads about 9% more wire capacitance, and its timer
-  gives one OA331 cell 11 ps more delay, so functional setup at SS reads
-  65.7 ps against sign-off's 86.3 ps (`runs/timing_reports.rst`).
+  router's extraction reads about 9% more wire capacitance, so functional
+  setup at SS reads 90.0 ps against sign-off's 98.4 ps
+  (`runs/timing_reports.rst` compares the two on release 1.0).
+- The spare cells have not yet served a change, so the procedure in
+  `doc/integration.rst` has not been run end to end. The ECO stage
+  repairs timing only; a functional change still needs its netlist patch
+  written by hand.
+- Synthesis keeps 75 register bits that equal another register, each with
+  the reason given in `runs/constant_registers.rst`.
+- The starting utilization counts the spare cells. Without them the
+  frozen outline starts at 51.36%, because the RTL lost its constant
+  registers after the outline was frozen.
 - The timing models of the views cover the functional mode only, and
   their writer leaves out exceptions that end at named registers.
 - The register file clock check of the testbench sees a gate that stays
   open after the block goes quiet, not extra clocking during traffic.
 - The register files' own supply connection takes about 11 mV of the VSS
   drop at 1.25 times peak power, where the plan gave them 3.5 mV; the
-  total still holds with 3.2 mV to spare (`doc/power_grid.rst`).
+  total still holds with 3.1 mV to spare (`doc/power_grid.rst`).
 - The bank pipeline model takes about three of its five minutes. It is cut
   down to one row and at most five requests in flight (`murphi/README.rst`).
 - No ATPG was run, so there is no fault coverage figure. The capture test
   applies random patterns without delays, so it tests no transition fault
   and does not exercise `scan_en` or the capture at speed. It leaves the
-  register files unloaded, so the 18,630 bits that depend on their read
+  register files unloaded, so the 18,140 bits that depend on their read
   data are not compared, and it holds the test access port and the MBIST
   engine in reset (`runs/scan_capture.rst`).
 
@@ -138,13 +198,14 @@ What is open, as known weaknesses, none of which fails a check:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, synthesis with the SLVT share, layout through placement held to the floorplan and scan targets, equivalence of the placed netlist, scan shift, 16 capture patterns and MBIST on the placed netlist, and early sign-off (about 15 minutes on four threads) |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, synthesis with the SLVT share and the check of constant registers, layout through placement held to the floorplan and scan targets, equivalence of the placed netlist, scan shift, 16 capture patterns and MBIST on the placed netlist, and early sign-off (about 15 minutes on four threads) |
 | `make signoff` | rebuilds the layout from RTL to GDS and the hand-off views, runs the sign-off command and the project's own checks |
 | `make views` | GDS, LEF, Liberty and SPEF (slow and fast), netlist, SDC of both modes, the routed database and its DEF, and the timing reports, in `build/westport_clc/views/` |
 | `make timing_reports` | setup, hold, port and electrical reports in both modes at SS and FF from the routed database |
 | `make ir_maps` | the drop maps of both rails at 1.25 times peak power, from a sign-off run |
 | `make model` | the two Murphi models of the bank pipeline and the register ring (outside CI, about 4 minutes) |
-| `make checks` | the project's own checks on the final netlist: scan shift, scan capture, MBIST through the test access port (on the synthesized netlist too), four-state control outputs, SLVT share, clock insertion and skew, utilization, and the views' pins and port budgets |
+| `make checks` | the project's own checks: constant registers, then on the final netlist scan shift, scan capture, MBIST through the test access port (on the synthesized netlist too), four-state control outputs, SLVT share, clock insertion and skew, utilization, and the views' pins and port budgets |
+| `make check_constant_registers` | synthesizes the RTL again with the register policy that drops constant registers, and fails if it drops any |
 | `make check_scan_capture` | loads random patterns into every chain, captures once on `clk` and once on `ring_clk`, and compares the unload and the outputs with a three-valued evaluation of the same netlist (`CAPTURE_PATTERNS=64`) |
 | `tb/run.sh` | the twelve testbench runs on the RTL in Verilator |
 
