@@ -447,7 +447,16 @@ every plane p it computes the cost depth(p) + level(p) x weight, where
 depth(p) counts every message given to plane p and not yet transferred,
 level(p) is ``plane_congestion[4p+3:4p]`` as registered one edge earlier,
 and weight is ``CONGESTION_WEIGHT``. A plane is eligible when its bit in
-``PLANE_ENABLE`` is 1 and it holds fewer than 67 messages.
+``PLANE_ENABLE`` is 1, it is not closed, and it holds fewer than 67
+messages.
+
+- A plane whose level(p) is 15, the highest level, is closed: it is not
+  eligible and is given no new credit message while that level stands,
+  exactly as if its bit in ``PLANE_ENABLE`` were 0. Messages already
+  queued on it still leave. It is eligible again from the first cycle
+  whose level(p) is below 15. Level 14 does not close a plane. level(p)
+  is 0 in the first cycle after reset, so a plane whose pins show 15 at
+  the release of reset closes one cycle later.
 
 - The first message of the cycle goes to the eligible plane of lowest
   cost, the second to the eligible plane of next-lowest cost. Of equal
@@ -457,8 +466,9 @@ and weight is ``CONGESTION_WEIGHT``. A plane is eligible when its bit in
 - A message counts in depth(p) from the cycle in which it is given plane
   p, so a plane never receives a message for which it has no place.
 - With no eligible plane, no message is given a plane, the block's queues
-  fill and ready falls. Messages already queued on a disabled plane still
-  leave on it.
+  fill and ready falls. Messages already queued on a disabled or closed
+  plane still leave on it. Nothing is lost: messages wait at the
+  collector until a plane is eligible again.
 - Messages of one plane leave in the order in which they were given that
   plane. Across planes the order is free.
 - Messages wait at the collector in one buffer for each bank. The

@@ -246,7 +246,8 @@ Plane selection and queues
 
 Each cycle ``clc_plane_select`` computes a cost for each plane, its depth
 plus its registered 4-bit congestion level times ``CONGESTION_WEIGHT``. A
-plane that is disabled or holds 67 messages is not eligible. The first
+plane that is disabled, closed (its registered congestion level is 15, the
+highest) or holds 67 messages is not eligible. The first
 message goes to the eligible plane of lowest cost and the second to the
 next, and ties go to the lower plane number. A message counts in its plane's
 depth from the cycle in which it is selected, so the selector always sees

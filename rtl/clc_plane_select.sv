@@ -38,6 +38,7 @@ module clc_plane_select (
   logic [3:0]      given_first;
   logic [3:0]      given;
   logic [3:0][6:0] depth_now;
+  logic [3:0]      closed;
   logic [3:0]      eligible;
   logic [3:0][8:0] cost;
   logic [3:0][3:0] beaten_by;
@@ -58,13 +59,15 @@ module clc_plane_select (
 
   // Count the messages given at the last edge and those that left. Adding
   // them here rather than before the register keeps the credit ready pins
-  // off the depth adders.
+  // off the depth adders. A plane whose registered congestion level is 15,
+  // the highest, is closed and takes no new message, as if disabled.
   always_comb begin
     for (int plane = 0; plane < 4; plane++) begin
       given_first[plane] = pick_valid[0] & (first_plane == 2'(plane));
       given[plane]       = given_first[plane] | (pick_valid[1] & (second_plane == 2'(plane)));
       depth_now[plane]   = depth[plane] + 7'(given[plane]) - 7'(plane_sent[plane]);
-      eligible[plane]    = plane_enable[plane] & (depth_now[plane] < PLANE_PLACES);
+      closed[plane]      = &level[plane];
+      eligible[plane]    = plane_enable[plane] & ~closed[plane] & (depth_now[plane] < PLANE_PLACES);
       cost[plane]        = 9'(depth_now[plane]) + 9'(level[plane] * congestion_weight);
     end
   end
