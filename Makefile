@@ -23,7 +23,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_HIER_NETLIST := $(SYNTH_DIR)/$(TOP).hier.v
 
-.PHONY: all synth cells FORCE
+.PHONY: all synth cells spare_report FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -65,8 +65,16 @@ doc/layout.png: $(BUILD)/pnr/11_final.odb scripts/layout_picture.py
 # The integration notes' map of the spare cell groups
 doc/spares.png: $(BUILD)/pnr/11_final.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(BUILD)/pnr/11_final.def $@ --width 1600 --spares --bumps $(BUILD)/pnr/bumps.txt \
+	  $(if $(filter patch,$(LAYOUT)),--used $(ECO_CHANGE)) \
 	  $(foreach lef,$(foreach flavour,R L SL,asap7sc7p5t_28_$(flavour)_1x_220121a) fakeregfile_128x64 fakeregfile_64x64,\
 	  --lef $(PLATFORM_DIR)/lef/$(lef).lef)
+
+# The spare cells that a change took, and what the groups nearest the plane
+# selector's registers of level, depth and choice have left
+SPARES_NEAR := u_plane_select\.(level|depth|first_plane|second_plane)\[
+
+spare_report: $(BUILD)/pnr/11_final.odb scripts/spare_report.py
+	@python3 scripts/spare_report.py $(BUILD)/pnr/11_final.def --near '$(SPARES_NEAR)' --groups 8 --group select
 
 # Drop maps of both rails at 1.25 times the workload's power, and the grid
 # plan's table of worst points, from a sign-off run. IR_RUN_NAME says in the
@@ -97,6 +105,7 @@ endef
 
 FORCE:
 
+-include flow/base.mk
 -include tools/*.mk
 -include flow/flow.mk
 -include flow/timing.mk
