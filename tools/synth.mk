@@ -141,3 +141,43 @@ $(EQCHECK_DIR)/layout.pass: $(EQCHECK_DIR)/layout.sha256
 	  status=$$?; grep Verdict run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL, exit $$status"; exit 1; fi
 	@echo "equivalence: PASS" && touch $@
+
+# Compare the synthesized netlist with the base layout's, register by
+# register, and list the compare points that differ. The gates themselves
+# are compared by function in scripts/netlist_diff.py.
+CHANGE_DIR := $(BUILD)/eqcheck/change
+BASE_SYNTH_NETLIST := $(BASE_SRC)/build/westport_clc/synth/$(TOP).v
+
+define change_job
+input_paths: ['in/base.v', 'in/netlist.v']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(LIB_SS))))]
+registers: paired
+search: points
+clock: ['clk', 'ring_clk', 'tck']
+control_rule: off
+threads: $(THREADS)
+budget_wall_s: 1800
+max_reported_differences: 100000
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
+.PHONY: netlist_change
+netlist_change: $(CHANGE_DIR)/points.txt
+
+$(CHANGE_DIR)/points.txt: $(SYNTH_NETLIST) $(BASE_DIR)/base.pass tools/change_points.py scripts/netlist_diff.py
+	@rm -f $@
+	$(shell mkdir -p $(CHANGE_DIR)/in)
+	@echo "netlist change: $(SYNTH_NETLIST) against $(BASE_SYNTH_NETLIST)"
+	@cp $(BASE_SYNTH_NETLIST) $(CHANGE_DIR)/in/base.v
+	@cp $(SYNTH_NETLIST) $(CHANGE_DIR)/in/netlist.v
+	$(file >$(CHANGE_DIR)/job.yaml,$(change_job))
+	@cd -P $(CHANGE_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep Verdict run.log; \
+	  if [ $$status -ne 1 ] && [ $$status -ne 2 ]; then echo "netlist change: FAIL, exit $$status"; exit 1; fi
+	@python3 tools/change_points.py $(CHANGE_DIR)/report.json > $(CHANGE_DIR)/points.new
+	@python3 scripts/netlist_diff.py --by-function --max-listed 0 $(CHANGE_DIR)/in/base.v $(CHANGE_DIR)/in/netlist.v \
+	  >> $(CHANGE_DIR)/points.new
+	@mv $(CHANGE_DIR)/points.new $@ && cat $@
