@@ -47,13 +47,17 @@ proc read_mode_constraints {} {
   set_mode func
 }
 
-# Load a stage behind the clock tree with both corners and both modes. Port
+# Load a stage behind the clock tree with both corners and both modes, from
+# this build's stage or from another database. Port
 # budgets follow the mean clock arrival, so the constraints are read with
 # the tree marked as built.
-proc open_clocked_stage {name} {
+proc open_clocked_stage {name {database {}}} {
   global results platform
   read_corner_views
-  read_db $results/$name.odb
+  if {$database eq {}} {
+    set database $results/$name.odb
+  }
+  read_db $database
   source $platform/setRC.tcl
   apply_stage_settings
   set ::clock_tree_built 1

@@ -2,11 +2,22 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
-open_clocked_stage 10_eco
+open_clocked_stage $::env(FINAL_FROM)
 
 # Fill the gaps of every row. Decap cells are left out, because their M1
-# can break spacing to the routed wires.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# can break spacing to the routed wires. A change in metal alone keeps the
+# fill of its base layout.
+set filled 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    incr filled
+  }
+}
+if {$filled == 0} {
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+} else {
+  puts "final: $filled fill cells kept"
+}
 check_placement
 
 # Join the supply pins of the fillers, taps and every other cell

@@ -15,7 +15,8 @@ GDS := $(VIEWS_DIR)/$(TOP).gds
 VIEWS := $(GDS) $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc .odb .def)
 
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_DIR=$(CURDIR)/flow \
-  THREADS=$(THREADS) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) $(VIEWS_ENV)
+  THREADS=$(THREADS) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) $(VIEWS_ENV) \
+  BASE_DB=$(CURDIR)/$(BASE_DB) ECO_CHANGE=$(ECO_CHANGE) FINAL_FROM=$(FINAL_FROM)
 
 .PHONY: floorplan place place_checks layout_pictures ir check_floorplan cts route eco final gds views check_views
 
@@ -24,7 +25,7 @@ place: $(PNR_DIR)/7_place.odb
 cts: $(PNR_DIR)/8_cts.odb
 route: $(PNR_DIR)/10_drt.odb
 eco: $(PNR_DIR)/10_eco.odb
-final: $(PNR_DIR)/11_final.odb $(PNR_DIR)/11_final.png $(PNR_DIR)/9_grt_congestion.png
+final: $(PNR_DIR)/11_final.odb $(PNR_DIR)/11_final.png $(if $(filter full,$(LAYOUT)),$(PNR_DIR)/9_grt_congestion.png)
 gds: $(GDS)
 views: $(VIEWS)
 layout_pictures: $(PNR_DIR)/7_place.png $(PNR_DIR)/7_place_congestion.png
@@ -41,6 +42,35 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
 	$$(call pnr_run,flow/$(firstword $(2)),$(PNR_DIR)/$(1).log)
 endef
 
+# The layout is either the metal-only change of release 1.3 on the base
+# layout (LAYOUT=patch), or a new layout of the whole netlist from the
+# floorplan on (LAYOUT=full), which a revision of all layers takes.
+LAYOUT ?= patch
+ROUTE_THREADS ?= 8
+
+ifeq ($(LAYOUT),patch)
+# A change in metal and via layers alone starts from the routed base layout
+# of release 1.2 (flow/base.mk). The patch stage takes spares and reconnects
+# pins as the change file says and routes the changed nets again. The base's
+# floorplan, placement, scan chains and bumps serve the checks unchanged.
+ECO_CHANGE ?= flow/eco/plane_closed.eco
+BASE_FILES := 1_floorplan.def 5_taps.def 7_spares.def 7_place.def bumps.txt spares.txt
+
+$(addprefix $(PNR_DIR)/,$(BASE_FILES)): $(PNR_DIR)/%: $(BASE_DIR)/base.pass
+	@mkdir -p $(@D)
+	@cp $(BASE_PNR)/$* $@
+
+# The chain list comes with the placement that stitched it
+$(PNR_DIR)/7_place.odb: $(BASE_DIR)/base.pass
+	@mkdir -p $(@D)
+	@cp $(BASE_PNR)/7_place.odb $(BASE_PNR)/scan_chains.txt $(@D)
+
+$(eval $(call pnr_stage,11_patch,eco_function.tcl corners.tcl,$(BASE_DIR)/base.pass $(ECO_CHANGE) $(ROUTER_HOOK_FILES)))
+$(PNR_DIR)/11_patch.sha256 $(PNR_DIR)/11_patch.odb: private override THREADS = $(ROUTE_THREADS)
+
+$(eval $(call pnr_stage,11_final,final.tcl corners.tcl,$(PNR_DIR)/11_patch.odb))
+FINAL_FROM := 11_patch
+else ifeq ($(LAYOUT),full)
 $(eval $(call pnr_stage,1_floorplan,floorplan.tcl,$(PNR_NETLIST)))
 $(eval $(call pnr_stage,2_scan,scan_swap.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_macros,macros.tcl,$(PNR_DIR)/2_scan.odb))
@@ -62,10 +92,13 @@ $(eval $(call pnr_stage,10_eco,eco.tcl corners.tcl,$(PNR_DIR)/10_drt.odb $(PNR_D
 
 # Detailed routing takes more threads than the other stages, and only the
 # stamps and sessions of the routing stages get them
-ROUTE_THREADS ?= 8
 $(PNR_DIR)/10_drt.sha256 $(PNR_DIR)/10_drt.odb $(PNR_DIR)/10_eco.sha256 $(PNR_DIR)/10_eco.odb: private override THREADS = $(ROUTE_THREADS)
 
 $(eval $(call pnr_stage,11_final,final.tcl corners.tcl,$(PNR_DIR)/10_eco.odb))
+FINAL_FROM := 10_eco
+else
+$(error LAYOUT is patch or full, not $(LAYOUT))
+endif
 
 # Stop on an illegal macro or cell, an unconnected supply, an untimed
 # endpoint, or a constraint that named nothing in any stage

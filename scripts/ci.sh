@@ -6,6 +6,9 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build/westport_clc}
 threads=${THREADS:-8}
 config=signoff/westport_clc.toml
+
+# CI lays out the whole netlist of this commit through placement
+export LAYOUT=full
 passed=0
 failed=0
 

@@ -94,3 +94,11 @@ reason = "in scan shift the reset synchronizers pass the pins straight through s
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/westport_clc/pnr/power_sources.toml"
+
+# Release 1.3 changes the metal and via layers alone: the base layers of
+# the release 1.2 layout, which flow/base.mk rebuilds from its commit, stay
+# as they are
+[frozen]
+start = "build/westport_clc/base/src/build/westport_clc/pnr/11_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "a change after masks: closed planes in plane selection, made on spare cells by reconnecting them in metal"
