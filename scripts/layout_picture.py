@@ -27,6 +27,7 @@ STYLE = {
     "landing": (0xffffff, 0x202020, 1),
     "spares": (0x000000, 0x000000, 0),
     "unit_spares": (0xe00000, 0xe00000, 0),
+    "used_spares": (0x00a000, 0x00a000, 0),
     "pins": (0x202020, 0x202020, 0),
     "text": (0x000000, 0x000000, 0),
 }
@@ -152,6 +153,7 @@ def main():
     parser.add_argument("--bumps", required=True, help="bump landings: net, x, y and size in um")
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
     parser.add_argument("--spares", action="store_true", help="mark the spare cell groups, those beside a unit in red")
+    parser.add_argument("--used", help="change file whose spare cells are marked green as taken")
     args = parser.parse_args()
 
     # Read the layout
@@ -246,10 +248,27 @@ def main():
             layer = layers["spares"] if group.startswith("grid") else layers["unit_spares"]
             top.shapes(layer).insert(db.DBox(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
 
+        # Mark the groups whose cells a change took, and name them
+        if args.used:
+            with open(args.used) as handle:
+                taken = set(re.findall(r"\b(spare_[a-z0-9]+_[a-z0-9]+_\d+)\b", handle.read()))
+            placed = {name.replace("\\", "") for name, _ in design["spares"]}
+            if not taken or taken - placed:
+                print(f"layout_picture: the change takes spares that the layout lacks: {sorted(taken - placed)}")
+                return 1
+            used_groups = sorted({name.split("_")[1] for name in taken})
+            print(f"layout_picture: {len(taken)} spare cells taken in groups {', '.join(used_groups)}")
+            for group in used_groups:
+                x0, y0, x1, y1 = groups[group]
+                top.shapes(layers["used_spares"]).insert(db.DBox(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
+                label(group, (x0 + x1) / 2, y1 + grow + 1.0, size=0.6 * TEXT_SIZE, valign=db.VAlign.VAlignBottom)
+
     # Say what the fills stand for in the corners above the die
     label("M9 straps hatched, bump landings boxed", left, upper + gap, size=0.8 * TEXT_SIZE,
           halign=db.HAlign.HAlignLeft, valign=db.VAlign.VAlignBottom)
     legend = "spare groups black, beside a unit red" if args.spares else "standard cells grey, routing left out"
+    if args.spares and args.used:
+        legend = "spare groups black, beside a unit red, taken by the change green"
     label(legend, right, upper + gap, size=0.8 * TEXT_SIZE,
           halign=db.HAlign.HAlignRight, valign=db.VAlign.VAlignBottom)
 
