@@ -8,6 +8,10 @@ class clc_credit_scoreboard;
   int             last_index[PLANES][VOQS];
   credit_expect_t last_match;
 
+  // Planes closed by their registered level, by the edge that registered it
+  bit [PLANES-1:0] closed_at[longint];
+  longint          given_floor[PLANES];
+
   function new();
     reset();
   endfunction
@@ -16,6 +20,7 @@ class clc_credit_scoreboard;
   function void reset();
     foreach (pending[v]) pending[v].delete();
     outstanding = 0;
+    foreach (given_floor[p]) given_floor[p] = 0;
     foreach (next_sequence[p]) begin
       next_sequence[p] = 0;
       received[p] = 0;
@@ -73,6 +78,36 @@ class clc_credit_scoreboard;
     pending[voq].delete(found);
     outstanding--;
     return problem;
+  endfunction
+
+  // Keep the levels that each edge registers for the next cycle
+  function void record_levels(longint edge_number, bit [3:0] levels[PLANES]);
+    bit [PLANES-1:0] closed;
+    for (int p = 0; p < PLANES; p++) closed[p] = clc_reference_model::plane_closed(levels[p]);
+    if (closed != '0) closed_at[edge_number] = closed;
+  endfunction
+
+  function bit closed_in(longint edge_number, int plane);
+    return closed_at.exists(edge_number) && closed_at[edge_number][plane];
+  endfunction
+
+  // Find a selection cycle for the last matched message in which its plane
+  // was open. Selection cycles of one plane rise with its messages, so the
+  // earliest open one found also bounds the next message from below.
+  function string check_given(int plane, longint visible_edge);
+    longint first;
+    longint last;
+    first = last_match.accept_edge + longint'(SELECT_DELAY);
+    if (given_floor[plane] > first) first = given_floor[plane];
+    last = visible_edge - longint'(QUEUE_DELAY);
+    for (longint e = first; e <= last; e++) begin
+      if (!closed_in(e, plane)) begin
+        given_floor[plane] = e + 1;
+        return "";
+      end
+    end
+    return $sformatf(" given its plane in no cycle with the plane open (selection cycles from edge %0d to %0d);",
+                     first, last);
   endfunction
 
   function string describe(bit [63:0] data);

@@ -116,6 +116,35 @@ class clc_reference_model;
     end
   endfunction
 
+  // Plane selection
+
+  static function bit plane_closed(bit [3:0] level);
+    return level == LEVEL_CLOSED;
+  endfunction
+
+  static function bit plane_eligible(bit enable, bit [3:0] level, int depth);
+    return enable && !plane_closed(level) && depth < PLANE_PLACES;
+  endfunction
+
+  // Pick the eligible plane of lowest cost, the lower number on a tie, or -1
+  static function int cheapest_plane(bit [3:0] levels[PLANES], int weight, bit [3:0] enable, int depth[PLANES],
+                                     int skip = -1);
+    int best;
+    int best_cost;
+    best = -1;
+    best_cost = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      int cost;
+      if (p == skip || !plane_eligible(enable[p], levels[p], depth[p])) continue;
+      cost = depth[p] + int'(levels[p]) * weight;
+      if (best < 0 || cost < best_cost) begin
+        best = p;
+        best_cost = cost;
+      end
+    end
+    return best;
+  endfunction
+
   // Registers
 
   static function bit register_exists(bit [11:0] address);

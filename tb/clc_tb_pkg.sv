@@ -8,6 +8,12 @@ package clc_tb_pkg;
   localparam int BALANCE_MAX = 8191;
   localparam int BALANCE_MIN = -8192;
   localparam int LANES = 4;
+  localparam bit [3:0] LEVEL_CLOSED = 4'd15;
+
+  // Edges from the accepting edge to the one that starts the selection
+  // cycle, and from there to credit valid on an empty plane queue
+  localparam int SELECT_DELAY = 5;
+  localparam int QUEUE_DELAY = 3;
 
   // Lanes in order of application
   localparam int LANE_STATUS0 = 0;
@@ -61,6 +67,22 @@ package clc_tb_pkg;
     int        index;
     longint    accept_edge;
   } credit_expect_t;
+
+  // Credit message as it left
+  typedef struct {
+    bit [11:0] voq;
+    bit [7:0]  tag;
+    int        plane;
+    longint    accept_edge;
+    longint    visible_edge;
+  } credit_seen_t;
+
+  // Congestion level to show on a plane's pins at an edge
+  typedef struct {
+    longint    edge_number;
+    int        plane;
+    bit [3:0]  level;
+  } level_change_t;
 
   // Requests of one accepting edge
   typedef struct {

@@ -42,6 +42,8 @@ module clc_tb_traffic
   bit [3:0]        congestion_level[PLANES];
   int              congestion_change_percent;
   bit [PLANES-1:0] plane_forbidden;
+  level_change_t   level_schedule[$];
+  bit              log_seen;
   bit              clear_table_on_reopen;
   bit              check_reopen;
   bit              armed;
@@ -75,6 +77,9 @@ module clc_tb_traffic
   int              latency_min;
   int              latency_count;
   int              resets_seen;
+  longint          last_accept_edge;
+  longint          closed_cycles[PLANES];
+  credit_seen_t    seen[$];
 
   assign status0_valid = lane_valid[LANE_STATUS0];
   assign status0_data = lane_data[LANE_STATUS0];
@@ -100,6 +105,8 @@ module clc_tb_traffic
     check_reopen = 1;
     plane_forbidden = '0;
     congestion_change_percent = 0;
+    log_seen = 0;
+    last_accept_edge = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       valid_percent[lane] = 100;
       lane_valid[lane] = 1'b0;
@@ -114,6 +121,7 @@ module clc_tb_traffic
       held_data[plane] = 64'h0;
       valid_since[plane] = 0;
       transferred[plane] = 0;
+      closed_cycles[plane] = 0;
     end
     plane_congestion = 16'h0;
     sync_first = 0;
@@ -132,7 +140,16 @@ module clc_tb_traffic
   end
 
   always @(posedge clk) begin
+    bit [3:0] registered[PLANES];
     edge_count++;
+
+    // Register the levels as the block does, 0 while its logic is in reset
+    for (int plane = 0; plane < PLANES; plane++) begin
+      registered[plane] = sync_second ? plane_congestion[4 * plane +: 4] : 4'd0;
+      if (armed && sync_second && clc_reference_model::plane_closed(registered[plane])) closed_cycles[plane]++;
+    end
+    board.record_levels(edge_count, registered);
+
     sync_second = sync_first;
     sync_first = rst_n;
   end
@@ -229,6 +246,7 @@ module clc_tb_traffic
     end
     if (ready_high && row_valid != '0) begin
       model.apply_row(row_valid, row_data, edge_count + 1);
+      last_accept_edge = edge_count + 1;
       while (model.produced.size() > 0) board.add(model.produced.pop_front());
       accepted_requests += $countones(row_valid);
       accepted_rows++;
@@ -238,6 +256,7 @@ module clc_tb_traffic
     // Drive congestion levels
     if (congestion_change_percent > 0 && random.chance(congestion_change_percent))
       congestion_level[random.below(PLANES)] = 4'(random.next());
+    apply_level_changes();
     plane_congestion = {congestion_level[3], congestion_level[2], congestion_level[1], congestion_level[0]};
 
     // Take credit messages
@@ -266,6 +285,7 @@ module clc_tb_traffic
     credit_ready[plane] = armed && random.chance(ready_percent[plane]);
     if (offered && credit_ready[plane]) begin
       problem = board.check(plane, data, model.device_id, model.pipeline_id);
+      if (problem == "") problem = board.check_given(plane, valid_since[plane]);
       if (plane_forbidden[plane]) problem = {problem, " the plane is disabled;"};
       if (problem != "") begin
         bench_error($sformatf("plane %0d: %s:%s", plane, board.describe(data), problem));
@@ -274,6 +294,8 @@ module clc_tb_traffic
         latency_count++;
         if (latency > latency_max) latency_max = latency;
         if (latency < latency_min) latency_min = latency;
+        if (log_seen) seen.push_back('{board.last_match.voq, board.last_match.tag, plane,
+                                       board.last_match.accept_edge, valid_since[plane]});
       end
       model.credits_sent[plane]++;
       transferred[plane]++;
@@ -284,7 +306,34 @@ module clc_tb_traffic
     end
   endfunction
 
+  // Drive the levels that are due at the coming edge
+  function automatic void apply_level_changes();
+    level_change_t change;
+    int i;
+    i = 0;
+    while (i < level_schedule.size()) begin
+      change = level_schedule[i];
+      if (change.edge_number > edge_count + 1) begin
+        i++;
+        continue;
+      end
+      if (change.edge_number < edge_count + 1)
+        bench_error($sformatf("level %0d for plane %0d at edge %0d was scheduled too late", change.level,
+                              change.plane, change.edge_number));
+      congestion_level[change.plane] = change.level;
+      level_schedule.delete(i);
+    end
+  endfunction
+
   // Test helpers
+
+  function automatic void schedule_level(longint edge_number, int plane, bit [3:0] level);
+    level_change_t change;
+    change.edge_number = edge_number;
+    change.plane = plane;
+    change.level = level;
+    level_schedule.push_back(change);
+  endfunction
 
   function automatic void seed(int unsigned value);
     random = new(value);

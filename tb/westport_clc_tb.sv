@@ -207,7 +207,7 @@ module westport_clc_tb;
     $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     if (!(test_name inside {"sustained", "latency", "hotspot", "ordering", "planes", "saturation", "ring",
-                            "core_reset", "ring_reset", "mbist", "mbist_fault", "random"})) begin
+                            "core_reset", "ring_reset", "mbist", "mbist_fault", "random", "plane_closed"})) begin
       bench_error($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -216,7 +216,9 @@ module westport_clc_tb;
   end
 
   // Give each test a process of its own, because one process holding
-  // every test takes minutes to compile
+  // every test takes minutes to compile. The planes run also takes the
+  // closed-plane cases, since the bench may have twelve runs at most, and
+  // +test=plane_closed runs those alone.
   initial begin
     @(started);
     if (test_name == "sustained") begin
@@ -253,6 +255,7 @@ module westport_clc_tb;
     @(started);
     if (test_name == "planes") begin
       test_planes();
+      test_plane_closed();
       finish_bench();
     end
   end
@@ -313,11 +316,22 @@ module westport_clc_tb;
     end
   end
 
+  initial begin
+    @(started);
+    if (test_name == "plane_closed") begin
+      test_plane_closed();
+      finish_bench();
+    end
+  end
+
   task automatic finish_bench();
     $display("bench: %0d rows accepted, %0d requests, %0d credit messages, %0d grants refused, %0d ring responses",
              traffic.accepted_rows, traffic.accepted_requests,
              traffic.transferred[0] + traffic.transferred[1] + traffic.transferred[2] + traffic.transferred[3],
              traffic.model.grants_refused, ring.responses_seen);
+    $display("bench: credit messages by plane %0d %0d %0d %0d, cycles closed by plane %0d %0d %0d %0d",
+             traffic.transferred[0], traffic.transferred[1], traffic.transferred[2], traffic.transferred[3],
+             traffic.closed_cycles[0], traffic.closed_cycles[1], traffic.closed_cycles[2], traffic.closed_cycles[3]);
     if (bench_errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -781,25 +795,6 @@ module westport_clc_tb;
     check_registers("ordering");
   endtask
 
-  // Predict the plane of one message
-  function automatic int cheapest_plane(bit [3:0] levels[PLANES], int weight, bit [3:0] enable, int depth[PLANES],
-                                        int skip = -1);
-    int best;
-    int best_cost;
-    best = -1;
-    best_cost = 0;
-    for (int p = 0; p < PLANES; p++) begin
-      int cost;
-      if (!enable[p] || p == skip || depth[p] >= PLANE_PLACES) continue;
-      cost = depth[p] + int'(levels[p]) * weight;
-      if (best < 0 || cost < best_cost) begin
-        best = p;
-        best_cost = cost;
-      end
-    end
-    return best;
-  endfunction
-
   task automatic set_congestion(bit [3:0] levels[PLANES]);
     for (int p = 0; p < PLANES; p++) traffic.congestion_level[p] = levels[p];
     traffic.wait_cycles(4);
@@ -816,8 +811,20 @@ module westport_clc_tb;
       sent_before[p] = traffic.transferred[p];
       depth[p] = 0;
     end
-    expected = cheapest_plane(levels, weight, enable, depth);
+    expected = clc_reference_model::cheapest_plane(levels, weight, enable, depth);
     stimulus.send_grant(stimulus.voq(), 1);
+
+    // Hold the grant while no plane is eligible, then open the closed planes
+    if (expected < 0) begin
+      traffic.wait_cycles(100);
+      if (traffic.board.outstanding != 1)
+        bench_error($sformatf("planes: levels %0d %0d %0d %0d, enable %b: a message left with no plane eligible",
+                              levels[0], levels[1], levels[2], levels[3], enable));
+      for (int p = 0; p < PLANES; p++)
+        if (clc_reference_model::plane_closed(levels[p])) levels[p] = LEVEL_CLOSED - 1;
+      expected = clc_reference_model::cheapest_plane(levels, weight, enable, depth);
+      set_congestion(levels);
+    end
     traffic.drain("planes single");
     for (int p = 0; p < PLANES; p++) begin
       if (traffic.transferred[p] - sent_before[p] != (p == expected ? 1 : 0))
@@ -869,13 +876,13 @@ module westport_clc_tb;
       bit [11:0] voq;
       voq = voq_in_bank(stimulus.voq(), i % BANKS);
       if (i % 4 == 3) begin
-        first = cheapest_plane(levels, 2, 4'hF, depth);
-        second = cheapest_plane(levels, 2, 4'hF, depth, first);
+        first = clc_reference_model::cheapest_plane(levels, 2, 4'hF, depth);
+        second = clc_reference_model::cheapest_plane(levels, 2, 4'hF, depth, first);
         depth[first]++;
         depth[second]++;
         stimulus.push_row(4'b1100, 32'h0, 32'h0, stimulus.grant(voq, 1), stimulus.grant(voq_in_bank(voq, (i + 4) % BANKS), 1));
       end else begin
-        depth[cheapest_plane(levels, 2, 4'hF, depth)]++;
+        depth[clc_reference_model::cheapest_plane(levels, 2, 4'hF, depth)]++;
         stimulus.push_row(4'b0100, 32'h0, 32'h0, stimulus.grant(voq, 1), 32'h0);
       end
       stimulus.push_row(4'b0000, 32'h0, 32'h0, 32'h0, 32'h0);
@@ -1611,9 +1618,284 @@ module westport_clc_tb;
       stimulus.clear_lanes();
       traffic.set_ready(100);
       traffic.congestion_change_percent = 0;
+
+      // Open closed planes, since their messages wait until the level falls
+      for (int p = 0; p < PLANES; p++)
+        if (clc_reference_model::plane_closed(traffic.congestion_level[p])) traffic.congestion_level[p] = LEVEL_CLOSED - 1;
       check_idle_clocks($sformatf("random phase %0d", phase));
       check_registers($sformatf("random phase %0d", phase));
     end
+  endtask
+
+  // Closed planes
+
+  // Level change at an edge counted from the accepting edge
+  function automatic level_change_t change(int offset, int plane, bit [3:0] level);
+    level_change_t entry;
+    entry.edge_number = longint'(offset);
+    entry.plane = plane;
+    entry.level = level;
+    return entry;
+  endfunction
+
+  // Levels on the pins at the selection edge, changes applied in list order
+  function automatic int predicted_plane(level_change_t changes[$]);
+    bit [3:0] levels[PLANES];
+    int depth[PLANES];
+    for (int p = 0; p < PLANES; p++) begin
+      levels[p] = traffic.congestion_level[p];
+      depth[p] = 0;
+    end
+    foreach (changes[i])
+      if (changes[i].edge_number <= longint'(SELECT_DELAY)) levels[changes[i].plane] = changes[i].level;
+    return clc_reference_model::cheapest_plane(levels, int'(traffic.model.congestion_weight), traffic.model.plane_enable,
+                                               depth);
+  endfunction
+
+  // Offer one row to the idle block and return its accepting edge
+  task automatic offer_row(bit [3:0] lanes, bit [11:0] voq_first, bit [11:0] voq_second, output longint accept_edge);
+    longint rows;
+    rows = traffic.accepted_rows;
+    stimulus.push_row(lanes, 32'h0, 32'h0, stimulus.grant(voq_first, 1), stimulus.grant(voq_second, 1));
+    while (traffic.accepted_rows == rows) @(negedge clk);
+    accept_edge = traffic.last_accept_edge;
+  endtask
+
+  function automatic void judge_seen(string where, bit [11:0] voq, int plane, longint edge_number,
+                                     longint accept_edge);
+    credit_seen_t found[$];
+    found = traffic.seen.find(item) with (item.voq == voq);
+    if (found.size() != 1)
+      bench_error($sformatf("%s: %0d messages of VOQ %03h seen, expected one", where, found.size(), voq));
+    else if (found[0].plane != plane || found[0].visible_edge != edge_number)
+      bench_error($sformatf("%s: message on plane %0d at edge %0d, expected plane %0d at edge %0d", where,
+                            found[0].plane, found[0].visible_edge - accept_edge, plane, edge_number - accept_edge));
+    else
+      $display("%s: plane %0d at edge %0d", where, plane, edge_number - accept_edge);
+  endfunction
+
+  // Send one grant to the idle block, change levels at edges counted from
+  // its accepting edge, and check its plane and the edge of credit valid
+  task automatic timed_grant(string where, level_change_t changes[$]);
+    longint accept_edge;
+    bit [11:0] voq;
+    int expected;
+    expected = predicted_plane(changes);
+    if (expected < 0) bench_error($sformatf("%s: no plane eligible for the message", where));
+    voq = stimulus.voq();
+    traffic.seen.delete();
+    traffic.log_seen = 1;
+    offer_row(4'b0100, voq, voq, accept_edge);
+    foreach (changes[i])
+      traffic.schedule_level(accept_edge + changes[i].edge_number, changes[i].plane, changes[i].level);
+    traffic.drain(where);
+    traffic.log_seen = 0;
+    judge_seen(where, voq, expected, accept_edge + longint'(SELECT_DELAY) + longint'(QUEUE_DELAY), accept_edge);
+  endtask
+
+  // Run traffic on every lane for some cycles
+  task automatic run_traffic(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      stimulus.top_up(2);
+    end
+  endtask
+
+  function automatic longint all_transferred();
+    return traffic.transferred[0] + traffic.transferred[1] + traffic.transferred[2] + traffic.transferred[3];
+  endfunction
+
+  task automatic test_plane_closed();
+    bit [3:0] levels[PLANES];
+    level_change_t changes[$];
+    longint accept_edge;
+    longint sent_before;
+    longint left_closed;
+    longint sent_open;
+    longint sent_closed;
+    int queued_before;
+    bit [31:0] passed_before;
+    bit [11:0] voq_first;
+    bit [11:0] voq_second;
+    traffic.set_ready(100);
+
+    // Open and close plane 0 at the selection cycle of one grant
+    $display("plane_closed: level of plane 0 changed at edges 4 to 6 after the accepting edge");
+    write_register(REG_CONGESTION_WEIGHT, 0);
+    levels = '{15, 0, 0, 0};
+    set_congestion(levels);
+    changes = '{change(5, 0, 14)};
+    timed_grant("plane_closed: opens at edge 5", changes);
+    set_congestion(levels);
+    changes = '{change(6, 0, 14)};
+    timed_grant("plane_closed: opens at edge 6", changes);
+    levels = '{0, 0, 0, 0};
+    set_congestion(levels);
+    changes = '{change(5, 0, 15)};
+    timed_grant("plane_closed: closes at edge 5", changes);
+    set_congestion(levels);
+    changes = '{change(6, 0, 15)};
+    timed_grant("plane_closed: closes at edge 6", changes);
+    set_congestion(levels);
+    changes = '{change(5, 0, 15), change(6, 0, 0)};
+    timed_grant("plane_closed: closed at edge 5 alone", changes);
+    set_congestion(levels);
+    changes = '{change(4, 0, 15), change(5, 0, 0)};
+    timed_grant("plane_closed: closed at edge 4 alone", changes);
+
+    // Reopen plane 0 as the best choice, and as an open plane that is not
+    $display("plane_closed: plane 0 reopens under weight 4");
+    write_register(REG_CONGESTION_WEIGHT, 4);
+    levels = '{15, 2, 1, 3};
+    set_congestion(levels);
+    changes = '{change(5, 0, 0)};
+    timed_grant("plane_closed: opens at level 0", changes);
+    set_congestion(levels);
+    changes = '{change(5, 0, 14)};
+    timed_grant("plane_closed: opens at level 14", changes);
+
+    // Keep level 14 open
+    $display("plane_closed: level 14");
+    levels = '{14, 15, 15, 15};
+    set_congestion(levels);
+    changes.delete();
+    timed_grant("plane_closed: only plane 0 at 14", changes);
+    levels = '{15, 14, 15, 14};
+    set_congestion(levels);
+    timed_grant("plane_closed: planes 1 and 3 at 14", changes);
+    write_register(REG_CONGESTION_WEIGHT, 1);
+    levels = '{14, 13, 15, 15};
+    set_congestion(levels);
+    timed_grant("plane_closed: levels 14 and 13", changes);
+    write_register(REG_CONGESTION_WEIGHT, 0);
+    levels = '{14, 14, 14, 14};
+    set_congestion(levels);
+    timed_grant("plane_closed: every plane at 14", changes);
+
+    // Give two grants of one row to the one open plane, one cycle apart
+    $display("plane_closed: two grants of one row with plane 2 alone open");
+    levels = '{15, 15, 14, 15};
+    set_congestion(levels);
+    voq_first = voq_in_bank(stimulus.voq(), 2);
+    voq_second = voq_in_bank(stimulus.voq(), 5);
+    traffic.seen.delete();
+    traffic.log_seen = 1;
+    offer_row(4'b1100, voq_first, voq_second, accept_edge);
+    traffic.drain("plane_closed: one open plane");
+    traffic.log_seen = 0;
+    if (traffic.seen.size() != 2 || traffic.seen[0].plane != 2 || traffic.seen[1].plane != 2
+        || traffic.seen[0].visible_edge != accept_edge + 8 || traffic.seen[1].visible_edge != accept_edge + 9)
+      bench_error($sformatf("plane_closed: %0d messages of the row seen, expected two on plane 2 at edges 8 and 9",
+                            traffic.seen.size()));
+    else
+      $display("plane_closed: both on plane 2, at edges 8 and 9");
+
+    // Close plane 1 in mid-traffic with messages queued on it
+    $display("plane_closed: plane 1 closes and opens in mid-traffic");
+    write_register(REG_CONGESTION_WEIGHT, 1);
+    levels = '{2, 0, 3, 1};
+    set_congestion(levels);
+    traffic.set_valid(100);
+    left_closed = 0;
+    for (int round = 0; round < 6; round++) begin
+      traffic.ready_percent[1] = 0;
+      run_traffic(40);
+      traffic.schedule_level(traffic.edge_count + 2, 1, LEVEL_CLOSED);
+      run_traffic(20);
+      sent_before = traffic.transferred[1];
+      traffic.ready_percent[1] = 100;
+
+      // Vary the other planes, and close them all for a while
+      for (int step = 0; step < 5; step++) begin
+        for (int p = 0; p < PLANES; p++)
+          if (p != 1) traffic.congestion_level[p] = step == 2 ? LEVEL_CLOSED : 4'(stimulus.random.below(15));
+        run_traffic(30);
+      end
+      left_closed += traffic.transferred[1] - sent_before;
+      sent_closed = traffic.transferred[1] - sent_before;
+      traffic.schedule_level(traffic.edge_count + 2, 1, 4'd0);
+      sent_open = traffic.transferred[1];
+      run_traffic(150);
+      if (traffic.transferred[1] == sent_open)
+        bench_error($sformatf("plane_closed: plane 1 took no message in round %0d after it opened", round));
+      $display("plane_closed: round %0d, %0d queued messages left plane 1 while closed, %0d after it opened", round,
+               sent_closed, traffic.transferred[1] - sent_open);
+    end
+    if (left_closed == 0) bench_error("plane_closed: no queued message left plane 1 while it was closed");
+    stimulus.clear_lanes();
+    levels = '{0, 0, 0, 0};
+    set_congestion(levels);
+    traffic.drain("plane_closed: mid-traffic");
+
+    // Close every plane with messages queued on each
+    $display("plane_closed: every plane closed");
+    traffic.set_ready(0);
+    passed_before = traffic.model.grants_passed;
+    for (int i = 0; i < 48; i++) stimulus.send_grant(stimulus.voq(), 2, (i % 2 == 1) ? LANE_GRANT1 : LANE_GRANT0);
+    traffic.wait_cycles(150);
+    queued_before = traffic.board.outstanding;
+    if (queued_before != int'(traffic.model.grants_passed - passed_before) || queued_before == 0)
+      bench_error($sformatf("plane_closed: %0d messages wait, expected %0d", queued_before,
+                            traffic.model.grants_passed - passed_before));
+    for (int p = 0; p < PLANES; p++) traffic.schedule_level(traffic.edge_count + 2, p, LEVEL_CLOSED);
+    traffic.wait_cycles(4);
+    sent_before = all_transferred();
+    traffic.set_ready(100);
+    for (int waited = 0; waited < 5000 && traffic.ready_low_run < 200; waited++) run_traffic(1);
+    traffic.report_ready(0, 200, "plane_closed: every plane closed");
+    if (all_transferred() - sent_before != longint'(queued_before))
+      bench_error($sformatf("plane_closed: %0d messages left with every plane closed, expected the %0d queued",
+                            all_transferred() - sent_before, queued_before));
+    $display("plane_closed: %0d queued messages left, ready low for %0d cycles, %0d messages wait",
+             all_transferred() - sent_before, traffic.ready_low_run, traffic.board.outstanding);
+    if (traffic.board.outstanding == 0) bench_error("plane_closed: no message waits with every plane closed");
+
+    // Open plane 2 alone, then the rest
+    traffic.schedule_level(traffic.edge_count + 2, 2, 14);
+    sent_before = traffic.transferred[2];
+    traffic.wait_ready(1, 0, 200, "plane_closed: plane 2 open");
+    run_traffic(200);
+    if (traffic.transferred[2] == sent_before) bench_error("plane_closed: plane 2 took no message after it opened");
+    $display("plane_closed: plane 2 open, %0d messages on it", traffic.transferred[2] - sent_before);
+    levels = '{3, 0, 14, 7};
+    set_congestion(levels);
+    run_traffic(200);
+    stimulus.clear_lanes();
+    traffic.drain("plane_closed: every plane closed");
+    check_registers("plane_closed: every plane closed");
+
+    // Close a disabled plane, then lift one condition at a time
+    $display("plane_closed: plane 0 closed and disabled");
+    write_register(REG_CONGESTION_WEIGHT, 0);
+    write_register(REG_PLANE_ENABLE, 32'hE);
+    traffic.plane_forbidden = 4'b0001;
+    levels = '{15, 0, 0, 0};
+    set_congestion(levels);
+    changes.delete();
+    timed_grant("plane_closed: closed and disabled", changes);
+    changes = '{change(5, 0, 0)};
+    timed_grant("plane_closed: opens while disabled", changes);
+    changes.delete();
+    timed_grant("plane_closed: open and disabled", changes);
+    levels = '{15, 0, 0, 0};
+    set_congestion(levels);
+    write_register(REG_PLANE_ENABLE, 32'hF);
+    traffic.plane_forbidden = 4'b0000;
+    timed_grant("plane_closed: enabled while closed", changes);
+    changes = '{change(5, 0, 0)};
+    timed_grant("plane_closed: opens while enabled", changes);
+
+    // Hold plane 0 at 15 across a core reset
+    $display("plane_closed: plane 0 at level 15 from the release of a core reset");
+    levels = '{15, 0, 0, 0};
+    set_congestion(levels);
+    core_reset(0.5, 5);
+    traffic.wait_ready(1, 0, 200, "plane_closed: core reset");
+    changes.delete();
+    timed_grant("plane_closed: closed after reset", changes);
+    changes = '{change(5, 0, 0)};
+    timed_grant("plane_closed: opens after reset", changes);
+    check_registers("plane_closed");
   endtask
 
 endmodule
