@@ -132,9 +132,17 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $list
 
-# Time the routed wires again
+# Time the routed wires again, and the paths through each taken spare
 time_extracted 11_patch
 report_stage_timing 11_patch
+foreach cell [lsort [dict keys $taken]] {
+  set output [get_pins $cell/Y]
+  puts [format "eco: through %s setup %.1f ps, hold %.1f ps" $cell \
+    [get_property [lindex [find_timing_paths -through $output -path_delay max] 0] slack] \
+    [get_property [lindex [find_timing_paths -through $output -path_delay min] 0] slack]]
+}
+report_checks -through [get_pins spare_*_aoi22_1/Y] -path_delay max -group_path_count 4 -fields {slew cap} \
+  -digits 1 > $results/11_patch_spares.rpt
 
 # Stop on any violation the router left
 set violations 0
