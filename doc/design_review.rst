@@ -5,7 +5,9 @@ The architecture plan was reviewed before design work by reviewers who had
 no part in it. They were given the requirements and the plan only, worked
 concrete cases through the plan step by step, recomputed its budgets and
 kept only the faults that they could show with a failing case. Cases A and B
-came from a second reading of the plan. Each fix is now part of the
+came from a second reading of the plan. Case C is a change of the
+specification after release 1.2, closed planes, with the case that the
+design of release 1.2 fails under the new rule. Each fix is now part of the
 *WESTPORT-CLC design plan* or the *WESTPORT-CLC interface*, and a later
 change to the architecture is reviewed the same way.
 
@@ -165,6 +167,28 @@ change to the architecture is reviewed the same way.
        section Node behaviour).
      - bench run test=ring (a continuous stream with resends), the Murphi
        models (make model)
+
+   * - C
+     - ``CONGESTION_WEIGHT`` 0, every plane enabled and empty, plane 0's
+       registered level 15 and the others 0. A grant accepted at edge 0
+       with no conflict is given its plane in the cycle whose level was
+       registered at edge 5. Plane 0 is closed, so the message must leave
+       on plane 1 at edge 8, but the selector of release 1.2 gives plane 0
+       on the tie. With all four planes at 15 it keeps sending where ready
+       must fall.
+     - change
+     - A plane whose registered level is 15 is not eligible, as if its
+       enable bit were 0, and its queued messages still leave
+       (*WESTPORT-CLC interface*, section Plane selection).
+     - bench run test=planes: the level of plane 0 changed at edges 4, 5
+       and 6 after the accepting edge, the first cycle after 15 (plane 0
+       taken exactly from it), level 14 open in four patterns, two grants
+       of one row with one plane open, plane 1 closed and opened six times
+       in mid-traffic with its queued messages leaving, all four closed
+       (nothing lost, ready low for 200 cycles, traffic resumes), a closed
+       plane that is also disabled, and a plane held at 15 through a core
+       reset. In every run the scoreboard holds each credit message to a
+       selection cycle in which its plane was open.
 
 Every bench run named above also runs in sign-off's gate-level simulation
 on the synthesized and on the routed netlist, from three random start

@@ -533,29 +533,52 @@ Using spares in a change after masks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A change after masks may alter only the metal and via layers. No cell is
-added, moved, resized or removed, and the fill and the power grid on M8
-and M9 stay as they are.
+added, moved, resized or removed, and the fill, the tap cells and the power
+grid stay as they are. Release 1.3 made such a change (closed planes, see
+*WESTPORT-CLC interface*, section Plane selection) on the layout of
+release 1.2, and these are the steps that it ran (run record *Closed planes
+in metal alone*):
 
-1. Make the change in the RTL and synthesize it. Compare the new netlist
-   with the signed-off one to find the logic that changed, register by
-   register, and map that logic onto the cells of a group: inverters,
-   NAND, NOR, AOI22, OAI21 and XOR gates, flops, and the buffer for a
-   connection longer than about 50 um.
-2. Take the spares from the group nearest to the changed logic, or from
-   two neighbouring groups if one is not enough. Prefer the group beside
-   the unit. Unused inputs of a taken gate stay on their tie net.
-3. On the routed database, clear dont_touch on each taken gate and on its
-   tie net, disconnect the inputs from the tie net and connect them to
-   the new drivers. Connect a taken gate's output to its loads after
-   disconnecting their old driver. For a taken flop, connect CLK to a
-   leaf net of the clock tree in the same gated branch as the flops next
-   to it, and D to its data.
-4. Destroy the wiring of every net whose pins changed, route them with an
-   incremental global route and a detailed route, and fill again. Run the
-   sign-off command with a frozen table that keeps the placement and the
-   base layers of the signed-off layout, and prove the changed netlist
-   against the new RTL.
+1. Build the base layout with ``make base``. It takes the signed-off
+   release's commit from the checkout's history, runs that release's own
+   flow into the build folder and refuses a final DEF whose checksum is not
+   the signed-off one.
+2. Change the RTL and synthesize it with the unchanged settings. The new
+   netlist and the base's differ in gates throughout, because synthesis
+   maps the flat design anew, so compare them by function with
+   ``make netlist_change``. It pairs the registers by name, sweeps every
+   compare point and lists those that differ. Find the signal of the base
+   netlist that the change alters (here each plane's enable into its
+   eligibility gate) and write the logic that replaces it.
+3. Map that logic onto spares. The flops have only a QN output, so the
+   inverted register values are what the spares can take without an
+   inverter. Take the groups nearest to the pins that the logic joins,
+   which ``make spare_report`` lists with the cells that they have left.
+   Check the group beside the unit against those distances: its place is
+   the centre of all of the unit's registers, and for the plane selector
+   that lies among the queue field registers, 75 um from its selection
+   logic.
+4. Write the connections into a change file (``flow/eco/plane_closed.eco``).
+   Each line connects a pin to the net that a driver pin drives, and a
+   ``net`` line names the new net of an open spare output. Unused inputs
+   of a taken gate stay on their tie net, and a replaced driver stays in
+   place without its load.
+5. Run the patch stage (``flow/eco_function.tcl``, stage ``11_patch``). On
+   the routed base database it clears dont_touch on each taken gate and on
+   its tie net, moves the pins, sets dont_touch on the tie nets again,
+   destroys the wiring of every net whose pins changed and routes those
+   nets with an incremental global route and a detailed route. It stops on
+   any router violation. The base's fill stays, so the final stage places
+   none.
+6. Run the sign-off command. Its frozen table keeps the base's ports, pins,
+   pin order, outline, placement, base layers and clock tree, so any added,
+   removed, resized or moved cell fails it, and its equivalence checks
+   prove the patched netlist against the new synthesized netlist and the
+   new RTL.
 
+The timing repair stage of a new layout does not run on a patched one,
+because sizing and buffers change base layers. A path that the patch
+leaves short must be mended by routing or with a spare buffer or inverter.
 A taken spare flop adds a sink to the clock tree without a new buffer, so
 check hold and the clock spread of that branch. The gates are RVT at the
 smallest drive, so a change on a path with little slack may need the

@@ -637,6 +637,15 @@ clock tree builder, and repair removes no cell for an open output, so all
 them off the clock tree. They are off the scan chains too, which are
 stitched before the spares are created.
 
+The plane selector's group stands at the centre of all of its registers,
+and its 248 queue field registers lie beside the plane queues, 75 um east
+of the level, depth and choice registers that its selection logic uses.
+The closed-plane change of release 1.3 therefore took its spares from the
+four grid groups nearest that logic (``grid04``, ``grid05``, ``grid06`` and
+``grid24``), 6 to 28 um from the centre of those registers. A group meant
+for a unit's control logic should stand at the centre of the registers
+that its next-state logic reads, which a new layout can take.
+
 Power grid
 ----------
 
