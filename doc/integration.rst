@@ -465,16 +465,20 @@ Spare cells
 The layout holds 68 groups of 16 spare cells for a functional change after
 masks. Each group has two INVx1, two INVx2, a BUFx4, two NAND2x1, two
 NOR2x1, an AOI22x1, an OAI21x1, an XOR2x2, two DFFHQNx1 and two TIELOx1,
-all RVT. Every input of a spare is tied low, the gates' inputs to the tie
-cell ``tie_1`` and the flops' D and CLK to ``tie_2``, and every output is
-open. The spares are on no scan chain and off the clock tree. Their
-leakage is part of the power and IR figures. The plan gives the mix and
-the spacing (*WESTPORT-CLC design plan*, section Spare cells).
+all RVT. Every input of an unused spare is tied low, the gates' inputs to
+the tie cell ``tie_1`` and the flops' D and CLK to ``tie_2``, and every
+output is open. Release 1.3 took 12 spares as logic, two NOR2 gates and the
+AOI22 gate of each of the groups ``grid04``, ``grid05``, ``grid06`` and
+``grid24`` (`Using spares in a change after masks`_), and 1,076 are left.
+The spares are on no scan chain and off the clock tree. Their leakage is
+part of the power and IR figures. The plan gives the mix and the spacing
+(*WESTPORT-CLC design plan*, section Spare cells).
 
 .. figure:: spares.png
 
-   Spare groups on the routed layout, drawn larger than their cells. Those
-   beside a unit are red.
+   Spare groups on the routed layout of release 1.3, drawn larger than
+   their cells. Those beside a unit are red, and the four whose cells the
+   closed-plane change took are green and named.
 
 The cells are named ``spare_<group>_<cell>``, for example
 ``spare_dispatch_aoi22_1`` or ``spare_grid31_flop_2``, and the tie nets

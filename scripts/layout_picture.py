@@ -268,7 +268,7 @@ def main():
           halign=db.HAlign.HAlignLeft, valign=db.VAlign.VAlignBottom)
     legend = "spare groups black, beside a unit red" if args.spares else "standard cells grey, routing left out"
     if args.spares and args.used:
-        legend = "spare groups black, beside a unit red, taken by the change green"
+        legend = "spares black, beside a unit red, taken green"
     label(legend, right, upper + gap, size=0.8 * TEXT_SIZE,
           halign=db.HAlign.HAlignRight, valign=db.VAlign.VAlignBottom)
 
