@@ -12,6 +12,9 @@ an unknown value in their reference (*Equivalence with unknowns free*).
 The second, at commit bbd99a5, registers only the varying fields of the
 crossbar requests and the plane queue messages, because the capture test
 found registers that held constants (*Constant registers removed*).
+The third, at commit b2d6740, closes a plane whose registered congestion
+level is 15, because the specification changed. It is made in the layout
+on spare cells, in metal alone (*Closed planes in metal alone*).
 
 At synthesis, WNS and TNS are timed at the slow corner (SS, 0.63 V, 100 C)
 in functional mode with ideal clocks and wires estimated by fan-out,
@@ -274,6 +277,25 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 8,534
      - Releases
+
+   * - base layout, release 1.2's commit d414a7c built by make base
+     - final database; its DEF has release 1.2's checksum, so release 1.2's figures hold for it (not signed off again)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Closed planes in metal alone
+   * - closed planes patched on spares in metal alone, closure run (commit e2f01fc)
+     - GDS and full sign-off with the frozen check, SIGNOFF PASS; checks pass, 10 of 10
+     - 98.4
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 8,534
+     - Closed planes in metal alone
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

@@ -8,11 +8,11 @@ westport_clc,core_area_um2,21555.1
 westport_clc,die_area_um2,22418.2
 westport_clc,excepted_endpoints,2802
 westport_clc,exceptions,20
-westport_clc,hold_slack_ns,0.009525
+westport_clc,hold_slack_ns,0.010272
 westport_clc,max_delays_ns,1.25
 westport_clc,period_ns,1.25
-westport_clc,power_mw,73.9727
+westport_clc,power_mw,73.973
 westport_clc,setup_slack_ns,0.09838
-westport_clc,synth_cells,47913
+westport_clc,synth_cells,47796
 westport_clc,timed_endpoints,58552
-westport_clc,wire_length_um,421898
+westport_clc,wire_length_um,422313
