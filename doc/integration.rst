@@ -135,11 +135,12 @@ signal can pass over the block, so route to its pins at the edges.
 
 Static drop within the block is at most 3% per rail at 1.25 times the peak
 workload's power (16.8 mV at the workload's power), measured from the bump
-landings. The closure run of release 1.2 (run record *Spare cells and
-the closure of release 1.2*, commit f94ee1b) measured 14.3 mV on VSS and
-10.8 mV on VDD at the workload's 74.0 mW, an estimate (*WESTPORT-CLC power grid*). The drop in the package and bumps above the
-landings adds to it, so the chip's share must be budgeted on top of the
-block's.
+landings. The closure runs of releases 1.2 and 1.3 (run records *Spare
+cells and the closure of release 1.2* and *Closed planes in metal alone*,
+commits f94ee1b and e2f01fc) both measured 14.3 mV on VSS and 10.8 mV on
+VDD at the workload's 74.0 mW, an estimate (*WESTPORT-CLC power grid*).
+The drop in the package and bumps above the landings adds to it, so the
+chip's share must be budgeted on top of the block's.
 
 Hand-off views
 --------------
@@ -207,7 +208,8 @@ constraints, which would otherwise count the driver into every arc. Each
 clock pin gives its tree's least and greatest delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. For ``clk`` at a
 30 ps transition these are 171 and 212 ps at SS and 103 and 132 ps at FF
-in the views of the closure run of release 1.2 (commit f94ee1b).
+in the views of the closure runs of releases 1.2 and 1.3 (commits f94ee1b
+and e2f01fc), whose clock trees are the same.
 
 Timing reports
 --------------
@@ -279,7 +281,8 @@ at SS, and at a 5 fF load on each output. The check prints, for each port
 group, the time that the block takes inside and the time that it leaves
 outside (the period less the uncertainty and the inside time), which must
 be at least the budget. The table below comes from the views of the
-closure run of release 1.2 (commit f94ee1b).
+closure run of release 1.3 (commit e2f01fc). They differ from release
+1.2's by 0.3 ps at most.
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +299,8 @@ closure run of release 1.2 (commit f94ee1b).
      - 7.1
    * - grant ready
      - 500
-     - 797.7
-     - 297.7
+     - 797.5
+     - 297.5
      - 125.8
    * - status inputs
      - 560
@@ -306,18 +309,18 @@ closure run of release 1.2 (commit f94ee1b).
      - 9.0
    * - status ready
      - 560
-     - 838.1
-     - 278.1
-     - 99.6
+     - 838.0
+     - 278.0
+     - 99.7
    * - ``plane_congestion``
      - 680
-     - 987.1
-     - 307.1
-     - 22.4
+     - 987.4
+     - 307.4
+     - 22.3
    * - credit outputs
      - 625
-     - 871.5
-     - 246.5
+     - 871.3
+     - 246.3
      - 37.6
    * - credit ready
      - 625
@@ -331,8 +334,8 @@ closure run of release 1.2 (commit f94ee1b).
      - 16.3
    * - ring outputs
      - 4,000
-     - 9,195.4
-     - 5,195.4
+     - 9,195.2
+     - 5,195.2
      - 183.7
 
 The check holds the test access port and scan pins to 40% of their clock
@@ -353,7 +356,7 @@ ports. Every port other than the clocks, the resets, ``ring_node_id``,
 ``test_mode`` and ``scan_en``, which crossing bounds and case analysis
 time, must have a budget. A missing file, section or arc fails the check.
 
-On the views of the closure runs of releases 1.0 and 1.2 ``make
+On the views of the closure runs of releases 1.0, 1.2 and 1.3 ``make
 check_views`` passed. A LEF with
 one grant pin moved to the south edge, and a Liberty with 200 ps added to
 the setup time of ``credit1_ready``, each failed it (run record *Hand-off

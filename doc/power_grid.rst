@@ -180,9 +180,8 @@ on the high side.
 
 .. Table written by scripts/ir_map.py (make ir_maps). Edit the script, not the table.
 
-``make ir_maps`` wrote this table from the closure run of release 1.2 (make
-signoff SIGNOFF_FLAGS=--record, commit f94ee1b), at the sustained workload's
-74.0 mW.
+``make ir_maps`` wrote this table from the closure run of release 1.3
+(commit e2f01fc), at the workload's 74.0 mW.
 
 .. list-table::
    :header-rows: 1
@@ -268,4 +267,4 @@ the table, for example:
 .. code-block:: text
 
    make ir_maps IR_RUN=build/signoff/westport_clc \
-     IR_RUN_NAME="the closure run (commit f94ee1b), at the workload's 74.0 mW"
+     IR_RUN_NAME="the closure run of release 1.3 (commit e2f01fc), at the workload's 74.0 mW"
