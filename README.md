@@ -12,15 +12,15 @@ block, `westport_clc`, in a 5:1 strip under a row of power bumps.
 
 ## Targets and results
 
-Figures come from the closure run of release 1.2 at commit f94ee1b
-(`runs/spares_closure.rst`), whose figures `runs/signoff.csv` records.
-The release run at commit d414a7c rebuilt that layout bit for bit, and
-every recorded figure agrees with it.
+Figures come from the closure run of release 1.3 at commit e2f01fc
+(`runs/closed_planes.rst`), whose figures `runs/signoff.csv` records. Its
+layout is release 1.2's with the closed-plane change made on spare cells in
+the metal and via layers alone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 40 ps setup uncertainty | setup slack at least 0 | +98.4 ps in `func`, +318.6 ps in `shift` | sign-off slack |
-| Hold at SS, TT and FF, 8 ps uncertainty | hold slack at least 0 | +9.5 ps (worst of both modes, at FF) | sign-off slack |
+| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 40 ps setup uncertainty | setup slack at least 0 | +98.4 ps in `func`, +319.0 ps in `shift` | sign-off slack |
+| Hold at SS, TT and FF, 8 ps uncertainty | hold slack at least 0 | +10.3 ps (worst of both modes, at FF) | sign-off slack |
 | Ring clock 100 MHz, scan shift 100 MHz, test clock 50 MHz | met in every mode | met | sign-off slack |
 | Port budgets (grant 500, status 560, congestion 680, credit 625 ps, ring 4 ns) | as the specification | met, port registers within 15.7 ps of the mean clock arrival at SS | sign-off sdc, clocks; `make check_views` |
 | Outline | 5:1 at 52% starting utilization; die at most 22,420 um2 | 334.80 x 66.96 um, 22,418 um2, 51.91% with the spare cells | floorplan stage, sign-off goals |
@@ -29,14 +29,59 @@ every recorded figure agrees with it.
 | Static IR drop at 1.25 times peak power | at most 3% per rail | VDD 1.94%, VSS 2.55% (13.6 and 17.9 mV of 21 mV); 1.55% and 2.04% at the workload's power; estimates | sign-off ir, `doc/power_grid.rst` |
 | Sustained rate, VOQs spread evenly | 4 updates per cycle (at least 3.96) | 4.000 | bench run `test=sustained` |
 | Grant to head of an empty plane queue | at most 10 cycles | 8 | bench run `test=latency` |
-| Size | about 48,000 cells | 47,913 synthesized, CONFLICT_DEPTH 11; no register holds a constant | `make cells`, `make check_constant_registers` |
+| Size | about 48,000 cells | 47,796 synthesized, CONFLICT_DEPTH 11; no register holds a constant | `make cells`, `make check_constant_registers` |
 | Power of the sustained workload | estimate | 74.0 mW (register files 52.1 mW by the specification's figures) | sign-off power |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
-| Equivalence | RTL and netlists equal | synthesized and placed netlists, spare cells included, proved equal with the reference's unknowns left free | sign-off equiv, `make equivalence`, `make equivalence_layout` |
+| Change after masks in metal alone | no base-layer cell added, removed, resized or moved | frozen check passes against release 1.2's layout: 0 cells added, removed, resized or moved, 42 nets rerouted | sign-off frozen |
+| Equivalence | RTL and netlists equal | the patched final netlist proved equal to the new synthesized netlist and the new RTL; synthesized netlist proved equal with the reference's unknowns left free | sign-off equiv, rtl, `make equivalence` |
 | Testbench quality | 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.5% lines, 95.3% branches | sign-off mutants, coverage |
 | Scan and MBIST in simulation on the final netlist | pass | all 16 chains shift with their listed length and polarity; 64 capture patterns compare 695,332 chain bits and 22,144 output bits with no mismatch (18,140 bits unknown), and 11,112 of 11,148 scan flops capture both values; MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits, on the synthesized netlist too | `make check_scan`, `make check_scan_capture`, `make check_mbist_netlist`, `make check_mbist_synth` |
 | Clock spread of `clk` sinks, register files included | the 40 ps of setup uncertainty (project check) | 31.6 ps at SS, 22.7 ps at FF | `make check_clocks` |
-| Spare cells for changes after masks | about 1 to 2% of the cells, every cell within about 20 um of a group | 68 groups of 16, 1,088 cells (1.93%), every cell within 19.5 um | spares stage, `doc/integration.rst` |
+| Spare cells for changes after masks | about 1 to 2% of the cells, every cell within about 20 um of a group | 68 groups of 16, 1,088 cells (1.93%), every cell within 19.5 um; 12 taken by the closed-plane change, 1,076 left | spares stage, `make spare_report`, `doc/integration.rst` |
+
+## Release 1.3
+
+Release 1.3 makes a change of the specification after masks. A plane
+whose registered congestion level is 15 is now closed: it takes no new
+credit message while that level stands, as if its enable bit were 0
+(`doc/interface.rst`, Plane selection). The change is made on the layout
+of release 1.2 in the metal and via layers alone:
+
+- The RTL, the reference model and the testbench carry the rule. Its
+  cases run in the planes run, because the bench may have twelve runs at
+  most, and every run checks each credit message against it. Coverage and
+  all 30 and 20 drawn mutants pass on the new RTL.
+- `make base` rebuilds the release 1.2 layout from its own commit
+  (d414a7c) with its own flow and refuses a final DEF without release
+  1.2's checksum. No database is committed.
+- The new RTL is synthesized with the unchanged settings. `make
+  netlist_change` finds 57 compare points that differ from the base
+  netlist, all behind the eligibility logic (the selector's two choice
+  registers and the collector registers that its take limit drives).
+- The patch stage (`flow/eco_function.tcl`, with the connections in
+  `flow/eco/plane_closed.eco`) takes two NOR2 gates and the AOI22 gate of
+  four grid groups near the selector's registers, moves each plane's
+  enable pin onto enable and not closed, and routes only the changed nets.
+- Sign-off freezes the base's ports, pins, pin order, outline, placement,
+  base layers and clock tree: no cell was added, removed, resized or
+  moved. The timing repair stage does not run on the patched layout.
+
+The closure run at commit e2f01fc gives **SIGNOFF PASS** at
+`westport_clc`, 30 checks passed, and `make checks` passes, 10 of 10, on
+the patched layout. No margin of release 1.2 shrank: setup is +98.4 ps in
+`func` at SS, hold +10.3 ps at FF, the drop at 1.25 times peak power VDD
+1.94% and VSS 2.55%, and the workload's power 74.0 mW. The wire length
+grew by 415 um (0.1%).
+
+`make signoff` builds this patched layout (`LAYOUT=patch`, the default).
+A later revision of all layers builds the new RTL in full, from the
+floorplan to the timing repair stage, with `make signoff LAYOUT=full` in a
+checkout of its own, since the sign-off configuration reads
+`build/westport_clc`. The frozen table must then be taken out of
+`signoff/westport_clc.toml`, because a new layout moves every cell. This
+release did not run that flow beyond placement. CI runs it through
+placement on every landing. CI does not build the base, so it runs
+neither the patch nor the frozen check.
 
 ## Release 1.2
 
@@ -122,6 +167,15 @@ pass, 7 of 7, on the release run's own build.
 
 ## Status
 
+Closed in release 1.3:
+
+- The spare cells have served a change: the closed-plane rule was made
+  on 12 of them in the metal and via layers alone, and the procedure in
+  `doc/integration.rst` now gives the steps as they were run.
+- The flow has a patch stage for a functional change on the routed
+  database, and sign-off freezes the base layers against the layout that
+  it starts from.
+
 Closed in release 1.2:
 
 - No register holds a constant. The 50 that the capture test found, and
@@ -154,25 +208,44 @@ Figures resting on the register files' typical-only timing views and on
 the specification's power figures for them (timing of their paths, power,
 IR drop) are estimates.
 
-The RTL is frozen at commit 23df916. After freeze it changed twice: at
-commit afe67b0, because the equivalence report showed an unknown value in
-the reference of the test access port and the MBIST settle counter
-(`runs/equivalence_free.rst`), and at commit bbd99a5, because the capture
-test found registers that held constants (`runs/constant_registers.rst`).
+The RTL is frozen at commit 23df916. After freeze it changed three
+times: at commit afe67b0, because the equivalence report showed an unknown
+value in the reference of the test access port and the MBIST settle
+counter (`runs/equivalence_free.rst`), at commit bbd99a5, because the
+capture test found registers that held constants
+(`runs/constant_registers.rst`), and at commit b2d6740, because the
+specification closes a plane at congestion level 15
+(`runs/closed_planes.rst`).
 
 What is open, as known weaknesses, none of which fails a check:
 
-- Hold at FF has 9.5 ps of margin, and the port hold margins in the
+- Hold at FF has 10.3 ps of margin, and the port hold margins in the
   fast timing model are as low as 7.1 ps (grant inputs, 9.7 ps in release
-  1.0).
+  1.0). The 0.8 ps gained over release 1.2 is not a change of the path:
+  sign-off's reference register for the input delay moved with a 0.01 ps
+  shift of the mean clock arrival (`runs/closed_planes.rst`).
 - The hand-off timing reports are more pessimistic than sign-off: the
   router's extraction reads about 9% more wire capacitance, so functional
   setup at SS reads 90.0 ps against sign-off's 98.4 ps
   (`runs/timing_reports.rst` compares the two on release 1.0).
-- The spare cells have not yet served a change, so the procedure in
-  `doc/integration.rst` has not been run end to end. The ECO stage
-  repairs timing only; a functional change still needs its netlist patch
-  written by hand.
+- A functional change still needs its patch written by hand, from the
+  compare points and the base netlist, into a change file. Only equiv and
+  rtl on the patched netlist show that it is right. No spare flop has
+  been used yet, so hanging one on the clock tree is untried.
+- The plane selector's spare group stands at the centre of all its
+  registers, 75 um from its selection logic, because 248 of them are
+  queue field registers beside the plane queues. The change took grid
+  groups instead. A layout of all layers should place a unit's group by
+  the registers that its control logic reads.
+- The synthesized netlist of release 1.3 differs from release 1.2's in
+  gates throughout, although only 57 compare points differ, because
+  synthesis maps the flat design anew on any change of function. A gate
+  comparison can't find the change.
+- CI builds neither the base nor the patch, so the frozen check runs only
+  in a full sign-off.
+- The level registers' QN nets of the plane selector now drive the taken
+  spares too, with a slew of up to 152 ps at SS. The electrical check
+  passes, and the paths through the spares have 271.6 ps of setup slack.
 - Synthesis keeps 75 register bits that equal another register, each with
   the reason given in `runs/constant_registers.rst`.
 - The starting utilization counts the spare cells. Without them the
@@ -198,8 +271,11 @@ What is open, as known weaknesses, none of which fails a check:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, synthesis with the SLVT share and the check of constant registers, layout through placement held to the floorplan and scan targets, equivalence of the placed netlist, scan shift, 16 capture patterns and MBIST on the placed netlist, and early sign-off (about 15 minutes on four threads) |
-| `make signoff` | rebuilds the layout from RTL to GDS and the hand-off views, runs the sign-off command and the project's own checks |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, synthesis with the SLVT share and the check of constant registers, layout of the whole netlist through placement held to the floorplan and scan targets, equivalence of the placed netlist, scan shift, 16 capture patterns and MBIST on the placed netlist, and early sign-off (about 15 minutes on four threads) |
+| `make signoff` | builds the base layout of release 1.2 (`make base`), synthesizes the RTL, patches the base in metal (`LAYOUT=patch`, the default) or lays out the whole netlist (`LAYOUT=full`), builds the GDS and the hand-off views, and runs the sign-off command and the project's own checks |
+| `make base` | rebuilds the release 1.2 layout from its commit with its own flow, and checks its final DEF's checksum |
+| `make netlist_change` | lists the compare points at which the synthesized netlist differs from the base's, and counts the gates that differ |
+| `make spare_report` | lists the spares that the change took, with their nets and wire lengths, and what the groups near the plane selector have left |
 | `make views` | GDS, LEF, Liberty and SPEF (slow and fast), netlist, SDC of both modes, the routed database and its DEF, and the timing reports, in `build/westport_clc/views/` |
 | `make timing_reports` | setup, hold, port and electrical reports in both modes at SS and FF from the routed database |
 | `make ir_maps` | the drop maps of both rails at 1.25 times peak power, from a sign-off run |
