@@ -80,7 +80,7 @@ checkout of its own, since the sign-off configuration reads
 `build/westport_clc`. The frozen table must then be taken out of
 `signoff/westport_clc.toml`, because a new layout moves every cell. That
 flow was run once, outside the release, from a clean clone of commit
-bd9ff8e to the hand-off views in 9 minutes: the router left no violation
+bd9ff8e to the hand-off views in 8 minutes: the router left no violation
 and timed +106.5 ps of setup at SS and +10.4 ps of hold at FF after the
 timing repair stage. It was not signed off. CI runs that flow through
 placement on every landing. CI does not build the base, so it runs
