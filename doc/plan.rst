@@ -642,9 +642,11 @@ and its 248 queue field registers lie beside the plane queues, 75 um east
 of the level, depth and choice registers that its selection logic uses.
 The closed-plane change of release 1.3 therefore took its spares from the
 four grid groups nearest that logic (``grid04``, ``grid05``, ``grid06`` and
-``grid24``), 6 to 28 um from the centre of those registers. A group meant
-for a unit's control logic should stand at the centre of the registers
-that its next-state logic reads, which a new layout can take.
+``grid24``), 6 to 28 um from the centre of those registers. In a layout
+of all layers, a unit's group should stand at the centre of the registers
+that its control logic reads. The spares stage still places it by all of
+the unit's registers, which this release, a change in metal alone, could
+not move.
 
 Power grid
 ----------
