@@ -57,13 +57,13 @@ signoff: views ir $(MACRO_VIEWS)
 	exit $$status
 
 # The README's small picture of the routed layout, made from the final DEF
-doc/layout.png: $(BUILD)/pnr/11_final.odb scripts/layout_picture.py
+doc/layout.png: $(BUILD)/pnr/11_final.odb $(BUILD)/pnr/7_place.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(BUILD)/pnr/11_final.def $@ --width 800 --bumps $(BUILD)/pnr/bumps.txt \
 	  $(foreach lef,$(foreach flavour,R L SL,asap7sc7p5t_28_$(flavour)_1x_220121a) fakeregfile_128x64 fakeregfile_64x64,\
 	  --lef $(PLATFORM_DIR)/lef/$(lef).lef)
 
 # The integration notes' map of the spare cell groups
-doc/spares.png: $(BUILD)/pnr/11_final.odb scripts/layout_picture.py
+doc/spares.png: $(BUILD)/pnr/11_final.odb $(BUILD)/pnr/7_place.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(BUILD)/pnr/11_final.def $@ --width 1600 --spares --bumps $(BUILD)/pnr/bumps.txt \
 	  $(if $(filter patch,$(LAYOUT)),--used $(ECO_CHANGE)) \
 	  $(foreach lef,$(foreach flavour,R L SL,asap7sc7p5t_28_$(flavour)_1x_220121a) fakeregfile_128x64 fakeregfile_64x64,\

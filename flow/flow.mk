@@ -54,16 +54,13 @@ ifeq ($(LAYOUT),patch)
 # pins as the change file says and routes the changed nets again. The base's
 # floorplan, placement, scan chains and bumps serve the checks unchanged.
 ECO_CHANGE ?= flow/eco/plane_closed.eco
-BASE_FILES := 1_floorplan.def 5_taps.def 7_spares.def 7_place.def bumps.txt spares.txt
+BASE_FILES := 7_place.odb 7_place.def 1_floorplan.def 5_taps.def 7_spares.def scan_chains.txt bumps.txt spares.txt
 
-$(addprefix $(PNR_DIR)/,$(BASE_FILES)): $(PNR_DIR)/%: $(BASE_DIR)/base.pass
-	@mkdir -p $(@D)
-	@cp $(BASE_PNR)/$* $@
-
-# The chain list comes with the placement that stitched it
+# The checks and the drop estimate that read the placement read these
+# files beside it, so they come with it
 $(PNR_DIR)/7_place.odb: $(BASE_DIR)/base.pass
 	@mkdir -p $(@D)
-	@cp $(BASE_PNR)/7_place.odb $(BASE_PNR)/scan_chains.txt $(@D)
+	@cp $(addprefix $(BASE_PNR)/,$(BASE_FILES)) $(@D)
 
 $(eval $(call pnr_stage,11_patch,eco_function.tcl corners.tcl,$(BASE_DIR)/base.pass $(ECO_CHANGE) $(ROUTER_HOOK_FILES)))
 $(PNR_DIR)/11_patch.sha256 $(PNR_DIR)/11_patch.odb: private override THREADS = $(ROUTE_THREADS)
