@@ -35,8 +35,9 @@ synth: $(SYNTH_NETLIST)
 ci:
 	@BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh
 
-# Full sign-off from a clean build: layout to GDS and views, the sign-off
-# command, and the project's own checks
+# Full sign-off from a clean build: synthesis, layout to GDS and views, the
+# sign-off command, and the project's own checks. The synthesized netlist is
+# the sign-off's own input, which a patched layout does not build on.
 SIGNOFF_CONFIG := signoff/westport_clc.toml
 SIGNOFF_FLAGS ?=
 
@@ -49,7 +50,7 @@ macro_views: $(MACRO_VIEWS)
 $(BUILD)/macros/%.lib: scripts/macro_power_view.py
 	python3 scripts/macro_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
-signoff: views ir $(MACRO_VIEWS)
+signoff: $(SYNTH_NETLIST) $(if $(filter patch,$(LAYOUT)),netlist_change) views ir $(MACRO_VIEWS)
 	python3 scripts/power_sources.py $(BUILD)/pnr $(BUILD)/pnr/power_sources.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
