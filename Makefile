@@ -6,6 +6,9 @@ THREADS ?= 4
 # Leave empty to build the depth that the RTL sets
 CONFLICT_DEPTH ?=
 
+# Patch the base layout in metal (patch) or lay out the whole netlist (full)
+LAYOUT ?= patch
+
 TOP := westport_clc
 RTL := rtl/clc_pkg.sv $(filter-out rtl/clc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/func.sdc

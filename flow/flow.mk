@@ -45,7 +45,6 @@ endef
 # The layout is either the metal-only change of release 1.3 on the base
 # layout (LAYOUT=patch), or a new layout of the whole netlist from the
 # floorplan on (LAYOUT=full), which a revision of all layers takes.
-LAYOUT ?= patch
 ROUTE_THREADS ?= 8
 
 ifeq ($(LAYOUT),patch)
