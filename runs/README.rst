@@ -296,6 +296,15 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 8,534
      - Closed planes in metal alone
+   * - release 1.3, base, patch and sign-off from a clean clone (commit 41068cf)
+     - GDS and full sign-off at the release bars with the frozen check, SIGNOFF PASS; checks pass, 10 of 10
+     - 98.4
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 8,534
+     - Releases
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

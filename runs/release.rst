@@ -260,3 +260,88 @@ the closure run's.
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed, 7 of 7, at
 commit d414a7c in 18 minutes, beside the release run.
+
+Release 1.3
+-----------
+
+Release 1.3 makes the closed-plane change of the specification on the
+layout of release 1.2 in the metal and via layers alone (run record
+*Closed planes in metal alone*). The closure run at commit e2f01fc
+recorded its figures in ``runs/signoff.csv``.
+
+The release run (commit 41068cf, a clean clone into an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release``, 74 minutes beside a CI run)
+rebuilt the base from commit d414a7c with its checksum, synthesized the
+new RTL, patched the base and ran sign-off. Its synthesized netlist and
+final DEF have the closure run's checksums, and every recorded figure
+equals the closure run's.
+
+.. code-block:: text
+
+   base: PASS, build/westport_clc/base/src/build/westport_clc/pnr/11_final.def
+     has release 1.2's checksum 71e173118328b70ce60978317d45ed0bc782d0ee322b733d317f0b9380068a8a
+   PASS  frozen       7 of 7 items passed
+           cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 42
+   PASS  record       19 of 19 items passed
+           setup_slack_ns 0.09838, recorded as 0.09838 (within 0.025)
+           hold_slack_ns 0.010272, recorded as 0.010272 (within 0.025)
+           power_mw 73.973, recorded as 73.973 (within 1.48)
+           synth_cells 47796, recorded as 47796 (within 956)
+   SIGNOFF PASS westport_clc: 31 passed; not applicable: antenna, levels, faults
+
+``make checks`` then ran on the release build and passed, 10 of 10:
+
+.. code-block:: text
+
+   constant registers: PASS, none of 11210 register bits is constant
+   scan_shift: PASS, 16 chains and 11148 flops shifted with their listed length and polarity
+   scan_capture: PASS, 64 patterns, 695332 chain bits and 22144 output bits compared with
+     no mismatch, 18140 unknown, 11112 of 11148 scan flops captured both values
+   mbist_netlist: PASS, 2 runs on build/westport_clc/checks/netlist/westport_clc_sim.v
+   mbist_netlist: PASS, 2 runs on build/westport_clc/checks/netlist/westport_clc_synth_sim.v
+   xprop: PASS, no control output unknown after reset
+   flavours: LVT 3612 (6.4%), RVT 51202 (90.8%), SLVT 1558 (2.8%)
+   clk        10923     193.4     209.0     225.0      31.6      40.0  ok
+   checks: PASS, 10 checks on build/westport_clc/pnr/11_final.odb
+
+The Makefile of commit 41068cf read the layout mode before its default
+was set, so its ``make signoff`` left out the listing of compare points.
+``make netlist_change`` was run on the release build afterwards and gave
+the closure run's 57 points. Commit cda47d3 sets the default first.
+
+Two earlier attempts from clean clones stopped before sign-off, on the
+make graph of the patched layout: the drop estimate found no bump list,
+which came only with the old full flow (commit 8358bcd copies it with the
+placement), and sign-off found no synthesized netlist, which the patch
+does not need (commit 41068cf builds it first).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (d414a7c)
+     - Release 1.3 (41068cf)
+   * - setup, func and shift at SS (ps)
+     - 98.4, 318.6
+     - 98.4, 319.0
+   * - hold, worst of both modes (ps)
+     - 9.5 at FF
+     - 10.3 at FF
+   * - die, cell area (um2)
+     - 22,418, 8,534
+     - 22,418, 8,534
+   * - power (mW), VDD and VSS drop
+     - 74.0, 1.55%, 2.04%
+     - 74.0, 1.55%, 2.04%
+   * - synthesized and placed cells
+     - 47,913, 56,372 (1,088 spares)
+     - 47,796, 56,372 (12 spares taken, 1,076 left)
+   * - frozen against release 1.2
+     - not applicable
+     - 0 cells added, removed, resized or moved, 42 nets rerouted
+   * - mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - project checks
+     - 10 of 10
+     - 10 of 10

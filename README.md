@@ -15,7 +15,8 @@ block, `westport_clc`, in a 5:1 strip under a row of power bumps.
 Figures come from the closure run of release 1.3 at commit e2f01fc
 (`runs/closed_planes.rst`), whose figures `runs/signoff.csv` records. Its
 layout is release 1.2's with the closed-plane change made on spare cells in
-the metal and via layers alone.
+the metal and via layers alone. The release run at commit 41068cf rebuilt
+that layout bit for bit, and every recorded figure agrees with it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,6 +41,16 @@ the metal and via layers alone.
 | Spare cells for changes after masks | about 1 to 2% of the cells, every cell within about 20 um of a group | 68 groups of 16, 1,088 cells (1.93%), every cell within 19.5 um; 12 taken by the closed-plane change, 1,076 left | spares stage, `make spare_report`, `doc/integration.rst` |
 
 ## Release 1.3
+
+Release 1.3 is commit 41068cf, built from a clean clone into an empty
+build folder by `make signoff SIGNOFF_FLAGS=--release` (`runs/release.rst`),
+which rebuilds the base layout from release 1.2's commit, patches it and
+signs it off. That run gives **SIGNOFF PASS** at `westport_clc` at the
+release bars, 31 checks passed with the frozen check and the record check
+against the closure run among them, and `make checks` passes, 10 of 10,
+on its own build. Its synthesized netlist and final DEF equal the closure
+run's (commit e2f01fc). Later commits change only the Makefile's default
+of the layout mode, the records and the documents.
 
 Release 1.3 makes a change of the specification after masks. A plane
 whose registered congestion level is 15 is now closed: it takes no new
