@@ -3,7 +3,12 @@
 set sdc_mode func
 set sdc_dir [file dirname [file normalize [info script]]]
 
-set clk_period 1250
+# The 900 MHz grade. Reports of the same layout at the specification's
+# 1.25 ns give that period in SPEC_CLK_PERIOD.
+set clk_period 1111
+if {[info exists ::env(SPEC_CLK_PERIOD)]} {
+  set clk_period $::env(SPEC_CLK_PERIOD)
+}
 set ring_clk_period 10000
 set tck_period 20000
 source [file join $sdc_dir clocks.sdc]

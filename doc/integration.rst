@@ -6,7 +6,7 @@ WESTPORT-CLC is a flat hard block in ASAP7 with an outline of 334.80 x
 which you place between the egress schedulers to the north and the fabric
 interface to the south. The chip carries two of them, one for each egress
 pipeline. Each serves 16 egress ports, takes two grants and two flow status
-messages per cycle at 800 MHz, and sends credit messages on four planes.
+messages per cycle at 900 MHz, and sends credit messages on four planes.
 Fields, registers, the ring protocol and the test access port are specified
 in *WESTPORT-CLC interface*, which governs where these notes are shorter.
 
@@ -23,7 +23,7 @@ Clocks
      - Source on the chip
    * - ``clk``
      - north edge, centre
-     - 800 MHz
+     - 900 MHz (release 1.4; 800 MHz is the specification's slowest)
      - 100 MHz
      - the core clock of the egress pipeline that the block serves
    * - ``ring_clk``

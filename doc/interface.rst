@@ -38,7 +38,7 @@ cycle. ``tdo`` is driven from a falling-edge register.
      - in
      - 1
      -
-     - core clock, 800 MHz
+     - core clock, 900 MHz (800 MHz at the specification's longest period)
    * - north
      - ``rst_n``
      - in
@@ -202,7 +202,7 @@ Clocks
      - Functional mode
      - Scan shift mode
    * - ``clk``
-     - 1.25 ns (800 MHz)
+     - 1.111 ns (900 MHz), at most 1.25 ns (800 MHz)
      - 10 ns
    * - ``ring_clk``
      - 10 ns, asynchronous

@@ -1,12 +1,14 @@
 # Timing reports of the routed block
 
 TIMING_DIR := $(VIEWS_DIR)/timing
-TIMING_SESSIONS := func_SS func_FF shift_SS shift_FF
+# The spec sessions time the functional mode at the specification's 1.25 ns
+TIMING_SESSIONS := func_SS func_FF shift_SS shift_FF spec_SS spec_FF
 TIMING_ROWS := $(TIMING_SESSIONS:%=$(TIMING_DIR)/%.row)
 TIMING_SUMMARY := $(TIMING_DIR)/summary.txt
 
 TIMING_SDC_func := $(SDC_FUNC)
 TIMING_SDC_shift := $(SDC_SHIFT)
+TIMING_SDC_spec := $(SDC_FUNC)
 
 .PHONY: timing_reports
 
@@ -27,7 +29,8 @@ $(TIMING_ROWS): $(TIMING_DIR)/%.row: $(PNR_DIR)/11_final.odb $$(call timing_spef
 
 $(TIMING_ROWS): PNR_ENV += TIMING_DIR=$(abspath $(TIMING_DIR)) \
   TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(call timing_corner,$*) \
-  TIMING_SDC=$(TIMING_SDC_$(word 1,$(subst _, ,$*))) TIMING_SPEF=$(abspath $(call timing_spef,$*))
+  TIMING_SDC=$(TIMING_SDC_$(word 1,$(subst _, ,$*))) TIMING_SPEF=$(abspath $(call timing_spef,$*)) \
+  $(if $(filter spec_%,$*),SPEC_CLK_PERIOD=1250)
 
 # Gather the rows into one table
 $(TIMING_SUMMARY): $(TIMING_ROWS)

@@ -20,7 +20,7 @@ CLOCK_PIN_TOLERANCE = 0.5
 POWER_LAYER = "M9"
 
 # Functional clocks and margins in ps
-PERIOD = {"clk": 1250.0, "ring_clk": 10000.0, "tck": 20000.0}
+PERIOD = {"clk": 1111.0, "ring_clk": 10000.0, "tck": 20000.0}
 SETUP_UNCERTAINTY = 40.0
 HOLD_UNCERTAINTY = 8.0
 

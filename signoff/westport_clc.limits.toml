@@ -14,9 +14,11 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Register files at the specification's 5 and 3 mW for 800 MHz, scaled
+# with the clock to the 900 MHz grade
 [power]
-macro_mw.fakeregfile_128x64 = 5.0
-macro_mw.fakeregfile_64x64 = 3.0
+macro_mw.fakeregfile_128x64 = 5.625
+macro_mw.fakeregfile_64x64 = 3.375
 
 # Clocks
 [[timing.clock]]

@@ -12,6 +12,12 @@ workload = "test=sustained,seed=1"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
+# The 900 MHz grade: the specification's 1.25 ns is the longest period
+# allowed, and this release closes clk at 1.111 ns
+[[goal]]
+figure = "period_ns"
+max = 1.111
+
 # Modes
 [[mode]]
 name = "func"
@@ -22,7 +28,8 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # Register files, with the project's two-port models. Their power is the
-# specification's 5 and 3 mW alone: the Liberty views are the kit's with
+# specification's 5 and 3 mW at 800 MHz scaled with the clock, 5.625 and
+# 3.375 mW at 900 MHz, alone: the Liberty views are the kit's with
 # the energy tables removed, because the kit's figures are no power data
 # and would be counted on top of those.
 [[macro]]
@@ -94,11 +101,3 @@ reason = "in scan shift the reset synchronizers pass the pins straight through s
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/westport_clc/pnr/power_sources.toml"
-
-# Release 1.3 changes the metal and via layers alone: the base layers of
-# the release 1.2 layout, which flow/base.mk rebuilds from its commit, stay
-# as they are
-[frozen]
-start = "build/westport_clc/base/src/build/westport_clc/pnr/11_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "a change after masks: closed planes in plane selection, made on spare cells by reconnecting them in metal"

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 build=build/tb/verilator
 logs=build/tb/logs
-period_ns=1.25
+period_ns=1.111
 mkdir -p "$build" "$logs"
 
 sources=(rtl/clc_pkg.sv)
