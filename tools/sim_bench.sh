@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 logs=build/tb/poppy
-period_ns=1.25
+period_ns=1.111
 mkdir -p "$logs"
 
 sources=(rtl/clc_pkg.sv)
