@@ -7,7 +7,7 @@ THREADS ?= 4
 CONFLICT_DEPTH ?=
 
 # Patch the base layout in metal (patch) or lay out the whole netlist (full)
-LAYOUT ?= patch
+LAYOUT ?= full
 
 TOP := westport_clc
 RTL := rtl/clc_pkg.sv $(filter-out rtl/clc_pkg.sv,$(sort $(wildcard rtl/*.sv)))

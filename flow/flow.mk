@@ -14,11 +14,11 @@ VIEWS_DIR := $(BUILD)/views
 GDS := $(VIEWS_DIR)/$(TOP).gds
 VIEWS := $(GDS) $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc .odb .def)
 
-PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_DIR=$(CURDIR)/flow \
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_DIR=$(CURDIR)/flow FAMILY_STAGE=$(FAMILY_STAGE) FAMILY_SLACK=$(FAMILY_SLACK) \
   THREADS=$(THREADS) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) $(VIEWS_ENV) \
   BASE_DB=$(CURDIR)/$(BASE_DB) ECO_CHANGE=$(ECO_CHANGE) FINAL_FROM=$(FINAL_FROM)
 
-.PHONY: floorplan place place_checks layout_pictures ir check_floorplan cts route eco final gds views check_views
+.PHONY: path_families floorplan place place_checks layout_pictures ir check_floorplan cts route eco final gds views check_views
 
 floorplan: $(PNR_DIR)/6_pdn.odb
 place: $(PNR_DIR)/7_place.odb
@@ -42,17 +42,20 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
 	$$(call pnr_run,flow/$(firstword $(2)),$(PNR_DIR)/$(1).log)
 endef
 
-# The layout is either the metal-only change of release 1.3 on the base
-# layout (LAYOUT=patch), or a new layout of the whole netlist from the
-# floorplan on (LAYOUT=full), which a revision of all layers takes.
+# The layout is either a metal-only change on a released layout
+# (LAYOUT=patch), or a new layout of the whole netlist from the floorplan
+# on (LAYOUT=full), which a revision of all layers takes.
 ROUTE_THREADS ?= 8
 
 ifeq ($(LAYOUT),patch)
 # A change in metal and via layers alone starts from the routed base layout
-# of release 1.2 (flow/base.mk). The patch stage takes spares and reconnects
-# pins as the change file says and routes the changed nets again. The base's
-# floorplan, placement, scan chains and bumps serve the checks unchanged.
-ECO_CHANGE ?= flow/eco/plane_closed.eco
+# (flow/base.mk). The patch stage takes spares and reconnects pins as the
+# change file says and routes the changed nets again. The base's floorplan,
+# placement, scan chains and bumps serve the checks unchanged.
+ECO_CHANGE ?=
+ifeq ($(ECO_CHANGE),)
+$(error LAYOUT=patch takes the change file as ECO_CHANGE)
+endif
 BASE_FILES := 7_place.odb 7_place.def 1_floorplan.def 5_taps.def 7_spares.def scan_chains.txt bumps.txt spares.txt
 
 # The checks and the drop estimate that read the placement read these
@@ -189,3 +192,13 @@ $(VIEWS_DIR)/$(TOP).def: $(PNR_DIR)/11_final.odb
 check_views: $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib) scripts/check_views.py
 	@python3 scripts/check_views.py --lef $(VIEWS_DIR)/$(TOP).lef \
 	  --liberty $(VIEWS_DIR)/$(TOP)_ss.lib --liberty $(VIEWS_DIR)/$(TOP)_ff.lib
+
+# Setup paths of a placed stage below FAMILY_SLACK ps, grouped into families by the units and
+# registers that they start and end at: make path_families FAMILY_STAGE=7_place
+FAMILY_STAGE ?= 7_place
+FAMILY_SLACK ?= 0
+
+path_families: $(PNR_DIR)/$(FAMILY_STAGE).odb flow/path_families.tcl scripts/path_families.py
+	@echo "layout: failing path families of $(FAMILY_STAGE)"
+	$(call pnr_run,flow/path_families.tcl,$(PNR_DIR)/$(FAMILY_STAGE)_families.log)
+	@python3 scripts/path_families.py $(PNR_DIR)/$(FAMILY_STAGE)_failing.rpt | tee $(PNR_DIR)/$(FAMILY_STAGE)_families.txt
