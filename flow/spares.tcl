@@ -117,9 +117,15 @@ proc free_place {x y width} {
 }
 
 # Centre of a unit's control logic: its registers other than the entries
-# of the conflict queue. The database keeps the netlist's escaped names.
-proc unit_centre {prefix} {
+# of the conflict queue, or only the named ones where a group lists them.
+# The database keeps the netlist's escaped names.
+proc unit_centre {prefix {registers {}}} {
   global block dbu
+  set pattern {}
+  if {[llength $registers]} {
+    regsub -all {[\]\[.\\$^()|*+?{}]} $prefix {\\&} escaped
+    set pattern "^${escaped}([join $registers |])(\\\\?\\\[|\\$)"
+  }
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -129,6 +135,9 @@ proc unit_centre {prefix} {
       continue
     }
     if {[string first .u_queue.entries $name] >= 0} {
+      continue
+    }
+    if {$pattern ne {} && ![regexp $pattern $name]} {
       continue
     }
     if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
@@ -148,7 +157,11 @@ proc unit_centre {prefix} {
 # Place groups beside the control logic of the units
 set groups {}
 foreach {group prefix} $spare_units {
-  lassign [unit_centre $prefix] x y count
+  set registers {}
+  if {[dict exists $spare_centre_registers $group]} {
+    set registers [dict get $spare_centre_registers $group]
+  }
+  lassign [unit_centre $prefix $registers] x y count
   puts [format "spares: %-8s beside %5d registers of %s at %.1f %.1f" $group $count $prefix $x $y]
   lappend groups [list $group $x $y]
 }
