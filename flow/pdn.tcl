@@ -55,16 +55,31 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 # 0.5 um keep the 0.04 um spacing rule, so 0.48 at 0.56 fills 86% of M9.
 set strap_width 0.48
 set strap_pitch 0.56
-foreach bump $bumps {
-  lassign $bump net x
-  set left [expr {max($core_left, $x - $landing / 2)}]
-  set right [expr {min($core_right, $x + $landing / 2)}]
+proc m9_straps {net left right} {
+  global strap_width strap_pitch core_left
   set count [expr {int(floor(($right - $left - $strap_width) / $strap_pitch)) + 1}]
+  if {$count < 1} {
+    return 0
+  }
   set offset [expr {$left + ($right - $left - ($count - 1) * $strap_pitch - $strap_width) / 2 - $core_left}]
   add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width \
     -spacing [expr {$strap_pitch - $strap_width}] -pitch $strap_pitch \
     -offset [format %.3f $offset] -number_of_straps $count
+  return $count
 }
+
+foreach bump $bumps {
+  lassign $bump net x
+  m9_straps $net [expr {max($core_left, $x - $landing / 2)}] [expr {min($core_right, $x + $landing / 2)}]
+}
+
+# Fill the M9 beyond the outer landings with VSS. VSS is fed from one side
+# out there, and the end register files load only the M8 rows above the
+# bump row. These straps join all of its rows at the die ends, so the
+# lower rows share that current.
+set west_fill [m9_straps VSS $core_left [expr {[lindex $bumps 0 1] - $landing / 2}]]
+set east_fill [m9_straps VSS [expr {[lindex $bumps end 1] + $landing / 2}] $core_right]
+puts "pdn: $west_fill and $east_fill VSS M9 straps beyond the outer landings"
 
 # Draw the M8 straps across the strip, cut under the outer VSS landings,
 # where M9 joins both sides. Beyond the outer VSS bumps VSS is fed from one
@@ -107,9 +122,25 @@ for {set row 0} {$row < $rows} {incr row} {
 puts [format "pdn: %d M8 straps, VSS and VDD %d and %d in the end segments, %d and %d between" \
   $rows [dict get $count end,VSS] [dict get $count end,VDD] [dict get $count middle,VSS] [dict get $count middle,VDD]]
 
-# Cross every macro's M4 supply bars with M5
+# Cross every register file's M4 supply bars with wide M5
+set macro_widths [lsort -unique [lmap name {fakeregfile_128x64 fakeregfile_64x64} {
+  [[ord::get_db] findMaster $name] getWidth
+}]]
+if {[llength $macro_widths] != 1} {
+  error "pdn: the register files differ in width, so one strap pattern can't centre on both"
+}
+set macro_width [expr {double($macro_widths) / $dbu}]
+
+# Put a VSS strap on each file's centre line. The drop analysis feeds every
+# supply bar at its midpoint, and with 0.12 um straps at 1.92 um the strap
+# nearest it carried most of the file's current through 2-cut V4 and V5
+# arrays. Straps of 0.504 um take 8 cuts on each bar and 9 bar cuts under
+# each M6 strap, and end 0.47 um short of the pin edge.
+set macro_pitch 1.728
+set macro_offset [expr {fmod($macro_width / 2, $macro_pitch)}]
 define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -halo 0 -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.84 -pitch 1.92 -offset 0.5
+add_pdn_stripe -grid macros -layer M5 -width 0.504 -spacing 0.36 -pitch $macro_pitch \
+  -offset [format %.3f $macro_offset] -starts_with GROUND
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
