@@ -40,7 +40,9 @@ set tree_options {
   -sink_clustering_size 24
   -sink_clustering_max_diameter 40
 }
-set tree_skew_limit 25
+# Routing added up to 19 ps to the tree's own skew, and the register files
+# join after it, so 25 ps let the clk spread reach 43.5 ps at SS
+set tree_skew_limit 20
 source $::env(ROUTER_HOOKS)/clock_tree.tcl
 
 # List the nets below a gated clock net that reach register clock pins,
