@@ -134,12 +134,13 @@ set macro_width [expr {double($macro_widths) / $dbu}]
 # Put a VSS strap on each file's centre line. The drop analysis feeds every
 # supply bar at its midpoint, and with 0.12 um straps at 1.92 um the strap
 # nearest it carried most of the file's current through 2-cut V4 and V5
-# arrays. Straps of 0.504 um take 8 cuts on each bar and 9 bar cuts under
-# each M6 strap, and end 0.47 um short of the pin edge.
+# arrays. Straps of 0.408 um take 7 cuts on each bar and 7 bar cuts under
+# each M6 strap, and end 0.52 um short of the pin edge. That is the widest
+# M5 in the LEF's width table under the deck's 0.48 um limit (M5.W.2).
 set macro_pitch 1.728
 set macro_offset [expr {fmod($macro_width / 2, $macro_pitch)}]
 define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -halo 0 -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.504 -spacing 0.36 -pitch $macro_pitch \
+add_pdn_stripe -grid macros -layer M5 -width 0.408 -spacing 0.456 -pitch $macro_pitch \
   -offset [format %.3f $macro_offset] -starts_with GROUND
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
