@@ -7,7 +7,8 @@ concrete cases through the plan step by step, recomputed its budgets and
 kept only the faults that they could show with a failing case. Cases A and B
 came from a second reading of the plan. Case C is a change of the
 specification after release 1.2, closed planes, with the case that the
-design of release 1.2 fails under the new rule. Each fix is now part of the
+design of release 1.2 fails under the new rule. Cases B1 to B5 came from
+the review of the plan's revision B, the 900 MHz grade of release 1.4. Each fix is now part of the
 *WESTPORT-CLC design plan* or the *WESTPORT-CLC interface*, and a later
 change to the architecture is reviewed the same way.
 
@@ -189,6 +190,66 @@ change to the architecture is reviewed the same way.
        plane that is also disabled, and a plane held at 15 through a core
        reset. In every run the scoreboard holds each credit message to a
        selection cycle in which its plane was open.
+
+   * - B1
+     - A stage added on the grant path to reach 900 MHz. The locked
+       testbench holds the grant latency at exactly 8 edges and the plane
+       choice at a fixed edge after acceptance, so one more register fails
+       ``test=latency`` with 9 edges, and the closed-plane case that opens
+       plane 0 at edge 6 sees plane 0 chosen where plane 1 is expected.
+     - serious
+     - A cure keeps the cycle behaviour at every port exactly and adds no
+       stage on a path that the ports can see (*WESTPORT-CLC design plan*,
+       section Revision B).
+     - the locked testbench at 1.111 ns, 12 of 12 runs (``tb/run.sh``, and
+       the bench item of sign-off in the closure run), on the RTL of
+       release 1.4, which no cure changed
+   * - B2
+     - The bank update loop and the 32-bit event counters left out of the
+       families that the faster clock fails. Within 139 ps of the worst
+       path at 1.25 ns, each would miss at 1.111 ns, the bank loop can't
+       take a stage because it forwards in one cycle, and the counters had
+       +61.7 ps at the first placement.
+     - serious
+     - Every family is timed at placement at 1.111 ns before any change,
+       and each failing one is cured without a stage (*WESTPORT-CLC design
+       plan*, section Revision B).
+     - ``make path_families`` at the first placement at 1.111 ns: no
+       endpoint fails, the bank issue, bank update and counter families
+       keep +67.8, +94.9 and +116.5 ps, the credit ready inputs more than
+       120 ps (run record *The 900 MHz grade*)
+   * - B3
+     - A layout signed off at 1.25 ns, and the register files counted at
+       their 800 MHz power. The locked period is only the longest allowed,
+       so a 1.25 ns layout also passes, and 5 and 3 mW per file read about
+       76.7 mW where the grade takes about 83 mW and flatter the VSS drop
+       at 1.25 times peak by 1.6 mV.
+     - serious
+     - The limits count the files at 5.625 and 3.375 mW. The project's
+       configuration sets ``clk`` to 1.111 ns in the functional
+       constraints and the design description, runs the power workload at
+       that period, and adds a goal on ``period_ns`` of at most 1.111.
+     - sign-off goals, power and ir items of the closure run
+   * - B4
+     - An RTL cure that grows the netlist. The die is 22,418 of 22,420 um2
+       and the starting utilization 51.91% of a 52.5% ceiling, so about
+       127 um2 of cell area remains, and a netlist 2% larger fails the
+       utilization check.
+     - medium
+     - A cure pays for its registers, and upsizing is left to timing
+       repair after placement.
+     - ``make check_utilization`` on the closure layout
+   * - B5
+     - Hand-off reports that show a violation that sign-off doesn't. On
+       release 1.0 the router's extraction read 9% more wire capacitance,
+       and on sign-off's own parasitics its timer still read 9.2 ps less
+       setup on one OA331x1 cell, so a closure at +5 ps reads about -4 ps
+       in the reports.
+     - medium
+     - The hand-off reports come from sign-off's extraction and timer, or
+       the closure keeps margin enough that they show none.
+     - the hand-off timing reports of the release run against its sign-off
+       (run record *The 900 MHz grade*)
 
 Every bench run named above also runs in sign-off's gate-level simulation
 on the synthesized and on the routed netlist, from three random start

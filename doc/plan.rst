@@ -7,7 +7,7 @@ grants of the egress port schedulers into credit messages for the ingress
 devices. Each grant and each flow status message is one read-modify-write
 of one VOQ entry. Two grants arrive each cycle on the north edge and two
 status messages on the south edge, so the block applies four updates per
-cycle at 800 MHz. Credit messages leave on the south edge through four
+cycle at 900 MHz (800 MHz at the specification's longest period). Credit messages leave on the south edge through four
 plane queues, one for each fabric plane.
 
 The block is one flat level, ``westport_clc``, built in ASAP7 as a strip of
@@ -637,16 +637,15 @@ clock tree builder, and repair removes no cell for an open output, so all
 them off the clock tree. They are off the scan chains too, which are
 stitched before the spares are created.
 
-The plane selector's group stands at the centre of all of its registers,
-and its 248 queue field registers lie beside the plane queues, 75 um east
-of the level, depth and choice registers that its selection logic uses.
-The closed-plane change of release 1.3 therefore took its spares from the
-four grid groups nearest that logic (``grid04``, ``grid05``, ``grid06`` and
-``grid24``), 6 to 28 um from the centre of those registers. In a layout
-of all layers, a unit's group should stand at the centre of the registers
-that its control logic reads. The spares stage still places it by all of
-the unit's registers, which this release, a change in metal alone, could
-not move.
+The plane selector's group stands at the centre of the registers that its
+choice reads and writes: the four congestion levels, the four depths and
+the two choices (48 registers). Its other 272 registers are mostly queue
+fields beside the plane queues, so the centre of all of them lay 75 um
+from the selection logic in releases 1.2 and 1.3, and the closed-plane
+change of release 1.3 had to take its spares from the grid groups
+``grid04``, ``grid05``, ``grid06`` and ``grid24`` instead. The other units'
+groups stand at the centre of all their registers but the conflict queue
+entries.
 
 Power grid
 ----------
@@ -688,41 +687,56 @@ proportional to current, so this equals 2.4% at the workload's power,
 which is 16.8 mV of the 0.7 V typical supply. Sign-off measures the drop at
 the power of the sustained run, which is the peak workload.
 
-Peak power is estimated at 82 mW: 52 mW in the macros (5 mW for each of the
-eight 128x64 macros and 3 mW for each of the four 64x64) and about 30 mW of
-logic. The SRAM models carry no power data, so the macro figures are fixed
-by the requirements and all drop figures are estimates. The first power
-run on the final netlist, with the activity of the sustained run, replaces
-the logic figure. 82 mW is 117 mA per rail, or j = 0.368 mA per um of
-strip. Sign-off takes 0.401 ohm per square for M7, M8 and M9.
+At 900 MHz peak power is 83 mW: 58.5 mW in the register files (5.625 mW
+for each of the eight 128x64 files and 3.375 mW for each of the four
+64x64, the requirements' figures scaled with the clock) and about 25 mW of
+logic. The register file models carry no power data, so the drop figures
+are estimates. 83 mW is 119 mA per rail, 149 mA at 1.25 times, or
+0.45 mA per um of strip. Each 128x64 file draws 10.0 mA at 1.25 times
+within its 8.36 um width. Sign-off takes 0.401 ohm per square for M7, M8
+and M9.
+
+The grid keeps at least the 3.1 mV of margin that release 1.3 kept on its
+worse rail, so its parts share 17.9 mV at 1.25 times.
 
 .. list-table::
    :header-rows: 1
 
-   * - Share
+   * - At 1.25 times
+     - At the workload's power
      - Where
      - Plan
-   * - 8.0 mV
+   * - 9.5 mV
+     - 7.6 mV
      - lengthwise on M8
      - horizontal straps of 0.48 um at a 0.56 um pitch, which fill 86% of
        M8, split between the rails by segment as below. M6 is kept whole
-       in the end segments.
-   * - 6.0 mV
+       in the end segments, and VSS M9 straps beyond the outer landings
+       join the VSS rows at the die ends.
+   * - 6.5 mV
+     - 5.2 mV
      - down to the rails
      - M9 over the full height and the full 16 um under each landing, in
        straps narrower than 0.5 um. M7 and M5 straps every few um, via
        arrays at every crossing, M1 and M2 followpins.
-   * - 2.8 mV
-     - macros and local
-     - M5 straps across the M4 supply pins of each macro
+   * - 1.9 mV
+     - 1.5 mV
+     - register files and local
+     - M5 straps of 0.408 um at 1.728 um for each rail across the M4
+       supply bars of each register file, one VSS strap on its centre line
+   * - 3.1 mV
+     - 2.5 mV
+     - margin
+     -
 
 Lengthwise drop
 ~~~~~~~~~~~~~~~
 
 For a strip that draws j per um through a conductor of r ohm per um, a
 segment of length L fed from one end drops j r L²/2 at its open end, and a
-segment fed at both ends drops j r L²/8 at its middle. The width of metal
-that keeps a segment within 8 mV follows from r = 0.401 / width.
+segment fed at both ends drops j r L²/8 at its middle. A current I drawn at
+a distance L from the feed adds I r L. The width of metal that keeps a
+segment within its share follows from r = 0.401 / width.
 
 .. list-table::
    :header-rows: 1
@@ -767,17 +781,23 @@ changes rail, under a VSS landing.
      - 6.0 mV
 
 The end segments use the whole of M8, and M6 kept whole there is their only
-margin. Each um added to the die width adds half an um to each VSS open end,
-so you must recompute the split once the first synthesis fixes the width,
-from L = 50 + (W - 300) / 2 and j = I / W.
+margin. Each um added to the die width adds half an um to each VSS open
+end, so you must recompute the split once the first synthesis fixes the
+width, from L = 50 + (W - 300) / 2 and j = I / W.
 
-The tables above and the estimate below are the plan at W = 318 um. At the
-frozen width of
-334.80 um the VSS open ends are 67.4 um long, and the floorplan stage
-draws 115 M8 straps: VSS and VDD take 86 and 29 in the end segments and 46
-and 69 between (run record *Power grid pitches and M8 split at
-placement*). The drop that this grid gives at the sustained run's power is
-in *WESTPORT-CLC power grid*.
+The tables above are the plan at W = 318 um and 82 mW. At the frozen width
+of 334.80 um the VSS open ends reach 59.4 um past the edge of their
+landing, and the floorplan stage draws 115 M8 straps: VSS and VDD take 86
+and 29 in the end segments and 46 and 69 between (run record *Power grid
+pitches and M8 split at placement*). The 86 VSS rows are 41 um of M8,
+0.0097 ohm per um. At 900 MHz the register files at the far end of each
+open end dominate it. In the east one, banks 6 and 7 draw 10.0 mA each at
+20 and 54 um past the landing, and the logic draws 0.13 mA per um at
+1.25 times. Their I r L and j r L²/2 give 7.2 and 2.3 mV, 9.5 mV in all,
+provided that every VSS row carries its part. The banks stand above the
+bump row, so VSS M9 straps fill the empty M9 beyond the outer landings and
+join all the VSS rows at the die ends. The drop that this grid gives at
+the sustained run's power is in *WESTPORT-CLC power grid*.
 
 Down to the rails
 ~~~~~~~~~~~~~~~~~
@@ -789,7 +809,22 @@ over each of those stretches. With the landing filled by straps below 0.5 um
 (86% of its width, 13.7 um of metal), j r L²/2 gives about 5.2 mV, and
 the vias and the M7 and M5 straps down to the rails take the remaining
 0.8 mV. Straps of 2 um would need 1 um of spacing, fill only 67% of the
-landing and cost 6.7 mV, over the share.
+landing and cost 6.7 mV, over the share. The 900 MHz layouts measure 6.3
+to 6.9 mV here at 1.25 times, within the share of 6.5 mV once the end
+straps are in.
+
+Register files
+~~~~~~~~~~~~~~
+
+Each register file has its supply bars on M4 across its whole width. The
+sign-off solver feeds each bar at its midpoint, so a file's current enters
+the grid on its centre line. M5 straps of 0.408 um at 1.728 um for each
+rail cross the bars, with a VSS strap on the centre line, 7 cuts on each
+bar and 7 bar cuts under each M6 strap. That is the widest M5 under the
+deck's largest width of 0.48 um. They end 0.52 um short of both
+edges, clear of the signal pins on the pin edge. A share of 1.9 mV at
+1.25 times holds each file's connection from its pins to the M8 over it
+to 0.19 ohm, and the built grid measures 1.6 to 1.9 mV.
 
 Timing budget at SS
 -------------------
@@ -914,6 +949,100 @@ these.
        74.0 mW (52.1 mW, 21.9 mW) in release 1.2, estimates
      - sign-off power of each release's closure run on the sustained run's
        activity
+
+Revision B: the 900 MHz grade
+-----------------------------
+
+Release 1.4 is a new revision of all layers, built from the RTL in full,
+with ``clk`` at 1.111 ns (900 MHz) in the functional mode at SS. The
+uncertainty, the 5% derates, hold at FF, the ring, shift and test clocks,
+the outline, the layers, the SLVT share, the IR limit and the cycle
+figures stay as they are. The testbench is locked, because a speed grade
+does not change what the ports see, and it checks the grant latency at
+exactly 8 edges and the plane choice at a fixed edge. No cure may
+therefore add a stage on a path that the ports can see.
+
+The port budgets are delays outside the block and stay in ps, so the
+block's own share of each port path shrinks by the 139 ps that the period
+loses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port path
+     - Inside the block at 1.25 ns
+     - At 1.111 ns
+   * - grant in, grant ready out (500 ps outside)
+     - 710 ps
+     - 571 ps
+   * - status in, status ready out (560 ps)
+     - 650 ps
+     - 511 ps
+   * - plane congestion in (680 ps)
+     - 530 ps
+     - 391 ps
+   * - credit ready in, credit valid and data out (625 ps)
+     - 585 ps
+     - 446 ps
+
+These shares are before setup, derates and the spread of clock arrival.
+Each credit ready pin steers its plane queue's output buffer count within
+the cycle, so ready must drive only a final select.
+
+The families within 139 ps of the worst path at 1.25 ns were expected to
+fail at 1.111 ns, with these cures that add no stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - Cure without a new stage
+   * - bank issue: free message places, the issue choice and its fanout
+       to the conflict queue entry write enables
+     - the free-place flag computed a cycle earlier from the known changes
+       of the places, and the fanout split by entry
+   * - bank update: register file read data, forwarding, add and saturate,
+       ceiling compare, merge, write data
+     - the ceiling less the amount and the saturation bounds prepared in
+       the issue cycle, SLVT on the loop
+   * - credit ready to the output buffer count
+     - next values computed without ready, which selects among them last
+   * - 32-bit event counters in ``clc_regs``
+     - the carry split over two registered halves, exact whenever the ring
+       reads a counter
+
+Synthesis maps for the period of the functional constraints, and at
+1.111 ns its netlist placed with no failing endpoint. The four families
+keep +67.8, +94.9, more than +120 and +116.5 ps at placement (run record
+*The 900 MHz grade*), so none of these cures was made and the RTL stays
+that of release 1.3. They stay the plan for a faster grade. An RTL cure
+must pay for its registers, because the starting utilization may rise
+from 51.91% to 52.5% at most, about 127 um2 of synthesized cell area, and
+upsizing belongs to timing repair after placement.
+
+Power scales with the clock. The register files count at the
+specification's figures times 9/8, 5.625 mW per 128x64 and 3.375 mW per
+64x64 (58.5 mW in all), and the logic's 22 mW at 800 MHz becomes about
+25 mW, so the workload takes about 83 mW (83.3 mW measured on the first
+1.111 ns layout). With the grid of release 1.3 the VSS drop at 1.25 times peak reached
+20.0 mV of the 21 mV allowed, at bank 7's register file. The files' own
+connection took 2.6 mV of it, where their narrow M5 straps and 2-cut
+arrays nearest each file's centre line carried most of its current, and
+wide straps with a VSS strap on that line bring it to 1.7 mV. The rest
+lay along the open ends, where the end files loaded only the M8 rows above
+the bump row, and VSS straps on the empty M9 beyond the outer landings now
+join all the VSS rows there. The grid holds 16.8 mV on VSS and 14.2 mV on
+VDD at 1.25 times, with 4.2 and 6.8 mV of margin (*WESTPORT-CLC power
+grid*).
+
+Sign-off holds the grade through the project's own configuration:
+``clk`` at 1.111 ns in the functional constraints and the design
+description, so the power workload runs at that period, and a goal on
+``period_ns`` of at most 1.111, since the limits' 1.25 ns is only the
+longest period allowed. The spare group of the plane selector stands at
+the centre of the registers that its choice reads and writes (level,
+depth and the two choices), not of all its registers, most of which hold
+queued message fields beside the plane queues.
 
 Figures and runs
 ----------------
