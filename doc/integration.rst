@@ -2,7 +2,7 @@ WESTPORT-CLC integration notes
 ==============================
 
 WESTPORT-CLC is a flat hard block in ASAP7 with an outline of 334.80 x
-66.96 um (22,418 um² die, 21,555 um² core, 52.09% starting utilization),
+66.96 um (22,418 um² die, 21,555 um² core, 51.83% starting utilization),
 which you place between the egress schedulers to the north and the fabric
 interface to the south. The chip carries two of them, one for each egress
 pipeline. Each serves 16 egress ports, takes two grants and two flow status
@@ -135,10 +135,9 @@ signal can pass over the block, so route to its pins at the edges.
 
 Static drop within the block is at most 3% per rail at 1.25 times the peak
 workload's power (16.8 mV at the workload's power), measured from the bump
-landings. The closure runs of releases 1.2 and 1.3 (run records *Spare
-cells and the closure of release 1.2* and *Closed planes in metal alone*,
-commits f94ee1b and e2f01fc) both measured 14.3 mV on VSS and 10.8 mV on
-VDD at the workload's 74.0 mW, an estimate (*WESTPORT-CLC power grid*).
+landings. The closure run of release 1.4 (run record *The 900 MHz grade*,
+commit 76060e0) measured 13.4 mV on VSS and 11.4 mV on VDD at the
+workload's 83.5 mW at 900 MHz, an estimate (*WESTPORT-CLC power grid*).
 The drop in the package and bumps above the landings adds to it, so the
 chip's share must be budgeted on top of the block's.
 
@@ -207,9 +206,9 @@ uncertainty, and they were written without the driving cells of the
 constraints, which would otherwise count the driver into every arc. Each
 clock pin gives its tree's least and greatest delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. For ``clk`` at a
-30 ps transition these are 171 and 212 ps at SS and 103 and 132 ps at FF
-in the views of the closure runs of releases 1.2 and 1.3 (commits f94ee1b
-and e2f01fc), whose clock trees are the same.
+30 ps transition these are 183.7 and 240.8 ps at SS and 117.9 and
+156.3 ps at FF in the views of the closure run of release 1.4 (commit
+76060e0).
 
 Timing reports
 --------------
@@ -249,9 +248,14 @@ and CORNER is ``SS`` or ``FF``.
 The electrical checks release ``test_mode`` and ``scan_en``, because the
 nets behind them switch when the mode changes. Paths through the register
 files rest on their typical-only views and are estimates. The router's
-extraction reads about 9% more wire capacitance than sign-off's, so these
-reports give setup slack a few ps below sign-off's (see the run record
-*Timing reports against sign-off*).
+extraction reads about 9% more wire capacitance than sign-off's, and its
+timer differs from sign-off's on some cells, so these reports give setup
+slack a few ps below sign-off's (see the run record *Timing reports
+against sign-off*). On the release 1.4 layout they read +90.7 ps of setup
+at SS and +9.8 ps of hold at FF, where sign-off reads +97.6 and +9.2 ps,
+so neither shows a violation. The ``spec_SS`` and ``spec_FF`` sessions
+time the functional mode at the specification's 1.25 ns: +229.7 ps of
+setup at SS.
 
 Port timing of the views
 ------------------------
@@ -281,8 +285,7 @@ at SS, and at a 5 fF load on each output. The check prints, for each port
 group, the time that the block takes inside and the time that it leaves
 outside (the period less the uncertainty and the inside time), which must
 be at least the budget. The table below comes from the views of the
-closure run of release 1.3 (commit e2f01fc). They differ from release
-1.2's by 0.3 ps at most.
+closure run of release 1.4 (commit 76060e0), with ``clk`` at 1.111 ns.
 
 .. list-table::
    :header-rows: 1
@@ -294,54 +297,54 @@ closure run of release 1.3 (commit e2f01fc). They differ from release
      - Hold margin at FF (ps)
    * - grant inputs
      - 500
-     - 954.2
-     - 454.2
-     - 7.1
+     - 844.8
+     - 344.8
+     - 15.1
    * - grant ready
      - 500
-     - 797.5
-     - 297.5
-     - 125.8
+     - 723.7
+     - 223.7
+     - 108.3
    * - status inputs
      - 560
-     - 988.9
-     - 428.9
-     - 9.0
+     - 842.4
+     - 282.4
+     - 12.9
    * - status ready
      - 560
-     - 838.0
-     - 278.0
-     - 99.7
+     - 746.5
+     - 186.5
+     - 72.2
    * - ``plane_congestion``
      - 680
-     - 987.4
-     - 307.4
-     - 22.3
+     - 874.3
+     - 194.3
+     - 15.2
    * - credit outputs
      - 625
-     - 871.3
-     - 246.3
-     - 37.6
+     - 731.1
+     - 106.1
+     - 32.7
    * - credit ready
      - 625
-     - 751.9
-     - 126.9
-     - 10.7
+     - 719.3
+     - 94.3
+     - 11.1
    * - ring inputs
      - 4,000
-     - 9,816.6
-     - 5,816.6
-     - 16.3
+     - 9,823.1
+     - 5,823.1
+     - 18.1
    * - ring outputs
      - 4,000
-     - 9,195.2
-     - 5,195.2
-     - 183.7
+     - 9,257.7
+     - 5,257.7
+     - 163.8
 
 The check holds the test access port and scan pins to 40% of their clock
-period in the same way. Their smallest margin at SS is 361.8 ps
-(``scan_out`` on ``clk``) and their smallest hold margin at FF 16.7 ps
-(``scan_in[15]`` on ``ring_clk``). The credit ready inputs have the least
+period in the same way. Their smallest margin at SS is 247.3 ps
+(``scan_out`` on ``clk``) and their smallest hold margin at FF 10.8 ps
+(``scan_in`` on ``clk``). The credit ready inputs have the least
 margin, because each must steer its plane queue's output buffer within the
 cycle. The check takes the greatest tree delay of the model where
 sign-off takes the mean clock arrival, so it gives less than flat timing.
@@ -356,7 +359,7 @@ ports. Every port other than the clocks, the resets, ``ring_node_id``,
 ``test_mode`` and ``scan_en``, which crossing bounds and case analysis
 time, must have a budget. A missing file, section or arc fails the check.
 
-On the views of the closure runs of releases 1.0, 1.2 and 1.3 ``make
+On the views of the closure runs of releases 1.0, 1.2, 1.3 and 1.4 ``make
 check_views`` passed. A LEF with
 one grant pin moved to the south edge, and a Liberty with 200 ps added to
 the setup time of ``credit1_ready``, each failed it (run record *Hand-off
@@ -470,18 +473,17 @@ masks. Each group has two INVx1, two INVx2, a BUFx4, two NAND2x1, two
 NOR2x1, an AOI22x1, an OAI21x1, an XOR2x2, two DFFHQNx1 and two TIELOx1,
 all RVT. Every input of an unused spare is tied low, the gates' inputs to
 the tie cell ``tie_1`` and the flops' D and CLK to ``tie_2``, and every
-output is open. Release 1.3 took 12 spares as logic, two NOR2 gates and the
-AOI22 gate of each of the groups ``grid04``, ``grid05``, ``grid06`` and
-``grid24`` (`Using spares in a change after masks`_), and 1,076 are left.
-The spares are on no scan chain and off the clock tree. Their leakage is
+output is open. Release 1.4 is a new layout of all layers, so all 1,088
+spares are free. The closed-plane change that release 1.3 made on 12 of
+them (`Using spares in a change after masks`_) is part of the RTL now. The
+spares are on no scan chain and off the clock tree. Their leakage is
 part of the power and IR figures. The plan gives the mix and the spacing
 (*WESTPORT-CLC design plan*, section Spare cells).
 
 .. figure:: spares.png
 
-   Spare groups on the routed layout of release 1.3, drawn larger than
-   their cells. Those beside a unit are red, and the four whose cells the
-   closed-plane change took are green and named.
+   Spare groups on the routed layout of release 1.4, drawn larger than
+   their cells. Those beside a unit are red.
 
 The cells are named ``spare_<group>_<cell>``, for example
 ``spare_dispatch_aoi22_1`` or ``spare_grid31_flop_2``, and the tie nets
@@ -500,40 +502,40 @@ groups stand beside the control logic of the units:
      - Centre (um)
      - Beside
    * - ``bank0``
-     - 41.3, 30.8
+     - 50.9, 42.9
      - ``g_bank[0].u_bank``
    * - ``bank1``
-     - 54.9, 42.9
+     - 131.5, 44.0
      - ``g_bank[1].u_bank``
    * - ``bank2``
-     - 99.7, 43.5
+     - 75.8, 24.4
      - ``g_bank[2].u_bank``
    * - ``bank3``
-     - 157.4, 44.0
+     - 125.0, 40.2
      - ``g_bank[3].u_bank``
    * - ``bank4``
-     - 234.9, 41.3
+     - 220.9, 37.8
      - ``g_bank[4].u_bank``
    * - ``bank5``
-     - 259.5, 24.3
+     - 253.2, 27.0
      - ``g_bank[5].u_bank``
    * - ``bank6``
-     - 282.4, 39.4
+     - 280.7, 39.4
      - ``g_bank[6].u_bank``
    * - ``bank7``
-     - 300.4, 27.8
+     - 297.6, 26.3
      - ``g_bank[7].u_bank``
    * - ``dispatch``
-     - 121.5, 32.4
+     - 119.1, 28.9
      - ``u_dispatch``
    * - ``select``
-     - 156.1, 30.5
+     - 99.5, 8.9
      - ``u_plane_select``
    * - ``ring``
-     - 32.8, 5.1
+     - 19.1, 5.4
      - ``u_ring_node``
 
-The centres are those of the release 1.2 layout. A new layout moves them,
+The centres are those of the release 1.4 layout. A new layout moves them,
 so take them from its DEF.
 
 Using spares in a change after masks
@@ -544,12 +546,15 @@ added, moved, resized or removed, and the fill, the tap cells and the power
 grid stay as they are. Release 1.3 made such a change (closed planes, see
 *WESTPORT-CLC interface*, section Plane selection) on the layout of
 release 1.2, and these are the steps that it ran (run record *Closed planes
-in metal alone*):
+in metal alone*). On the layout of release 1.4 they run the same way with
+``LAYOUT=patch`` and the release's commit and final DEF checksum on the
+command line (the README gives both):
 
-1. Build the base layout with ``make base``. It takes the signed-off
-   release's commit from the checkout's history, runs that release's own
-   flow into the build folder and refuses a final DEF whose checksum is not
-   the signed-off one.
+1. Build the base layout with ``make base LAYOUT=patch BASE_COMMIT=...
+   BASE_DEF_SHA256=... ECO_CHANGE=...``. It takes the signed-off release's
+   commit from the checkout's history, runs that release's own flow into
+   the build folder and refuses a final DEF whose checksum is not the
+   signed-off one.
 2. Change the RTL and synthesize it with the unchanged settings. The new
    netlist and the base's differ in gates throughout, because synthesis
    maps the flat design anew, so compare them by function with
@@ -561,11 +566,12 @@ in metal alone*):
    inverted register values are what the spares can take without an
    inverter. Take the groups nearest to the pins that the logic joins,
    which ``make spare_report`` lists with the cells that they have left.
-   Check the group beside the unit against those distances: its place is
-   the centre of all of the unit's registers, and for the plane selector
-   that lies among the queue field registers, 75 um from its selection
-   logic.
-4. Write the connections into a change file (``flow/eco/plane_closed.eco``).
+   Check the group beside the unit against those distances. Since release
+   1.4 the plane selector's group stands by its level, depth and choice
+   registers, which the closed-plane change of release 1.3 could not use.
+4. Write the connections into a change file and give it as
+   ``ECO_CHANGE``. Release 1.3's file is ``flow/eco/plane_closed.eco`` at
+   its own commit.
    Each line connects a pin to the net that a driver pin drives, and a
    ``net`` line names the new net of an open spare output. Unused inputs
    of a taken gate stay on their tie net, and a replaced driver stays in
@@ -577,7 +583,9 @@ in metal alone*):
    nets with an incremental global route and a detailed route. It stops on
    any router violation. The base's fill stays, so the final stage places
    none.
-6. Run the sign-off command. Its frozen table keeps the base's ports, pins,
+6. Add the frozen table to ``signoff/westport_clc.toml`` again, with the
+   base's final DEF as its start (release 1.3's commit shows it), and run
+   the sign-off command. The table keeps the base's ports, pins,
    pin order, outline, placement, base layers and clock tree, so any added,
    removed, resized or moved cell fails it, and its equivalence checks
    prove the patched netlist against the new synthesized netlist and the
