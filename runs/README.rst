@@ -15,6 +15,8 @@ found registers that held constants (*Constant registers removed*).
 The third, at commit b2d6740, closes a plane whose registered congestion
 level is 15, because the specification changed. It is made in the layout
 on spare cells, in metal alone (*Closed planes in metal alone*).
+Release 1.4, the 900 MHz grade, lays out the RTL of release 1.3 anew and
+changes no RTL (*The 900 MHz grade*).
 
 At synthesis, WNS and TNS are timed at the slow corner (SS, 0.63 V, 100 C)
 in functional mode with ideal clocks and wires estimated by fan-out,
@@ -304,6 +306,88 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 0
      - 8,534
+     - Releases
+
+   * - first placement at 1.111 ns, release 1.3 RTL synthesized for 1.111 ns
+     - placement, ideal clocks
+     - 67.8
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - The 900 MHz grade
+   * - control: release 1.3's netlist synthesized for 1.25 ns, placed at 1.111 ns
+     - placement, ideal clocks
+     - 53.3
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - The 900 MHz grade
+   * - first full layout at 1.111 ns with release 1.3's grid (files of commit 7fa6091)
+     - GDS and full sign-off, PASS but for the record of release 1.3; checks pass, 10 of 10; VSS 2.85% at 1.25 times
+     - 94.3
+     - 0
+     - 5.8
+     - 0
+     - 0
+     - 8,612
+     - The 900 MHz grade
+   * - register file straps widened (grid work, own build folder)
+     - layout to views, sign-off power and ir only; VSS 2.68% at 1.25 times
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - The 900 MHz grade
+   * - first closure run, straps widened and M9 filled at the ends (commit 960c8f1)
+     - GDS and full sign-off with --record, SIGNOFF PASS; checks fail on the clk spread (43.5 ps of 40)
+     - 87.9
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 8,588
+     - The 900 MHz grade
+   * - tree skew bound 15 and 20 ps (own build folders)
+     - final database and the clock check; the same tree, spread 30.1 ps
+     - 91.9 (router)
+     - 0
+     - 10.3 (router)
+     - 0
+     - 0
+     - -
+     - The 900 MHz grade
+   * - tree skew bound 20 ps (commit 87959e8), closure and release runs
+     - stopped in sign-off when the deck showed M5.W.2 markers on the 0.504 um straps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - The 900 MHz grade
+   * - closure run of release 1.4, 0.408 um straps (commit 76060e0)
+     - GDS and full sign-off with --record, SIGNOFF PASS; checks pass, 10 of 10
+     - 97.6
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 8,573
+     - The 900 MHz grade
+   * - release 1.4 from a clean clone (commit 76060e0)
+     - GDS and full sign-off at the release bars, SIGNOFF PASS, record 19 of 19; checks pass, 10 of 10
+     - 97.6
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 8,573
      - Releases
 
 From global routing on, WNS and TNS are those of the functional mode at SS

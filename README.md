@@ -3,7 +3,7 @@
 WESTPORT-CLC is the multi-plane credit controller of one egress pipeline of
 a scheduled-fabric egress chip. It keeps a signed credit balance and a flow
 state for each of 4,096 VOQs in eight banks of two-port register files,
-applies two grants and two flow status messages per cycle at 800 MHz, and
+applies two grants and two flow status messages per cycle at 900 MHz, and
 sends each passing grant as a credit message to the least-loaded of four
 fabric planes through four plane queues. It is built in ASAP7 as one flat
 block, `westport_clc`, in a 5:1 strip under a row of power bumps.
@@ -12,33 +12,80 @@ block, `westport_clc`, in a 5:1 strip under a row of power bumps.
 
 ## Targets and results
 
-Figures come from the closure run of release 1.3 at commit e2f01fc
-(`runs/closed_planes.rst`), whose figures `runs/signoff.csv` records. Its
-layout is release 1.2's with the closed-plane change made on spare cells in
-the metal and via layers alone. The release run at commit 41068cf rebuilt
-that layout bit for bit, and every recorded figure agrees with it.
+Figures come from the closure run of release 1.4 at commit 76060e0
+(`runs/speed_grade.rst`), whose figures `runs/signoff.csv` records. Release
+1.4 is the 900 MHz grade: a new layout of all layers, built from the RTL
+of release 1.3 in full, with `clk` at 1.111 ns. The release run at the same commit rebuilt that layout bit for bit, and every recorded figure agrees with it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 40 ps setup uncertainty | setup slack at least 0 | +98.4 ps in `func`, +319.0 ps in `shift` | sign-off slack |
-| Hold at SS, TT and FF, 8 ps uncertainty | hold slack at least 0 | +10.3 ps (worst of both modes, at FF) | sign-off slack |
+| Core clock 900 MHz (1.111 ns) at SS (0.63 V, 100 C), 5% OCV, 40 ps setup uncertainty | setup slack at least 0; period at most 1.111 ns (goal) | +97.6 ps in `func`, +334.7 ps in `shift`; period 1.111 ns | sign-off slack, goals |
+| The same layout at the specification's 800 MHz (1.25 ns) | setup slack at least 0 | +229.7 ps at SS in the project's timing reports | `make timing_reports` |
+| Hold at SS, TT and FF, 8 ps uncertainty | hold slack at least 0 | +9.2 ps (worst of both modes, at FF) | sign-off slack |
 | Ring clock 100 MHz, scan shift 100 MHz, test clock 50 MHz | met in every mode | met | sign-off slack |
-| Port budgets (grant 500, status 560, congestion 680, credit 625 ps, ring 4 ns) | as the specification | met, port registers within 15.7 ps of the mean clock arrival at SS | sign-off sdc, clocks; `make check_views` |
-| Outline | 5:1 at 52% starting utilization; die at most 22,420 um2 | 334.80 x 66.96 um, 22,418 um2, 51.91% with the spare cells | floorplan stage, sign-off goals |
+| Port budgets (grant 500, status 560, congestion 680, credit 625 ps, ring 4 ns) | as the specification | met, port registers within 22.8 ps of the mean clock arrival at SS | sign-off sdc, clocks; `make check_views` |
+| Outline | 5:1 at 52% starting utilization; die at most 22,420 um2 | 334.80 x 66.96 um, 22,418 um2, 51.83% with the spare cells | floorplan stage, sign-off goals, `make check_utilization` |
 | Layers | signals M1 to M7, power on M8 and M9 | met | sign-off routing, `make check_floorplan` |
-| SLVT share | at most 35% of cells | 2.8% (1,558 of 56,372 cells, spares included) | `make check_slvt` |
-| Static IR drop at 1.25 times peak power | at most 3% per rail | VDD 1.94%, VSS 2.55% (13.6 and 17.9 mV of 21 mV); 1.55% and 2.04% at the workload's power; estimates | sign-off ir, `doc/power_grid.rst` |
-| Sustained rate, VOQs spread evenly | 4 updates per cycle (at least 3.96) | 4.000 | bench run `test=sustained` |
+| SLVT share | at most 35% of cells | 3.7% (2,093 of 56,315 cells, spares included) | `make check_slvt` |
+| Static IR drop at 1.25 times peak power | at most 3% per rail | VDD 2.03%, VSS 2.40% (14.2 and 16.8 mV of 21 mV); 1.63% and 1.92% at the workload's power; estimates | sign-off ir, `doc/power_grid.rst` |
+| Sustained rate, VOQs spread evenly | 4 updates per cycle (at least 3.96) | 4.000 at 1.111 ns | bench run `test=sustained` |
 | Grant to head of an empty plane queue | at most 10 cycles | 8 | bench run `test=latency` |
-| Size | about 48,000 cells | 47,796 synthesized, CONFLICT_DEPTH 11; no register holds a constant | `make cells`, `make check_constant_registers` |
-| Power of the sustained workload | estimate | 74.0 mW (register files 52.1 mW by the specification's figures) | sign-off power |
+| Size | about 48,000 cells | 47,911 synthesized, CONFLICT_DEPTH 11; no register holds a constant | `make cells`, `make check_constant_registers` |
+| Power of the sustained workload at 1.111 ns | estimate | 83.5 mW (register files 58.6 mW by the specification's figures scaled to 900 MHz) | sign-off power |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
-| Change after masks in metal alone | no base-layer cell added, removed, resized or moved | frozen check passes against release 1.2's layout: 0 cells added, removed, resized or moved, 42 nets rerouted | sign-off frozen |
-| Equivalence | RTL and netlists equal | the patched final netlist proved equal to the new synthesized netlist and the new RTL; synthesized netlist proved equal with the reference's unknowns left free | sign-off equiv, rtl, `make equivalence` |
-| Testbench quality | 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.5% lines, 95.3% branches | sign-off mutants, coverage |
-| Scan and MBIST in simulation on the final netlist | pass | all 16 chains shift with their listed length and polarity; 64 capture patterns compare 695,332 chain bits and 22,144 output bits with no mismatch (18,140 bits unknown), and 11,112 of 11,148 scan flops capture both values; MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits, on the synthesized netlist too | `make check_scan`, `make check_scan_capture`, `make check_mbist_netlist`, `make check_mbist_synth` |
-| Clock spread of `clk` sinks, register files included | the 40 ps of setup uncertainty (project check) | 31.6 ps at SS, 22.7 ps at FF | `make check_clocks` |
-| Spare cells for changes after masks | about 1 to 2% of the cells, every cell within about 20 um of a group | 68 groups of 16, 1,088 cells (1.93%), every cell within 19.5 um; 12 taken by the closed-plane change, 1,076 left | spares stage, `make spare_report`, `doc/integration.rst` |
+| Equivalence | RTL and netlists equal | final and synthesized netlists proved equal to the RTL; synthesized netlist proved equal with the reference's unknowns left free | sign-off equiv, rtl, `make equivalence` |
+| Testbench quality | 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | 29 of 30 and 20 of 20 (96.7% and 100%); 99.2% lines, 95.1% branches | sign-off mutants, coverage |
+| Scan and MBIST in simulation on the final netlist | pass | all 16 chains shift with their listed length and polarity; 64 capture patterns compare 694,091 chain bits and 22,144 output bits with no mismatch (19,381 bits unknown), and 11,112 of 11,148 scan flops capture both values; MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits, on the synthesized netlist too | `make check_scan`, `make check_scan_capture`, `make check_mbist_netlist`, `make check_mbist_synth` |
+| Clock spread of `clk` sinks, register files included | the 40 ps of setup uncertainty (project check) | 39.3 ps at SS, 28.7 ps at FF | `make check_clocks` |
+| Spare cells for changes after masks | about 1 to 2% of the cells, every cell within about 20 um of a group | 68 groups of 16, 1,088 cells (2.12% of the standard cells at the spares stage), every cell within 19.4 um; the plane selector's group by its level, depth and choice registers | spares stage, `make spare_report`, `doc/integration.rst` |
+
+## Release 1.4
+
+Release 1.4 is commit 76060e0, built from a clean clone into an empty
+build folder by `make signoff SIGNOFF_FLAGS=--release`
+(`runs/release.rst`). That run gives **SIGNOFF PASS** at `westport_clc`
+at the release bars with `clk` at 1.111 ns and the period goal met, and
+`make checks` passes, 10 of 10, on its own build. Its synthesized netlist and final DEF (SHA-256 `8a8686...2803`) equal the closure run's at the same commit, whose figures `runs/signoff.csv` now holds. The release run's record check compared them with the first closure run's (commit 960c8f1), within the check's 2%, since the new record was written after the release run started. Later commits add only records and documents.
+
+Release 1.4 is the 900 MHz grade, a new revision of all layers built from
+the RTL of release 1.3 in full (`runs/speed_grade.rst`):
+
+- The functional constraints, the design description, the bench runs and
+  the power workload run `clk` at 1.111 ns, and a goal in
+  `signoff/westport_clc.toml` holds `period_ns` at 1.111 at most. The
+  locked limits count the register files at 5.625 and 3.375 mW. Every
+  other figure of the specification is unchanged, and the locked
+  testbench passes unchanged, 12 of 12, at 1.111 ns.
+- No RTL change was needed. Synthesis builds for the period of the
+  constraints, and the first placement at 1.111 ns failed no endpoint
+  (`make path_families`). The four families that the plan expected to
+  fail keep +67.8 ps (bank issue), +94.9 ps (bank update), more than
+  +120 ps (`credit*_ready`) and +116.5 ps (event counters) at placement.
+  The cures that the plan lists stay there for a faster grade.
+- The power grid was changed at its cause. The register files' M5 straps
+  were narrow with 2-cut arrays where the files' current enters, and are
+  now 0.408 um wide with 7 cuts on each supply bar. The free M9 beyond
+  the outer VSS landings now carries VSS straps that join every VSS row
+  at the die ends. VSS at 1.25 times peak fell from 20.0 to 16.8 mV on
+  the same netlist (`doc/power_grid.rst`).
+- The clock tree's skew bound is 20 ps (25 before), because the routed
+  spread of `clk` reached 43.5 ps with the new grid, over the project's
+  40 ps.
+- The spare group of the plane selector stands by its level, depth and
+  choice registers.
+- The frozen table is out of the sign-off configuration. The patch stage
+  stays for the next change after masks on this layout: `make
+  LAYOUT=patch BASE_COMMIT=76060e0 BASE_DEF_SHA256=8a868684788808153c278a911e3511968c58e60bf46d155b2ff078e2f03b2803
+  ECO_CHANGE=<change file> signoff`, with the frozen table added back
+  (`doc/integration.rst`, Using spares in a change after masks).
+- The hand-off timing reports come from the router's extraction and
+  timer, and the closure keeps margin enough that they show no violation:
+  +90.7 ps of setup at SS and +9.8 ps of hold at FF in the reports against sign-off's +97.6 and +9.2 ps.
+
+Release 1.3 stays buildable from its own commit: in a checkout of commit
+41068cf (`git worktree add ../release13 41068cf`), `make signoff` builds
+release 1.2's layout from commit d414a7c, patches it in metal and signs it
+off at 1.25 ns, as its own README says.
 
 ## Release 1.3
 
@@ -84,7 +131,7 @@ the patched layout. No margin of release 1.2 shrank: setup is +98.4 ps in
 1.94% and VSS 2.55%, and the workload's power 74.0 mW. The wire length
 grew by 415 um (0.1%).
 
-`make signoff` builds this patched layout (`LAYOUT=patch`, the default).
+At commit 41068cf `make signoff` builds this patched layout (`LAYOUT=patch`, its default).
 A later revision of all layers builds the new RTL in full, from the
 floorplan to the timing repair stage, with `make signoff LAYOUT=full` in a
 checkout of its own, since the sign-off configuration reads
@@ -181,6 +228,13 @@ pass, 7 of 7, on the release run's own build.
 
 ## Status
 
+Closed in release 1.4:
+
+- The register files' own supply connection is fixed at its cause, and
+  the grid keeps 4.2 mV of margin on VSS at 1.25 times the 900 MHz peak.
+- The plane selector's spare group stands by the registers that its
+  choice reads and writes.
+
 Closed in release 1.3:
 
 - The spare cells have served a change: the closed-plane rule was made
@@ -222,8 +276,8 @@ Figures resting on the register files' typical-only timing views and on
 the specification's power figures for them (timing of their paths, power,
 IR drop) are estimates.
 
-The RTL is frozen at commit 23df916. After freeze it changed three
-times: at commit afe67b0, because the equivalence report showed an unknown
+The RTL is frozen at commit 23df916. Release 1.4 did not change it.
+After freeze it changed three times: at commit afe67b0, because the equivalence report showed an unknown
 value in the reference of the test access port and the MBIST settle
 counter (`runs/equivalence_free.rst`), at commit bbd99a5, because the
 capture test found registers that held constants
@@ -233,45 +287,55 @@ specification closes a plane at congestion level 15
 
 What is open, as known weaknesses, none of which fails a check:
 
-- Hold at FF has 10.3 ps of margin, and the port hold margins in the
-  fast timing model are as low as 7.1 ps (grant inputs, 9.7 ps in release
-  1.0). The 0.8 ps gained over release 1.2 is not a change of the path:
-  sign-off's reference register for the input delay moved with a 0.01 ps
-  shift of the mean clock arrival (`runs/closed_planes.rst`).
-- The hand-off timing reports are more pessimistic than sign-off: the
-  router's extraction reads about 9% more wire capacitance, so functional
-  setup at SS reads 90.0 ps against sign-off's 98.4 ps
-  (`runs/timing_reports.rst` compares the two on release 1.0).
+- Hold at FF has 9.2 ps of margin, on a grant input, and the port
+  hold margins in the fast timing model are as low as MODELHOLD ps.
+- The hand-off timing reports and SPEF come from the router's extraction
+  and timer, not sign-off's. They read 90.7 ps of setup at SS
+  against sign-off's 97.6 ps and show no violation, but a closure
+  with less margin would need reports made with sign-off's extraction and
+  timer (`runs/timing_reports.rst` compares the two on release 1.0).
+- The cures that the plan lists for a faster grade (a free-place flag a
+  cycle early, the ceiling less the amount prepared in the issue cycle,
+  ready driving only a final select, a split counter carry) are not built
+  or tested, since the 900 MHz grade did not need them.
 - A functional change still needs its patch written by hand, from the
   compare points and the base netlist, into a change file. Only equiv and
   rtl on the patched netlist show that it is right. No spare flop has
   been used yet, so hanging one on the clock tree is untried.
-- The plane selector's spare group stands at the centre of all its
-  registers, 75 um from its selection logic, because 248 of them are
-  queue field registers beside the plane queues. The change took grid
-  groups instead. A layout of all layers should place a unit's group by
-  the registers that its control logic reads.
-- The synthesized netlist of release 1.3 differs from release 1.2's in
-  gates throughout, although only 57 compare points differ, because
-  synthesis maps the flat design anew on any change of function. A gate
-  comparison can't find the change.
-- CI builds neither the base nor the patch, so the frozen check runs only
-  in a full sign-off.
-- The level registers' QN nets of the plane selector now drive the taken
-  spares too, with a slew of up to 152 ps at SS. The electrical check
-  passes, and the paths through the spares have 271.6 ps of setup slack.
+- Synthesis maps the flat design anew on any change of function, so a
+  gate comparison can't find a change after masks (release 1.3 found 57
+  differing compare points among gates that differed throughout).
+- CI builds neither a base nor a patch, and no change after masks has
+  been patched on the release 1.4 layout, so the patch stage and the
+  frozen check are untried on it.
 - Synthesis keeps 75 register bits that equal another register, each with
   the reason given in `runs/constant_registers.rst`.
-- The starting utilization counts the spare cells. Without them the
-  frozen outline starts at 51.36%, because the RTL lost its constant
-  registers after the outline was frozen.
+- The starting utilization counts the spare cells (51.83% by the project
+  check). Without them the frozen outline would start lower, because the
+  RTL lost its constant registers after the outline was frozen.
 - The timing models of the views cover the functional mode only, and
   their writer leaves out exceptions that end at named registers.
 - The register file clock check of the testbench sees a gate that stays
   open after the block goes quiet, not extra clocking during traffic.
-- The register files' own supply connection takes about 11 mV of the VSS
-  drop at 1.25 times peak power, where the plan gave them 3.5 mV; the
-  total still holds with 3.1 mV to spare (`doc/power_grid.rst`).
+- One drawn mutant survives in release 1.4's draw (29 of 30 caught, 20 of
+  20 control): `u_mbist.start_pending` stuck at 0. It keeps a rise of the
+  MBIST run bit that comes while the controller is busy, and no bench run
+  raises the run bit then. The testbench is locked for this release, so
+  the better test (a run bit raised during the table clear after a core
+  reset) waits for the next change of the bench.
+- The `clk` sink spread is 39.3 ps at SS against the project's 40 ps, with
+  a tree skew bound of 20 ps. A layout change that lengthens a gated tree
+  can break it, as the first closure run of release 1.4 did (43.5 ps).
+- The kit's whole DRC deck, run outside sign-off on a layout of the grid
+  work, shows about 81,600 markers in 19 rule classes that the sign-off
+  DRC item does not judge and that stock layouts also show, among them
+  via rules over the register files (V4.M5.AUX.2, V5.M6.AUX.2) and M9
+  spacing at the end fills (M9.S.6, M9.S.8), which have the landing
+  straps' spacing. Only the M5 width markers of the 0.504 um straps were
+  mended.
+- The IR drop at 1.25 times peak is static drop scaled linearly, and the
+  register files' power is the specification's figure scaled with the
+  clock, so the drop figures are estimates.
 - The bank pipeline model takes about three of its five minutes. It is cut
   down to one row and at most five requests in flight (`murphi/README.rst`).
 - No ATPG was run, so there is no fault coverage figure. The capture test
@@ -286,12 +350,13 @@ What is open, as known weaknesses, none of which fails a check:
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants through the sign-off command, synthesis with the SLVT share and the check of constant registers, layout of the whole netlist through placement held to the floorplan and scan targets, equivalence of the placed netlist, scan shift, 16 capture patterns and MBIST on the placed netlist, and early sign-off (about 15 minutes on four threads) |
-| `make signoff` | builds the base layout of release 1.2 (`make base`), synthesizes the RTL, patches the base in metal (`LAYOUT=patch`, the default) or lays out the whole netlist (`LAYOUT=full`), builds the GDS and the hand-off views, and runs the sign-off command and the project's own checks |
-| `make base` | rebuilds the release 1.2 layout from its commit with its own flow, and checks its final DEF's checksum |
+| `make signoff` | synthesizes the RTL, lays out the whole netlist (`LAYOUT=full`, the default) or patches a released layout in metal (`LAYOUT=patch` with `BASE_COMMIT`, `BASE_DEF_SHA256` and `ECO_CHANGE`), builds the GDS and the hand-off views, and runs the sign-off command and the project's own checks |
+| `make base` | rebuilds a released layout from its commit (`BASE_COMMIT`) with its own flow, and checks its final DEF's checksum (`BASE_DEF_SHA256`) |
+| `make path_families` | times a placed stage (`FAMILY_STAGE=7_place`) with ideal clocks and groups the endpoints below `FAMILY_SLACK` ps by the units and registers that they start and end at |
 | `make netlist_change` | lists the compare points at which the synthesized netlist differs from the base's, and counts the gates that differ |
 | `make spare_report` | lists the spares that the change took, with their nets and wire lengths, and what the groups near the plane selector have left |
 | `make views` | GDS, LEF, Liberty and SPEF (slow and fast), netlist, SDC of both modes, the routed database and its DEF, and the timing reports, in `build/westport_clc/views/` |
-| `make timing_reports` | setup, hold, port and electrical reports in both modes at SS and FF from the routed database |
+| `make timing_reports` | setup, hold, port and electrical reports in both modes at SS and FF from the routed database, and of the functional mode at the specification's 1.25 ns (`spec_SS`, `spec_FF`) |
 | `make ir_maps` | the drop maps of both rails at 1.25 times peak power, from a sign-off run |
 | `make model` | the two Murphi models of the bank pipeline and the register ring (outside CI, about 4 minutes) |
 | `make checks` | the project's own checks: constant registers, then on the final netlist scan shift, scan capture, MBIST through the test access port (on the synthesized netlist too), four-state control outputs, SLVT share, clock insertion and skew, utilization, and the views' pins and port budgets |
