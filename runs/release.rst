@@ -345,3 +345,77 @@ does not need (commit 41068cf builds it first).
    * - project checks
      - 10 of 10
      - 10 of 10
+
+Release 1.4
+-----------
+
+Release 1.4 is the 900 MHz grade, a new layout of all layers built from
+the RTL of release 1.3 (run record *The 900 MHz grade*). The closure run
+at commit 76060e0 (``make signoff SIGNOFF_FLAGS=--record``) wrote its
+figures into ``runs/signoff.csv`` after the release run had started, so
+the release run's record check compared against the record of the first
+closure run (commit 960c8f1, with 0.504 um straps and a tree bound of
+25 ps), within its 2% (2% of the period for slacks).
+
+The release run (commit 76060e0, a clean clone into an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release``, 76 minutes to the sign-off
+verdict beside the closure run) synthesized the RTL, laid it out in full
+and ran sign-off. Its synthesized netlist and final DEF have the closure
+run's checksums (DEF SHA-256
+8a868684788808153c278a911e3511968c58e60bf46d155b2ff078e2f03b2803), and its
+figures equal the closure run's.
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   figures: ... power_mw=83.533 period_ns=1.111 setup_slack_ns=0.097603
+     hold_slack_ns=0.009229 ... max_delays_ns=1.111
+   SIGNOFF PASS westport_clc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make checks`` then ran on the release build and passed, 10 of 10:
+
+.. code-block:: text
+
+   constant registers: PASS, none of 11210 register bits is constant
+   scan_shift: PASS, 16 chains and 11148 flops shifted with their listed length and
+     polarity
+   scan_capture: PASS, 64 patterns, 694091 chain bits and 22144 output bits compared with
+     no mismatch, 19381 unknown, 11112 of 11148 scan flops captured both values
+   mbist_netlist: PASS, 2 runs on build/westport_clc/checks/netlist/westport_clc_sim.v
+   mbist_netlist: PASS, 2 runs on
+     build/westport_clc/checks/netlist/westport_clc_synth_sim.v
+   xprop: PASS, no control output unknown after reset
+   flavours: LVT 4913 (8.7%), RVT 49309 (87.6%), SLVT 2093 (3.7%)
+   clk        10923     206.8     224.1     246.1      39.3      40.0  ok
+   check_floorplan: starting utilization: ok (51.83% against 52.0%)
+   checks: PASS, 10 checks on build/westport_clc/pnr/11_final.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (41068cf)
+     - Release 1.4 (76060e0)
+   * - clk period
+     - 1.25 ns
+     - 1.111 ns
+   * - setup, func and shift at SS (ps)
+     - 98.4, 319.0
+     - 97.6, 334.7
+   * - hold, worst of both modes (ps)
+     - 10.3 at FF
+     - 9.2 at FF
+   * - die, cell area (um2)
+     - 22,418, 8,534
+     - 22,418, 8,573
+   * - power (mW), VDD and VSS drop
+     - 74.0, 1.55%, 2.04%
+     - 83.5, 1.63%, 1.92%
+   * - synthesized and placed cells
+     - 47,796, 56,372 (12 spares taken, 1,076 left)
+     - 47,911, 56,315 (1,088 spares)
+   * - mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
