@@ -287,7 +287,7 @@ specification closes a plane at congestion level 15
 
 What is open, as known weaknesses, none of which fails a check:
 
-- Hold at FF has 9.2 ps of margin, on a grant input, and the port
+- Hold at FF has 9.2 ps of margin, from `credit0_ready` to its plane queue, and the port
   hold margins in the fast timing model are as low as MODELHOLD ps.
 - The hand-off timing reports and SPEF come from the router's extraction
   and timer, not sign-off's. They read 90.7 ps of setup at SS
