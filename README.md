@@ -288,7 +288,8 @@ specification closes a plane at congestion level 15
 What is open, as known weaknesses, none of which fails a check:
 
 - Hold at FF has 9.2 ps of margin, from `credit0_ready` to its plane queue, and the port
-  hold margins in the fast timing model are as low as MODELHOLD ps.
+  hold margins in the fast timing model are as low as 10.8 ps (scan
+  inputs on `clk`; 11.1 ps on the credit ready inputs).
 - The hand-off timing reports and SPEF come from the router's extraction
   and timer, not sign-off's. They read 90.7 ps of setup at SS
   against sign-off's 97.6 ps and show no violation, but a closure
