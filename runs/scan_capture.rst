@@ -375,3 +375,161 @@ input. The other groups are of the kinds above: MBIST and run-sync flops held by
 ``trst_n``, register file data, and flops that the random patterns never
 set to their other value. The tied-gate input above still fails, with 7
 mismatches on this netlist.
+
+Release 1.6: register files loaded
+----------------------------------
+
+Up to release 1.5 the register files were never loaded, so every bit that
+depended on their read data was unknown in the model and not compared. On
+the final netlist of release 1.5 that left 17,900 unloaded bits unknown
+at 64 patterns, and the 512 plane queue buffer flops, which load read data
+directly, never captured a known value.
+
+The bench now loads all twelve register files just before the last shift
+edge of every pattern. It forces a word into every row of each model and
+into its read word (``rdata_out``) and releases it at once, so that the
+model's own writes take over again. The words are drawn from the seed for
+each pattern, register file and row, after the chain loads, so the inputs
+and chain loads stay those of earlier releases. The script writes the
+words (``register_files.mem``) and the bench module that forces them
+(``register_files.sv``) into its work folder, with the instance names of
+the netlist's macros.
+
+The evaluation gives that last shift edge itself, from the same words.
+Each chain stands one place short of its load with ``scan_en`` high, and
+the edge must leave every chain at its load. At each ``clk`` edge that
+passes its clock gate, a register file behaves as the project's models
+do. Where ``ren_in`` is high the read word takes the addressed row, or the
+inverse of ``wdata_in`` when ``wen_in`` writes that row at the same edge,
+and where ``wen_in`` is high the masked bits of the row are written after
+the read. Address, enables and write data come from the chain flops as
+they stand before the edge, so the read data at capture is the word that
+the simulation holds, whether the edge read a row or held the loaded read
+word. An unknown address, enable or gate enable leaves the word unknown.
+The ``clk`` capture edge reads and writes again, and the ``ring_clk`` edge
+sees those words. The bench now shifts 728 cycles a pattern, one more than
+the longest chain, so that the last flop of every chain holds a known
+padding bit before the last shift edge.
+
+The runs below were made on the layout of release 1.5 (final DEF sha256
+142b1b...cdc2, netlist c1d701c44602..., chain list 6f1c6cdb70b1...), the
+final netlist through ``make check_scan_capture`` and the placed netlist
+as CI runs it, with ``CHECK_STAGE=7_place CAPTURE_PATTERNS=16``::
+
+   scan_capture: 12 register files loaded before the last shift edge, 49152 of 49152 read data bits known at capture
+   scan_capture: at the last shift edge the 12 register files in 64 patterns read a stored row 319 times, the row written at the same edge 95 times, held the read word 354 times and were unsure 0 times, and wrote 407 times
+   scan_capture: 0 unloaded and output bits unknown, in 0 groups
+   scan_capture: PASS, 64 patterns, 713472 chain bits and 22144 output bits compared with no mismatch, 0 unknown, 10887 of 11148 scan flops captured both values
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist, patterns
+     - Register files
+     - Chain bits compared
+     - Unknown bits
+     - Output bits compared
+     - Flops with both values
+   * - final, 64
+     - unloaded
+     - 695,572
+     - 17,900
+     - 22,144
+     - 10,370
+   * - final, 64
+     - loaded
+     - 713,472
+     - 0
+     - 22,144
+     - 10,887
+   * - placed, 16
+     - unloaded
+     - 173,357
+     - 5,011
+     - 5,536
+     - 7,738
+   * - placed, 16
+     - loaded
+     - 178,368
+     - 0
+     - 5,536
+     - 8,457
+
+No unloaded or output bit is left unknown. Seeds 2 and 3 pass with the
+same counts of bits, and 10,833 and 10,889 flops capture both values. With
+256 patterns 11,122 do. At 64 patterns 261 scan flops still capture one
+value only, and none of them waits on read data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Registers
+     - Reason
+   * - 228
+     - ``g_bank[*].u_bank.u_queue.entries`` (186), ``u_collector.buffer``
+       (40), ``g_bank[*].u_bank.update_forward`` (2)
+     - input constant whenever clocked, clock gate closed in the other
+       patterns
+   * - 23
+     - ``u_mbist`` (address, element, tail count and flags),
+       ``u_run_sync.meta``
+     - held by ``trst_n`` (21), or input constant whenever clocked and
+       clock gate closed in the other patterns (2)
+   * - 10
+     - ``g_bank[*].u_bank.update_forward`` (4), ``slot_valid`` (2),
+       ``u_dispatch.lane_valid`` (2), ``drained``,
+       ``g_bank[*].u_bank.saturation_high``
+     - the random patterns never gave the other value
+
+A bad input was run with the same 64 patterns and failed. The simulation
+got the inverted words of one register file, while the evaluation kept the
+drawn ones (``--invert-contents``). For plane queue 1 the buffer flops
+that load its read data differ::
+
+   capture: pattern 0 chain 2 position 380 g_plane[1].u_plane_queue.buffer[24]$_DFF_P_ reads 0, expected 1
+   scan_capture: FAIL, CAPTURE FAIL: 2112 mismatches, 0 in the outputs and the rest in 10 chains
+
+For bank 3 the credit message and the saturation flags differ::
+
+   capture: pattern 1 chain 2 position 223 g_bank[3].u_bank.message[4]$_DFF_P_ reads 0, expected 1
+   scan_capture: FAIL, CAPTURE FAIL: 710 mismatches, 0 in the outputs and the rest in 8 chains
+
+The two earlier bad inputs still fail on this netlist. The tied gate, now
+in front of ``g_bank[6].u_bank.forward_word[33]$_DFF_P_`` because the
+flop of the earlier run was renamed, gives 6 mismatches. The swapped chain
+list (``--swap 3:100``) gives 14, and the model's own shift edge now names
+the swapped flops as well::
+
+   scan_capture: FAIL, 3 chain links differ from the netlist; the model's last shift edge leaves 3 chain flops off their load, such as g_bank[0].u_bank.u_queue.entries[122]$_DFF_P_; CAPTURE FAIL: 14 mismatches, 0 in the outputs and the rest in 3 chains
+
+The loads add about 5 to 8 s at 64 patterns, for the evaluation of the extra
+shift edge and the register files and for the simulation's larger bench.
+The CI run of 16 patterns on the placed netlist did not change within the
+spread of the runs. The machine carried other work, so each figure below
+is given for two runs of each version, one after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist, patterns
+     - Unloaded (total, simulation)
+     - Loaded (total, simulation)
+   * - final, 64
+     - 23 s, 8 s and 21 s, 8 s
+     - 28 s, 9 s and 31 s, 13 s
+   * - placed, 16
+     - 16 s, 4 s and 18 s, 3 s
+     - 15 s, 4 s and 16 s, 4 s
+
+The rules of the register files are written into the script from the
+project's models, because their Liberty gives no read function, so a
+change to the models must be made in the script as well. The loads are
+made through the simulator, which no tester can do. A production pattern
+would have to write the register files through their ports or the MBIST
+engine first. The writes of the earlier shift cycles are overwritten by
+the load, and the words read at the ``clk`` capture edge reach no flop
+before the unload, so that read is not observed. The read and the flops'
+update at one edge agree here in a simulation without delays, which says
+nothing of their timing. The test access port and the MBIST engine are
+still held in reset, and no ATPG was run.

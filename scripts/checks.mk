@@ -67,8 +67,9 @@ $(CHECKS_DIR)/scan.pass: $(CHECKS_DIR)/scan.sha256
 	@python3 scripts/scan_shift.py $(SIM_NETLIST) $(SCAN_CHAINS) --out $(CHECKS_DIR)/scan --threads $(THREADS)
 	@echo "check_scan: PASS on $(CHECK_NETLIST) with $(SCAN_CHAINS)" > $@
 
-# Load random patterns into every chain, capture once on each clock and
-# compare with a parallel-load evaluation of the same netlist
+# Load random patterns into every chain and random words into every
+# register file, capture once on each clock and compare with a
+# three-valued evaluation of the same netlist
 CAPTURE_PATTERNS ?= 64
 CAPTURE_BENCH := tests/scan/scan_capture_tb.sv
 

@@ -41,6 +41,11 @@ CELL_GROUPS_KEPT = {"pin", "bus", "ff", "statetable", "memory"}
 CELL_GROUPS_IGNORED = {"pg_pin", "leakage_power", "internal_power", "dont_use", "type"}
 CELL_GROUPS_REFUSED = {"latch", "ff_bank", "latch_bank", "test_cell", "bundle", "mode_definition"}
 PIN_ATTRIBUTES_REFUSED = {"three_state", "x_function", "state_function_x"}
+
+# The project's two-port register file models: direction and whether a bus
+REGISTER_FILE_PINS = {"rclk": ("input", None), "ren_in": ("input", None), "raddr_in": ("input", "bus"),
+                      "rdata_out": ("output", "bus"), "wclk": ("input", None), "wen_in": ("input", None),
+                      "waddr_in": ("input", "bus"), "wdata_in": ("input", "bus"), "wmask_in": ("input", "bus")}
 RESULT_LINE = re.compile(r"^capture: chain (\d+): (\d+) flops observed, (\d+) bits compared, "
                          r"(\d+) unknown, (\d+) mismatches$")
 OUTPUT_LINE = re.compile(r"^capture: outputs: (\d+) bits compared, (\d+) unknown, (\d+) mismatches$")
@@ -158,17 +163,31 @@ def read_liberty(paths, wanted):
         libraries = [group for group in root.children if group.kind == "library"]
         if len(libraries) != 1:
             raise CaptureError(f"{path}: no single library group")
+        bus_types = {unquote(group.args): dict(group.attributes(text))
+                     for group in libraries[0].children if group.kind == "type"}
         for group in libraries[0].children:
             if group.kind != "cell":
                 continue
             name = unquote(group.args)
             if name in wanted and name not in cells:
-                cells[name] = describe_cell(group, text, f"{path}:{name}")
+                cells[name] = describe_cell(group, text, f"{path}:{name}", bus_types)
     return cells
 
 
-def describe_cell(group, text, where):
-    cell = {"pins": {}, "ff": None, "statetable": None, "memory": False, "attributes": dict(group.attributes(text))}
+def bus_range(attributes, bus_types, where):
+    """Return the (first, last) bit of a bus, first as the netlist lists it."""
+    kind = attributes.get("bus_type")
+    if kind not in bus_types:
+        raise CaptureError(f"{where}: bus type {kind} is not in the library")
+    try:
+        first, last = int(bus_types[kind]["bit_from"]), int(bus_types[kind]["bit_to"])
+    except (KeyError, ValueError):
+        raise CaptureError(f"{where}: bus type {kind} has no bit_from and bit_to")
+    return first, last
+
+
+def describe_cell(group, text, where, bus_types):
+    cell = {"pins": {}, "ff": None, "statetable": None, "memory": None, "attributes": dict(group.attributes(text))}
     for child in group.children:
         if child.kind in CELL_GROUPS_REFUSED:
             raise CaptureError(f"{where}: {child.kind} group is not modelled")
@@ -186,7 +205,7 @@ def describe_cell(group, text, where):
                     "function": attributes.get("function"),
                     "state_function": attributes.get("state_function"),
                     "internal_node": attributes.get("internal_node"),
-                    "bus": child.kind == "bus"}
+                    "bus": bus_range(attributes, bus_types, f"{where}:{child.args}") if child.kind == "bus" else None}
         elif child.kind == "ff":
             names = [unquote(name) for name in child.args.split(",")]
             if len(names) != 2:
@@ -206,7 +225,7 @@ def describe_cell(group, text, where):
             rows = [row.strip() for row in attributes["table"].split(",") if row.strip()]
             cell["statetable"] = (columns[0], columns[1], rows)
         elif child.kind == "memory":
-            cell["memory"] = True
+            cell["memory"] = dict(child.attributes(text))
     return cell
 
 
@@ -411,9 +430,34 @@ class CellType:
             if info["direction"] not in ("input", "output", "internal"):
                 raise CaptureError(f"{where}: pin {pin} has direction {info['direction']}")
 
-        if liberty["memory"]:
+        if liberty["memory"] is not None:
             self.kind = "memory"
             self.outputs = [pin for pin, info in pins.items() if info["direction"] == "output"]
+            if set(pins) != set(REGISTER_FILE_PINS):
+                raise CaptureError(f"{where}: pins {sorted(pins)} are not those of the two-port register file model")
+            self.bits = {}
+            for pin, (direction, width) in REGISTER_FILE_PINS.items():
+                info = pins[pin]
+                if info["direction"] != direction or (width is None) != (info["bus"] is None):
+                    raise CaptureError(f"{where}: pin {pin} is not an {direction} of the register file model")
+                if info["bus"] is None:
+                    self.bits[pin] = [0]
+                    continue
+                first, last = info["bus"]
+                step = -1 if first >= last else 1
+                self.bits[pin] = list(range(first, last + step, step))
+            try:
+                self.address_bits = int(liberty["memory"]["address_width"])
+                self.word_bits = int(liberty["memory"]["word_width"])
+            except (KeyError, ValueError):
+                raise CaptureError(f"{where}: memory group without address_width and word_width")
+            for pin in ("raddr_in", "waddr_in"):
+                if sorted(self.bits[pin]) != list(range(self.address_bits)):
+                    raise CaptureError(f"{where}: {pin} does not span the {self.address_bits} address bits")
+            for pin in ("rdata_out", "wdata_in", "wmask_in"):
+                if sorted(self.bits[pin]) != list(range(self.word_bits)):
+                    raise CaptureError(f"{where}: {pin} does not span the {self.word_bits} word bits")
+            self.rows = 1 << self.address_bits
             return
 
         if liberty["ff"]:
@@ -687,7 +731,7 @@ class Model:
         if netlist.assigns:
             self.types[ASSIGN] = CellType(ASSIGN, {
                 "pins": {"A": {"direction": "input"}, "Y": {"direction": "output", "function": "A"}},
-                "ff": None, "statetable": None, "memory": False, "attributes": {}})
+                "ff": None, "statetable": None, "memory": None, "attributes": {}})
             for target, source in netlist.assigns:
                 instances.append((ASSIGN, f"assign {target}", {"A": [source], "Y": [target]}))
 
@@ -741,6 +785,12 @@ class Model:
             elif cell.kind == "gate":
                 self.gates.append(record)
             else:
+                record["bit_nets"] = {}
+                for pin, bits in cell.bits.items():
+                    nets = connection.get(pin, [])
+                    if len(nets) != len(bits):
+                        raise CaptureError(f"{name}: {pin} of {master} has {len(nets)} of {len(bits)} bits connected")
+                    record["bit_nets"][pin] = [net for _, net in sorted(zip(bits, nets))]
                 self.memories.append(record)
 
         # Every net that is read or is an output port needs a driver
@@ -850,6 +900,16 @@ class Model:
                 raise CaptureError(f"flop {record['name']} takes the falling edge of {port}")
             record["clock"] = (port, falling, tuple(self.gate_index[gate] for gate in gates))
 
+        # The register files are read and written at the rising edge of clk
+        for record in self.memories:
+            record["clock"] = {}
+            for pin in ("rclk", "wclk"):
+                port, inversions, gates = self.trace_clock(record["pins"][pin][0], memo)
+                if port != "clk" or inversions % 2:
+                    edge = "falling" if inversions % 2 else "rising"
+                    raise CaptureError(f"register file {record['name']} takes {pin} from the {edge} edge of {port}")
+                record["clock"][pin] = tuple(self.gate_index[gate] for gate in gates)
+
     def place_chains(self):
         """Match the chain list to the flops and check each link of the chains."""
         self.chain_of = {}
@@ -932,10 +992,15 @@ class Model:
 
     # Evaluation
 
-    def evaluate(self, values, state, mask):
-        """Settle every net from the inputs and the flop state, then apply the
-        asynchronous set and clear until nothing changes."""
+    def evaluate(self, values, state, mask, memories=None):
+        """Settle every net from the inputs, the flop state and the register
+        files' read words, then apply the asynchronous set and clear until
+        nothing changes. Without memories the read data is unknown."""
         ones, zeros = values
+        read_data = None
+        if memories:
+            read_data = [read_masks(memory["read"], record["type"].word_bits)
+                         for record, memory in zip(self.memories, memories)]
         for _ in range(8):
             for position, record in enumerate(self.flops):
                 one, zero = state[position]
@@ -943,11 +1008,9 @@ class Model:
                     nets = record["pins"].get(pin)
                     if nets:
                         ones[nets[0]], zeros[nets[0]] = show([(one, zero), (zero, one)], mask)
-            for record in self.memories:
-                for pin in record["type"].outputs:
-                    for net in record["pins"].get(pin, []):
-                        ones[net] = 0
-                        zeros[net] = 0
+            for index, record in enumerate(self.memories):
+                for bit, net in enumerate(record["bit_nets"]["rdata_out"]):
+                    ones[net], zeros[net] = read_data[index][bit] if read_data else (0, 0)
 
             # A gate output is low while its clock is low and unknown otherwise
             for record in self.gates:
@@ -1007,12 +1070,104 @@ class Model:
         return enables
 
     def passes(self, record, enables, mask):
+        return self.gates_pass(record["clock"][2], enables, mask)
+
+    @staticmethod
+    def gates_pass(gates, enables, mask):
         one, zero = mask, 0
-        for gate in record["clock"][2]:
+        for gate in gates:
             gate_one, gate_zero = enables[gate]
             one &= gate_one
             zero |= gate_zero
         return one, zero
+
+    def memory_edge(self, values, enables, memories, patterns):
+        """Give every register file one rising edge of clk, as the project's
+        models behave: where ren_in is high the read word takes the addressed
+        row, or the inverse of wdata_in when wen_in writes that row at the same
+        edge, and where wen_in is high the masked bits of the row are written.
+        The read sees the rows before the write. Return the new states."""
+        mask = (1 << patterns) - 1
+        changed = []
+        for record, memory in zip(self.memories, memories):
+            cell = record["type"]
+            full = (1 << cell.word_bits) - 1
+            nets = record["bit_nets"]
+            read_pass = pattern_bits(self.gates_pass(record["clock"]["rclk"], enables, mask), patterns)
+            write_pass = pattern_bits(self.gates_pass(record["clock"]["wclk"], enables, mask), patterns)
+            read_enable = pattern_bits((values[0][nets["ren_in"][0]], values[1][nets["ren_in"][0]]), patterns)
+            write_enable = pattern_bits((values[0][nets["wen_in"][0]], values[1][nets["wen_in"][0]]), patterns)
+            read_address = pattern_words(values, nets["raddr_in"], patterns)
+            write_address = pattern_words(values, nets["waddr_in"], patterns)
+            write_data = pattern_words(values, nets["wdata_in"], patterns)
+            write_mask = pattern_words(values, nets["wmask_in"], patterns)
+            address_mask = cell.rows - 1
+            rows = list(memory["rows"])
+            reads = list(memory["read"])
+            causes = Counter()
+            events = Counter()
+
+            for pattern in range(patterns):
+                old = memory["read"][pattern]
+                address_one, address_zero = read_address[pattern]
+                address = address_one if address_one | address_zero == address_mask else None
+                target_one, target_zero = write_address[pattern]
+                target = target_one if target_one | target_zero == address_mask else None
+                data_one, data_zero = write_data[pattern]
+
+                # Read port
+                cause = None
+                if read_pass[pattern] == 0 or read_enable[pattern] == 0:
+                    new = old
+                    cause = "no read and the earlier word unknown"
+                    events["held"] += 1
+                else:
+                    if address is None:
+                        fresh = (0, 0)
+                        cause = "read address unknown"
+                    else:
+                        stored = memory["rows"][pattern][address]
+                        inverse = (data_zero, data_one)
+                        if write_enable[pattern] == 0 or (target is not None and target != address):
+                            fresh = stored
+                            cause = "stored word unknown"
+                            events["read"] += 1
+                        elif write_enable[pattern] == 1 and target == address:
+                            fresh = inverse
+                            cause = "written word unknown"
+                            events["same row"] += 1
+                        else:
+                            fresh = merge(stored, inverse)
+                            cause = "write to the read row unknown"
+                    if read_pass[pattern] is None or read_enable[pattern] is None:
+                        events["unsure"] += 1
+                        new = merge(old, fresh)
+                        if full & ~(fresh[0] | fresh[1]) == 0:
+                            cause = "clock gate enable unknown" if read_pass[pattern] is None else "read enable unknown"
+                    else:
+                        new = fresh
+                reads[pattern] = new
+                unknown = full & ~(new[0] | new[1])
+                if unknown:
+                    causes[cause] += count_bits(unknown)
+
+                # Write port
+                if write_pass[pattern] == 0 or write_enable[pattern] == 0:
+                    continue
+                events["write"] += 1
+                sure = write_pass[pattern] == 1 and write_enable[pattern] == 1 and target is not None
+                if target is not None:
+                    candidates = [target]
+                else:
+                    known = target_one | target_zero
+                    candidates = [row for row in range(cell.rows) if row & known == target_one & known]
+                pattern_rows = list(rows[pattern])
+                for row in candidates:
+                    written = select(write_mask[pattern], write_data[pattern], pattern_rows[row])
+                    pattern_rows[row] = written if sure else merge(pattern_rows[row], written)
+                rows[pattern] = pattern_rows
+            changed.append({"rows": rows, "read": reads, "causes": causes, "events": events})
+        return changed
 
     def edge(self, ports, values, state, mask, chain_too=True):
         """Give one rising edge of the clock ports and return each flop's pass masks."""
@@ -1037,6 +1192,73 @@ class Model:
         for position, value in updates:
             state[position] = value
         return reached, enables
+
+
+# Register file words in three values
+
+def pattern_bits(masks, patterns):
+    """Split a net's masks into 1, 0 or None (unknown) for each pattern."""
+    one, zero = masks
+    return [1 if one >> pattern & 1 else 0 if zero >> pattern & 1 else None for pattern in range(patterns)]
+
+
+def pattern_words(values, nets, patterns):
+    """Gather the nets of a bus, bit 0 first, into a (ones, zeros) word for each pattern."""
+    ones, zeros = values
+    words = []
+    for pattern in range(patterns):
+        one = zero = 0
+        for bit, net in enumerate(nets):
+            one |= (ones[net] >> pattern & 1) << bit
+            zero |= (zeros[net] >> pattern & 1) << bit
+        words.append((one, zero))
+    return words
+
+
+def read_masks(words, width):
+    """Turn one (ones, zeros) word for each pattern into the masks of each bit."""
+    masks = []
+    for bit in range(width):
+        one = zero = 0
+        for pattern, (word_one, word_zero) in enumerate(words):
+            one |= (word_one >> bit & 1) << pattern
+            zero |= (word_zero >> bit & 1) << pattern
+        masks.append((one, zero))
+    return masks
+
+
+def merge(first, second):
+    """Keep the bits on which two words agree."""
+    return first[0] & second[0], first[1] & second[1]
+
+
+def select(choice, chosen, other):
+    """Take chosen where choice is 1 and other where it is 0, and agree where unknown."""
+    unsure = ~(choice[0] | choice[1])
+    return ((choice[0] & chosen[0]) | (choice[1] & other[0]) | (unsure & chosen[0] & other[0]),
+            (choice[0] & chosen[1]) | (choice[1] & other[1]) | (unsure & chosen[1] & other[1]))
+
+
+def register_file_contents(model, patterns, rng):
+    """Draw every row and the read word of each register file for each pattern."""
+    contents = []
+    for record in model.memories:
+        cell = record["type"]
+        rows = [[rng.getrandbits(cell.word_bits) for _ in range(cell.rows)] for _ in range(patterns)]
+        read = [rng.getrandbits(cell.word_bits) for _ in range(patterns)]
+        contents.append({"rows": rows, "read": read})
+    return contents
+
+
+def known_memories(model, contents):
+    """The register file states of the drawn contents, every bit known."""
+    memories = []
+    for record, drawn in zip(model.memories, contents):
+        full = (1 << record["type"].word_bits) - 1
+        memories.append({"rows": [[(word, full & ~word) for word in rows] for rows in drawn["rows"]],
+                         "read": [(word, full & ~word) for word in drawn["read"]],
+                         "causes": Counter(), "events": Counter()})
+    return memories
 
 
 # Patterns
@@ -1083,9 +1305,16 @@ def apply(model, values, stimulus, changes=None):
             zeros[net] = zero
 
 
-def run_capture(model, stimulus, loads, patterns, changes=None):
-    """Settle the flops outside the chains, load the chains, evaluate the
-    outputs and give the two capture edges."""
+def chain_state(record, value, mask):
+    """The stored state of a scan flop that last shifted in value."""
+    if record["type"].stored_for_one:
+        return value, mask & ~value
+    return mask & ~value, value
+
+
+def run_capture(model, stimulus, loads, contents, patterns, changes=None):
+    """Settle the flops outside the chains, give the last shift edge with the
+    register files loaded, evaluate the outputs and give the two capture edges."""
     mask = (1 << patterns) - 1
     values = ([0] * len(model.net_names), [0] * len(model.net_names))
     state = [(0, 0)] * len(model.flops)
@@ -1098,27 +1327,57 @@ def run_capture(model, stimulus, loads, patterns, changes=None):
         model.evaluate(values, state, mask)
         model.edge(PULSED, values, state, mask, chain_too=False)
 
-    # Load each chain flop
-    for position, record in enumerate(model.flops):
-        if "chain" in record:
-            one = loads[record["name"]]
-            stored = record["type"].stored_for_one
-            state[position] = (one, mask & ~one) if stored else (mask & ~one, one)
+    # Hold each chain one place short of its load. The bench shifts one
+    # cycle more than the longest chain, so the last flop of every chain
+    # holds a padding 0 that has passed length - 1 inverting flops.
+    position_of = {record["name"]: position for position, record in enumerate(model.flops)}
+    loaded = {}
+    for index, (_, length, _, flops) in model.chains.items():
+        for place, name in enumerate(flops):
+            position = position_of[name]
+            record = model.flops[position]
+            loaded[position] = chain_state(record, loads[name], mask)
+            if place + 1 < length:
+                value = mask & ~loads[flops[place + 1]]
+            else:
+                value = mask if (length - 1) & 1 else 0
+            state[position] = chain_state(record, value, mask)
+
+    # Load the register files as the bench does, just before the last shift edge
+    memories = known_memories(model, contents)
+    scan_in = [(0, 0)] * CHAINS
+    for index, (_, _, _, flops) in model.chains.items():
+        first = loads[flops[0]]
+        scan_in[CHAINS - 1 - index] = (first, mask & ~first)
+    shifting["scan_in"] = scan_in
+    apply(model, values, stimulus, shifting)
+    model.evaluate(values, state, mask, memories)
+    enables = model.gate_enables(values, mask)
+    memories = model.memory_edge(values, enables, memories, patterns)
+    model.edge(PULSED, values, state, mask)
+
+    # The last shift edge must leave the load in every chain
+    off_load = [model.flops[position]["name"] for position, value in loaded.items() if state[position] != value]
+    for position, value in loaded.items():
+        state[position] = value
 
     apply(model, values, stimulus, changes)
-    model.evaluate(values, state, mask)
+    model.evaluate(values, state, mask, memories)
     outputs = {port: [(values[0][net], values[1][net]) for net in bits] for port, bits in model.outputs.items()}
     before_clk = (list(values[0]), list(values[1]))
+    enables = model.gate_enables(values, mask)
+    after_clk = model.memory_edge(values, enables, memories, patterns)
     reached_clk, enables_clk = model.edge(("clk",), values, state, mask)
-    model.evaluate(values, state, mask)
+    model.evaluate(values, state, mask, after_clk)
     before_ring = (list(values[0]), list(values[1]))
     reached_ring, enables_ring = model.edge(("ring_clk",), values, state, mask)
-    model.evaluate(values, state, mask)
+    model.evaluate(values, state, mask, after_clk)
     reached = dict(reached_clk)
     reached.update(reached_ring)
     return {"outputs": outputs, "state": state, "reached": reached,
             "enables": {"clk": enables_clk, "ring_clk": enables_ring},
-            "snapshots": {"clk": before_clk, "ring_clk": before_ring}}
+            "snapshots": {"clk": before_clk, "ring_clk": before_ring},
+            "memories": memories, "memories_after_clk": after_clk, "off_load": off_load}
 
 
 # Bench files
@@ -1154,7 +1413,7 @@ def captured_bits(model, result):
 def write_bench_files(folder, model, chains, stimulus, loads, result, patterns):
     """Write the shift streams, the expected unloads and outputs, and the tables."""
     os.makedirs(folder, exist_ok=True)
-    cycles = max(chain[1] for chain in chains.values())
+    cycles = max(chain[1] for chain in chains.values()) + 1
     captured = captured_bits(model, result)
 
     with open(os.path.join(folder, "chains.txt"), "w") as handle:
@@ -1208,6 +1467,61 @@ def write_bench_files(folder, model, chains, stimulus, loads, result, patterns):
                 shift.write("".join(shift_bits) + "\n")
                 expect.write("".join(expect_bits) + "\n")
     return cycles, expected_counts
+
+
+def escaped(name):
+    return name if re.match(r"^[A-Za-z_][\w$]*$", name) else "\\" + name + " "
+
+
+def write_register_files(folder, model, contents, patterns, inverted=None):
+    """Write the drawn words and a bench module that forces them into the
+    register file models, every row and the read word, for one pattern at a
+    time. inverted names a register file whose words the simulation gets
+    inverted."""
+    if inverted is not None and inverted not in {record["name"] for record in model.memories}:
+        raise CaptureError(f"--invert-contents names {inverted}, which is no register file of the netlist")
+    words = sum(record["type"].rows + 1 for record in model.memories)
+    with open(os.path.join(folder, "register_files.mem"), "w") as handle:
+        for pattern in range(patterns):
+            for record, drawn in zip(model.memories, contents):
+                full = (1 << record["type"].word_bits) - 1
+                flip = full if record["name"] == inverted else 0
+                digits = (record["type"].word_bits + 3) // 4
+                for word in drawn["rows"][pattern] + [drawn["read"][pattern]]:
+                    handle.write(f"{word ^ flip:0{digits}x}\n")
+
+    # Force and release at once, so that each variable keeps the word until
+    # the model's own always_ff writes it again
+    lines = ["// Register file loads of the scan capture bench",
+             "module scan_capture_register_files;", "",
+             f"  logic [63:0] words [{words * patterns}];",
+             "  logic [63:0] word;", "",
+             "  task automatic read(string folder);",
+             f"    $readmemh({{folder, \"/register_files.mem\"}}, words);",
+             f"    if ($isunknown(words[{words * patterns - 1}])) $fatal(1, \"capture: %s/register_files.mem is short\", folder);",
+             f"    $display(\"capture: %0d register file words read, {words} for each pattern\", {words * patterns});",
+             "  endtask", "",
+             "  task automatic load(int pattern);",
+             "    int base;",
+             f"    base = pattern * {words};"]
+    offset = 0
+    for record in model.memories:
+        path = "scan_capture_tb.dut." + escaped(record["name"])
+        width = record["type"].word_bits
+        for row in range(record["type"].rows):
+            lines.append(f"    word = words[base + {offset}];")
+            lines.append(f"    force {path}.mem[{row}] = word[{width - 1}:0];")
+            lines.append(f"    release {path}.mem[{row}];")
+            offset += 1
+        lines.append(f"    word = words[base + {offset}];")
+        lines.append(f"    force {path}.rdata_out = word[{width - 1}:0];")
+        lines.append(f"    release {path}.rdata_out;")
+        offset += 1
+    lines += ["  endtask", "", "endmodule", ""]
+    target = os.path.join(folder, "register_files.sv")
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines))
+    return target, words
 
 
 # A tied gate
@@ -1304,7 +1618,7 @@ class Explainer:
             record = self.model.instance_of[driver[1]]
             cell = record["type"]
             if cell.kind == "memory":
-                memo[current] = frozenset({f"register file read data ({register_of(record['name'])})"})
+                memo[current] = frozenset({self.read_data_source(record, snapshot)})
                 stack.pop()
             elif cell.kind == "flop":
                 memo[current] = frozenset({self.flop_source(record)})
@@ -1321,6 +1635,17 @@ class Explainer:
                 memo[current] = frozenset().union(*(memo[net] for net in inputs))
                 stack.pop()
         return memo[net]
+
+    def read_data_source(self, record, snapshot):
+        text = f"register file read data ({register_of(record['name'])}"
+        if snapshot == "clk":
+            index = self.model.memories.index(record)
+            causes = sorted(self.result["memories"][index]["causes"])
+            if causes:
+                text += ", " + " or ".join(causes)
+        else:
+            text += " after the clk edge"
+        return text + ")"
 
     def flop_source(self, record):
         port = record["clock"][0]
@@ -1348,6 +1673,18 @@ class Explainer:
                 if (one, zero) != (old_one, old_zero):
                     found.append(pin)
         return found
+
+    def unknown_cause(self, position):
+        """Name what leaves a flop's captured value unknown."""
+        record = self.model.flops[position]
+        port = record["clock"][0]
+        pass_one, pass_zero = self.result["reached"].get(position, (0, self.mask))
+        one, zero = self.result["state"][position]
+        unknown = self.mask & ~(one | zero)
+        causes = set(self.unknown_sources(record["pins"]["D"][0], port))
+        if unknown & ~(pass_one | pass_zero):
+            causes.add("clock gate enable unknown")
+        return ", ".join(sorted(causes)) or "no source found"
 
     def explain(self, position, reached):
         record = self.model.flops[position]
@@ -1492,6 +1829,8 @@ def main():
                         help="simulate a copy of the netlist with the cell in front of FLOP's D tied to VALUE")
     parser.add_argument("--swap", metavar="CHAIN:POSITION",
                         help="swap the flop at POSITION of CHAIN with the next one in the chain list")
+    parser.add_argument("--invert-contents", metavar="REGISTER_FILE",
+                        help="load the inverted words into REGISTER_FILE in the simulation alone")
     args = parser.parse_args()
     lines = []
     problems = []
@@ -1544,12 +1883,37 @@ def main():
                           for port in ("rst_n", "ring_rst_n")}
         log(lines, f"scan_capture: {patterns} patterns from seed {args.seed}, rst_n low in patterns "
                    f"{reset_patterns['rst_n'] or 'none'}, ring_rst_n low in {reset_patterns['ring_rst_n'] or 'none'}")
-        result = run_capture(model, stimulus, loads, patterns)
+        contents = register_file_contents(model, patterns, rng)
+        result = run_capture(model, stimulus, loads, contents, patterns)
         sensitivity = {}
         for pin in HOLDERS:
-            sensitivity[pin] = run_capture(model, stimulus, loads, patterns, {pin: [(0, 0)]})
-        log(lines, f"scan_capture: expected values of the parallel load ready after {time.time() - start:.0f} s")
+            sensitivity[pin] = run_capture(model, stimulus, loads, contents, patterns, {pin: [(0, 0)]})
+        log(lines, f"scan_capture: expected values ready after {time.time() - start:.0f} s")
+        if result["off_load"]:
+            problems.append(f"the model's last shift edge leaves {len(result['off_load'])} chain flops off their load, "
+                            f"such as {result['off_load'][0]}")
+
+        # Read data that the last shift edge leaves in the register files
+        read_bits = sum(record["type"].word_bits for record in model.memories) * patterns
+        read_unknown = Counter()
+        for record, memory in zip(model.memories, result["memories"]):
+            for cause, count in memory["causes"].items():
+                read_unknown[(register_of(record["name"]), cause)] += count
+        log(lines, f"scan_capture: {len(model.memories)} register files loaded before the last shift edge, "
+                   f"{read_bits - sum(read_unknown.values())} of {read_bits} read data bits known at capture")
+        for (register, cause), count in sorted(read_unknown.items(), key=lambda item: (-item[1], item[0])):
+            log(lines, f"{count:>6}  {register}: {cause}")
+        for edge, memories in (("last shift", result["memories"]), ("clk capture", result["memories_after_clk"])):
+            events = sum((memory["events"] for memory in memories), Counter())
+            log(lines, f"scan_capture: at the {edge} edge the {len(model.memories)} register files in "
+                       f"{patterns} patterns read a stored row {events['read']} times, the row written at the same "
+                       f"edge {events['same row']} times, held the read word {events['held']} times and were unsure "
+                       f"{events['unsure']} times, and wrote {events['write']} times")
+
         cycles, expected_counts = write_bench_files(folder, model, chains, stimulus, loads, result, patterns)
+        loads_file, words = write_register_files(folder, model, contents, patterns, args.invert_contents)
+        log(lines, f"scan_capture: {words} register file words for each pattern in {loads_file}"
+                   + (f", {args.invert_contents} inverted in the simulation" if args.invert_contents else ""))
 
         # Simulate the good netlist, or a copy with one gate tied
         simulated = args.netlist
@@ -1569,7 +1933,7 @@ def main():
         log(lines, f"scan_capture: simulating {simulated}, {patterns + 1} shifts of {cycles} cycles at "
                    f"{SHIFT_PERIOD_NS:g} ns, log in {os.path.join(folder, 'sim.log')}")
         code, sim_lines, seconds = netlist_sim.simulate(
-            "scan_capture_tb", [simulated, *netlist_sim.REGISTER_FILE_MODELS, BENCH],
+            "scan_capture_tb", [simulated, *netlist_sim.REGISTER_FILE_MODELS, loads_file, BENCH],
             [f"+dir={folder}", f"+patterns={patterns}", f"+cycles={cycles}", f"+period_ns={SHIFT_PERIOD_NS}"],
             os.path.join(folder, "sim.log"), args.threads, args.timeout)
     except (OSError, CaptureError, netlist_sim.SimulationError) as error:
@@ -1666,6 +2030,27 @@ def main():
                f"{len(scan_flops) - both} in {len(groups)} groups did not")
     for (register, reason), count in sorted(groups.items(), key=lambda item: (-item[1], item[0])):
         log(lines, f"{count:>6}  {register}: {reason}")
+
+    # Unloaded bits and outputs that the model leaves unknown
+    unknown_groups = Counter()
+    for position, record in enumerate(model.flops):
+        if "chain" in record:
+            one, zero = result["state"][position]
+            count = count_bits(mask & ~(one | zero))
+            if count:
+                unknown_groups[(register_of(record["name"]), explainer.unknown_cause(position))] += count
+    for port, bits in result["outputs"].items():
+        for index, (one, zero) in enumerate(bits):
+            count = count_bits(mask & ~(one | zero))
+            if count and port in dict(OUTPUTS):
+                net = model.outputs[port][index]
+                sources = sorted(explainer.unknown_sources(net, "clk"))
+                unknown_groups[(f"output {port}", ", ".join(sources) or "no source found")] += count
+    log(lines)
+    log(lines, f"scan_capture: {sum(unknown_groups.values())} unloaded and output bits unknown, "
+               f"in {len(unknown_groups)} groups")
+    for (register, cause), count in sorted(unknown_groups.items(), key=lambda item: (-item[1], item[0])):
+        log(lines, f"{count:>6}  {register}: {cause}")
 
     # A register whose input the netlist ties serves no function
     tied = sum(count for (_, reason), count in groups.items() if reason == TIED_INPUT)

@@ -115,6 +115,9 @@ module scan_capture_tb;
     .scan_out         (scan_out)
   );
 
+  // Register file loads, written by the capture script for the netlist's macros
+  scan_capture_register_files register_files ();
+
   // Read the chain lengths and the flop names
   task automatic read_tables();
     int handle;
@@ -230,6 +233,8 @@ module scan_capture_tb;
         end
       end
     end
+    // Load the register files just before the last shift edge, whose read feeds the capture
+    if (phase < patterns && cycle == cycles - 1) register_files.load(phase);
     #(period_ns / 4.0);
     clk = 1;
     ring_clk = 1;
@@ -255,6 +260,7 @@ module scan_capture_tb;
     if (patterns <= 0 || patterns > MAX_PATTERNS || cycles <= 0 || cycles > MAX_CYCLES)
       $fatal(1, "capture: %0d patterns of %0d cycles is out of range", patterns, cycles);
     read_tables();
+    register_files.read(folder);
     record = $fopen({folder, "/mismatches.txt"}, "w");
     if (record == 0) $fatal(1, "capture: cannot write %s/mismatches.txt", folder);
 
