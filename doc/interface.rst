@@ -818,7 +818,11 @@ or ``trst_n`` falls, the March
 stops with ``aborted`` at 1 (or with all results cleared, for
 ``trst_n``), the table is cleared and ready rises again. A run bit that
 stays high starts nothing further: lower it and raise it again for a new
-run. A core reset stops a run. ``busy`` falls, and ``done``, ``not_started``,
+run. A rise that comes while the table is still being cleared at the end
+of a run is kept, and the new run starts when the clear ends if the run
+bit is still high. Ready is then high for one cycle between the two runs,
+and a row accepted in that cycle is drained by the new run. A core reset
+stops a run. ``busy`` falls, and ``done``, ``not_started``,
 ``aborted`` and ``fail`` keep their values, so a run stopped by a core
 reset shows none of the three result bits. After the reset a run starts
 only on a new rise of the run bit.

@@ -95,12 +95,31 @@ class clc_stimulus;
     end
   endfunction
 
-  // Fill one bank to hold dispatch
+  // Push a row with two grants. Give grant1 its tag before grant0, which
+  // keeps the tags that every seed has always produced.
+  function void push_grant_row(bit [LANES-1:0] valid, bit [31:0] status0, bit [31:0] status1,
+                               bit [11:0] voq0, int amount0, bit [11:0] voq1, int amount1);
+    bit [31:0] grant0;
+    bit [31:0] grant1;
+    grant1 = grant(voq1, amount1);
+    grant0 = grant(voq0, amount0);
+    push_row(valid, status0, status1, grant0, grant1);
+  endfunction
+
+  // Fill one bank to hold dispatch. Each row is drawn from grant1 back to
+  // status0, the order that keeps every seed's stimulus.
   function void flood_bank(int bank, int rows);
-    for (int i = 0; i < rows; i++)
-      push_row(4'hF, random_status(voq_in_bank(voq(), bank), 0, 10, 0, 0),
-               random_status(voq_in_bank(voq(), bank), 0, 10, 0, 0),
-               random_grant(voq_in_bank(voq(), bank), 10), random_grant(voq_in_bank(voq(), bank), 10));
+    bit [31:0] status0;
+    bit [31:0] status1;
+    bit [31:0] grant0;
+    bit [31:0] grant1;
+    for (int i = 0; i < rows; i++) begin
+      grant1 = random_grant(voq_in_bank(voq(), bank), 10);
+      grant0 = random_grant(voq_in_bank(voq(), bank), 10);
+      status1 = random_status(voq_in_bank(voq(), bank), 0, 10, 0, 0);
+      status0 = random_status(voq_in_bank(voq(), bank), 0, 10, 0, 0);
+      push_row(4'hF, status0, status1, grant0, grant1);
+    end
   endfunction
 
   function void clear_lanes();

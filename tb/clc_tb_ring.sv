@@ -174,7 +174,8 @@ module clc_tb_ring
   // Make a flit for another node
   function automatic bit [63:0] foreign_flit();
     bit [63:0] data;
-    data = {random.next(), random.next()};
+    data[63:32] = random.next();
+    data[31:0] = random.next();
     if (!data[63] && data[61:54] == node_id) data[61:54] = node_id + 8'(1 + random.below(255));
     return data;
   endfunction
@@ -197,7 +198,8 @@ module clc_tb_ring
     // Choose the next incoming slot
     access = null;
     drive_valid = 0;
-    drive_data = {random.next(), random.next()};
+    drive_data[63:32] = random.next();
+    drive_data[31:0] = random.next();
     if (armed && !hold_requests && send_queue.size() > 0 && random.chance(request_percent)) begin
       access = send_queue.pop_front();
       access.sent = 1;

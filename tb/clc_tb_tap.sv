@@ -19,6 +19,7 @@ module clc_tb_tap
   localparam int SCAN_IR = 0;
   localparam int SCAN_DR = 1;
   localparam int SCAN_RESET = 2;
+  localparam int SCAN_DR_TWICE = 3;
 
   tap_state_t state;
   bit         armed;
@@ -27,6 +28,7 @@ module clc_tb_tap
   bit         request;
   int         request_kind;
   bit [63:0]  request_data;
+  bit [63:0]  request_second;
   int         request_length;
   bit [63:0]  captured;
   bit         served;
@@ -37,6 +39,7 @@ module clc_tb_tap
     request = 0;
     request_kind = SCAN_IR;
     request_data = 64'h0;
+    request_second = 64'h0;
     request_length = 0;
     captured = 64'h0;
     served = 0;
@@ -109,6 +112,15 @@ module clc_tb_tap
             captured[i] = bit_out;
           end
           clock_tap(1, 0, bit_out);
+
+          // Go from Update-DR straight to Select-DR-Scan for the second scan
+          if (request_kind == SCAN_DR_TWICE) begin
+            clock_tap(1, 0, bit_out);
+            clock_tap(0, 0, bit_out);
+            clock_tap(0, 0, bit_out);
+            for (int i = 0; i < request_length; i++) clock_tap(i == request_length - 1, request_second[i], bit_out);
+            clock_tap(1, 0, bit_out);
+          end
         end
         clock_tap(0, 0, bit_out);
         request = 0;
@@ -141,6 +153,14 @@ module clc_tb_tap
   // Shift a data register, LSB first
   task automatic scan_dr(bit [63:0] data_in, int length, output bit [63:0] data_out);
     scan(SCAN_DR, data_in, length, data_out);
+  endtask
+
+  // Update a data register twice, 5 tck cycles apart, without passing
+  // through Run-Test/Idle
+  task automatic scan_dr_twice(bit [63:0] first, bit [63:0] second, int length);
+    bit [63:0] unused;
+    request_second = second;
+    scan(SCAN_DR_TWICE, first, length, unused);
   endtask
 
   task automatic reset_by_tms();

@@ -45,6 +45,7 @@ module clc_tb_traffic
   level_change_t   level_schedule[$];
   bit              log_seen;
   bit              clear_table_on_reopen;
+  int              outstanding_at_reopen;
   bit              check_reopen;
   bit              armed;
 
@@ -102,6 +103,7 @@ module clc_tb_traffic
     requests = new(1);
     armed = 0;
     clear_table_on_reopen = 0;
+    outstanding_at_reopen = 0;
     check_reopen = 1;
     plane_forbidden = '0;
     congestion_change_percent = 0;
@@ -162,6 +164,8 @@ module clc_tb_traffic
     bit in_reset;
     bit [LANES-1:0] row_valid;
     bit [31:0] row_data[LANES];
+    bit [3:0] new_level;
+    int level_plane;
 
     in_reset = !sync_second;
 
@@ -203,6 +207,7 @@ module clc_tb_traffic
     if (ready_high && !ready_before && clear_table_on_reopen) begin
       model.clear_table();
       clear_table_on_reopen = 0;
+      outstanding_at_reopen = board.outstanding;
     end
     ready_before = ready_high;
 
@@ -253,9 +258,12 @@ module clc_tb_traffic
       for (int lane = 0; lane < LANES; lane++) lane_taken[lane] = row_valid[lane];
     end
 
-    // Drive congestion levels
-    if (congestion_change_percent > 0 && random.chance(congestion_change_percent))
-      congestion_level[random.below(PLANES)] = 4'(random.next());
+    // Drive congestion levels, drawing the level before the plane
+    if (congestion_change_percent > 0 && random.chance(congestion_change_percent)) begin
+      new_level = 4'(random.next());
+      level_plane = random.below(PLANES);
+      congestion_level[level_plane] = new_level;
+    end
     apply_level_changes();
     plane_congestion = {congestion_level[3], congestion_level[2], congestion_level[1], congestion_level[0]};
 

@@ -362,10 +362,12 @@ module westport_clc_tb;
     $display("bench: ports open at %0.1f ns", now_ns());
   endtask
 
-  // Pulse rst_n at a phase of clk
+  // Pulse rst_n at a phase of clk. Keep the fall 1 ps off the clock edges,
+  // because at phase 0.5 it lands on the falling edge, and there the two
+  // simulators were seen to disagree on waking a forked process.
   task automatic core_reset(real phase, int cycles);
     @(posedge clk);
-    #(phase * period_ns * 1ns);
+    #(phase * period_ns * 1ns + 1ps);
     rst_n = 1'b0;
     repeat (cycles) @(posedge clk);
     #(period_ns * 0.4 * 1ns);
@@ -626,6 +628,10 @@ module westport_clc_tb;
     bit [31:0] holds;
     bit [11:0] voq;
     bit [9:0] word;
+    bit [31:0] status0;
+    bit [31:0] status1;
+    bit [31:0] grant0;
+    bit [31:0] grant1;
 
     // Hit each bank in turn from all lanes
     traffic.set_valid(100);
@@ -657,12 +663,15 @@ module westport_clc_tb;
       while (traffic.ready_low_run < 50) begin
         @(negedge clk);
         lanes = kind == 1 ? 4'(1 + stimulus.random.below(15)) : 4'b1101;
-        if (stimulus.queued() == 0 && kind == 0)
+        if (stimulus.queued() == 0 && kind == 0) begin
           stimulus.send_grant(voq_in_bank(stimulus.voq(), bank), 1, LANE_GRANT0 + bank % 2);
-        else if (stimulus.queued() == 0)
-          stimulus.push_row(lanes, stimulus.status(voq_in_bank(stimulus.voq(), bank), 1),
-                            stimulus.status(voq_in_bank(stimulus.voq(), bank), 2),
-                            stimulus.grant(voq_in_bank(stimulus.voq(), bank), 1), stimulus.grant(voq_in_bank(stimulus.voq(), bank), 1));
+        end else if (stimulus.queued() == 0) begin
+          grant1 = stimulus.grant(voq_in_bank(stimulus.voq(), bank), 1);
+          grant0 = stimulus.grant(voq_in_bank(stimulus.voq(), bank), 1);
+          status1 = stimulus.status(voq_in_bank(stimulus.voq(), bank), 2);
+          status0 = stimulus.status(voq_in_bank(stimulus.voq(), bank), 1);
+          stimulus.push_row(lanes, status0, status1, grant0, grant1);
+        end
       end
       $display("hotspot: bank %0d took %0d requests with every plane disabled", bank,
                traffic.accepted_requests - accepted);
@@ -672,16 +681,21 @@ module westport_clc_tb;
       traffic.drain("hotspot full bank");
     end
 
-    // Grant exactly to the ceiling and one past it from the queue of each bank
+    // Grant exactly to the ceiling and one past it from the queue of each bank.
+    // Rows here and below are drawn from grant1 back to status0, the order
+    // that keeps every seed's stimulus.
     ceilings = '{1, 2, 255, 256, 1023, 2048, 4094, 3001};
     for (int c = 0; c < 8; c++) write_register(REG_CLASS_CEILING0 + 12'(c), 32'(ceilings[c]));
     for (int bank = 0; bank < BANKS; bank++) begin
       $display("hotspot: bank %0d grants at the ceilings", bank);
       stimulus.flood_bank(bank, 4);
-      for (int i = 0; i < 24; i++)
-        stimulus.push_row(4'hF, stimulus.status(voq_in_bank(stimulus.voq(), bank), 3),
-                          stimulus.status(voq_in_bank(stimulus.voq(), bank), -3),
-                          boundary_grant(bank, ceilings, 0), boundary_grant(bank, ceilings, 1));
+      for (int i = 0; i < 24; i++) begin
+        grant1 = boundary_grant(bank, ceilings, 1);
+        grant0 = boundary_grant(bank, ceilings, 0);
+        status1 = stimulus.status(voq_in_bank(stimulus.voq(), bank), -3);
+        status0 = stimulus.status(voq_in_bank(stimulus.voq(), bank), 3);
+        stimulus.push_row(4'hF, status0, status1, grant0, grant1);
+      end
       traffic.drain("hotspot ceilings");
     end
 
@@ -689,11 +703,13 @@ module westport_clc_tb;
     for (int c = 0; c < 8; c++) write_register(REG_CLASS_CEILING0 + 12'(c), 32'(stimulus.random.range(300, 3000)));
     for (int bank = 0; bank < BANKS; bank++) begin
       $display("hotspot: bank %0d near the ceilings", bank);
-      for (int i = 0; i < 60; i++)
-        stimulus.push_row(4'hF, stimulus.random_status(voq_in_bank(stimulus.voq(), bank), -2048, 2047, 10, 10),
-                          stimulus.random_status(voq_in_bank(stimulus.voq() & 12'h0FF, bank), -2048, 2047, 10, 10),
-                          stimulus.random_grant(voq_in_bank(stimulus.voq() & 12'h0FF, bank), 4095),
-                          stimulus.random_grant(voq_in_bank(stimulus.voq(), bank), 4095));
+      for (int i = 0; i < 60; i++) begin
+        grant1 = stimulus.random_grant(voq_in_bank(stimulus.voq(), bank), 4095);
+        grant0 = stimulus.random_grant(voq_in_bank(stimulus.voq() & 12'h0FF, bank), 4095);
+        status1 = stimulus.random_status(voq_in_bank(stimulus.voq() & 12'h0FF, bank), -2048, 2047, 10, 10);
+        status0 = stimulus.random_status(voq_in_bank(stimulus.voq(), bank), -2048, 2047, 10, 10);
+        stimulus.push_row(4'hF, status0, status1, grant0, grant1);
+      end
       traffic.drain("hotspot ceilings");
     end
     for (int c = 0; c < 8; c++) write_register(REG_CLASS_CEILING0 + 12'(c), 32'h1FFF);
@@ -701,24 +717,35 @@ module westport_clc_tb;
     // Hit one VOQ from all lanes
     $display("hotspot: one VOQ on all four lanes, back to back");
     voq = stimulus.voq();
-    for (int i = 0; i < 300; i++)
-      stimulus.push_row(4'hF, stimulus.random_status(voq, 0, 30, 20, 10), stimulus.random_status(voq, -10, 30, 20, 10),
-                       stimulus.random_grant(voq, 30), stimulus.random_grant(voq, 30));
+    for (int i = 0; i < 300; i++) begin
+      grant1 = stimulus.random_grant(voq, 30);
+      grant0 = stimulus.random_grant(voq, 30);
+      status1 = stimulus.random_status(voq, -10, 30, 20, 10);
+      status0 = stimulus.random_status(voq, 0, 30, 20, 10);
+      stimulus.push_row(4'hF, status0, status1, grant0, grant1);
+    end
     traffic.drain("hotspot one VOQ");
 
     // Hit the four VOQs of one word
     $display("hotspot: the four VOQs of one word");
     word = 10'(stimulus.random.below(1024));
-    for (int i = 0; i < 300; i++)
-      stimulus.push_row(4'hF, stimulus.random_status({word, 2'd0}, -5, 30, 20, 10), stimulus.random_status({word, 2'd1}, -5, 30, 20, 10),
-                       stimulus.random_grant({word, 2'd2}, 30), stimulus.random_grant({word, 2'd3}, 30));
+    for (int i = 0; i < 300; i++) begin
+      grant1 = stimulus.random_grant({word, 2'd3}, 30);
+      grant0 = stimulus.random_grant({word, 2'd2}, 30);
+      status1 = stimulus.random_status({word, 2'd1}, -5, 30, 20, 10);
+      status0 = stimulus.random_status({word, 2'd0}, -5, 30, 20, 10);
+      stimulus.push_row(4'hF, status0, status1, grant0, grant1);
+    end
     traffic.drain("hotspot one word");
 
     // Count one VOQ up at full rate
     $display("hotspot: one grant lane at full rate");
     voq = stimulus.voq();
-    for (int i = 0; i < 200; i++)
-      stimulus.push_row(4'b0110, 32'h0, stimulus.random_status(voq ^ 12'h1, -3, 3, 10, 0), stimulus.grant(voq, 1), 32'h0);
+    for (int i = 0; i < 200; i++) begin
+      grant0 = stimulus.grant(voq, 1);
+      status1 = stimulus.random_status(voq ^ 12'h1, -3, 3, 10, 0);
+      stimulus.push_row(4'b0110, 32'h0, status1, grant0, 32'h0);
+    end
     check_idle_clocks("hotspot full rate");
     check_registers("hotspot");
   endtask
@@ -754,20 +781,20 @@ module westport_clc_tb;
     // Check lane order within a row
     $display("ordering: lane order within one row");
     voq = 12'h5C3;
-    stimulus.push_row(4'hF, stimulus.status(voq, 0, 1, STATE_OFF), stimulus.status(voq, 0, 1, STATE_ON), stimulus.grant(voq, 10), stimulus.grant(voq, 20));
-    stimulus.push_row(4'hF, stimulus.status(voq, 0, 1, STATE_ON), stimulus.status(voq, 0, 1, STATE_OFF), stimulus.grant(voq, 10), stimulus.grant(voq, 20));
-    stimulus.push_row(4'hF, stimulus.status(voq, 100, 1, STATE_BACKLOG), stimulus.status(voq, -30), stimulus.grant(voq, 1), stimulus.grant(voq, 2));
-    stimulus.push_row(4'b1101, stimulus.status(voq, -4000), 32'h0, stimulus.grant(voq, 4000), stimulus.grant(voq, 4095));
+    stimulus.push_grant_row(4'hF, stimulus.status(voq, 0, 1, STATE_OFF), stimulus.status(voq, 0, 1, STATE_ON), voq, 10, voq, 20);
+    stimulus.push_grant_row(4'hF, stimulus.status(voq, 0, 1, STATE_ON), stimulus.status(voq, 0, 1, STATE_OFF), voq, 10, voq, 20);
+    stimulus.push_grant_row(4'hF, stimulus.status(voq, 100, 1, STATE_BACKLOG), stimulus.status(voq, -30), voq, 1, voq, 2);
+    stimulus.push_grant_row(4'b1101, stimulus.status(voq, -4000), 32'h0, voq, 4000, voq, 4095);
     traffic.drain("ordering lanes");
 
     // Send two grants to one VOQ in a row
     $display("ordering: two grants to one VOQ in one row");
     write_register(REG_CLASS_CEILING0 + 3, 100);
     voq = 12'h0F3;
-    stimulus.push_row(4'b1100, 32'h0, 32'h0, stimulus.grant(voq, 60), stimulus.grant(voq, 50));
-    stimulus.push_row(4'b1100, 32'h0, 32'h0, stimulus.grant(voq, 30), stimulus.grant(voq, 10));
-    stimulus.push_row(4'b1100, 32'h0, 32'h0, stimulus.grant(voq, 0), stimulus.grant(voq, 1));
-    stimulus.push_row(4'b1111, stimulus.status(voq, 100), stimulus.status(voq, 50), stimulus.grant(voq, 49), stimulus.grant(voq, 51));
+    stimulus.push_grant_row(4'b1100, 32'h0, 32'h0, voq, 60, voq, 50);
+    stimulus.push_grant_row(4'b1100, 32'h0, 32'h0, voq, 30, voq, 10);
+    stimulus.push_grant_row(4'b1100, 32'h0, 32'h0, voq, 0, voq, 1);
+    stimulus.push_grant_row(4'b1111, stimulus.status(voq, 100), stimulus.status(voq, 50), voq, 49, voq, 51);
     traffic.drain("ordering two grants");
 
     // Send every kind of malformed status
@@ -788,7 +815,7 @@ module westport_clc_tb;
       word = with_parity({voq, 2'(state_code), 12'd500, 4'd0, 1'b0, 1'b0});
       stimulus.push_row(4'b0101, word, 32'h0, stimulus.grant(voq, 6), 32'h0);
     end
-    stimulus.push_row(4'b1111, with_parity(stimulus.status(voq, 9) | 32'h20), stimulus.status(voq, 7), stimulus.grant(voq, 1), stimulus.grant(voq, 1));
+    stimulus.push_grant_row(4'b1111, with_parity(stimulus.status(voq, 9) | 32'h20), stimulus.status(voq, 7), voq, 1, voq, 1);
     check_idle_clocks("ordering malformed");
     if (traffic.model.status_malformed != 11)
       bench_error($sformatf("ordering: the model counted %0d malformed messages", traffic.model.status_malformed));
@@ -841,6 +868,7 @@ module westport_clc_tb;
     int queued_before;
     int first;
     int second;
+    int amount;
     traffic.set_ready(100);
 
     // Check single plane choices
@@ -880,7 +908,7 @@ module westport_clc_tb;
         second = clc_reference_model::cheapest_plane(levels, 2, 4'hF, depth, first);
         depth[first]++;
         depth[second]++;
-        stimulus.push_row(4'b1100, 32'h0, 32'h0, stimulus.grant(voq, 1), stimulus.grant(voq_in_bank(voq, (i + 4) % BANKS), 1));
+        stimulus.push_grant_row(4'b1100, 32'h0, 32'h0, voq, 1, voq_in_bank(voq, (i + 4) % BANKS), 1);
       end else begin
         depth[clc_reference_model::cheapest_plane(levels, 2, 4'hF, depth)]++;
         stimulus.push_row(4'b0100, 32'h0, 32'h0, stimulus.grant(voq, 1), 32'h0);
@@ -905,8 +933,11 @@ module westport_clc_tb;
     accepted = traffic.accepted_requests;
     while (traffic.ready_low_run < 200 && traffic.accepted_requests - accepted < 1200) begin
       @(negedge clk);
-      for (int lane = LANE_GRANT0; lane <= LANE_GRANT1; lane++)
-        if (stimulus.lane_queue[lane].size() < 2) stimulus.push(lane, stimulus.grant(stimulus.voq(), stimulus.random.range(0, 20)));
+      for (int lane = LANE_GRANT0; lane <= LANE_GRANT1; lane++) begin
+        if (stimulus.lane_queue[lane].size() >= 2) continue;
+        amount = stimulus.random.range(0, 20);
+        stimulus.push(lane, stimulus.grant(stimulus.voq(), amount));
+      end
     end
     if (traffic.ready_low_run < 200) bench_error("planes: ready did not fall with every plane stopped");
     $display("planes: ready fell after %0d grants", traffic.accepted_requests - accepted);
@@ -989,7 +1020,7 @@ module westport_clc_tb;
     voq = 12'h789;
     stimulus.push_row(4'b0011, stimulus.status(voq, 2047), stimulus.status(voq, 2047), 32'h0, 32'h0);
     repeat (3) stimulus.push_row(4'b0011, stimulus.status(voq, 2047), stimulus.status(voq, -2048), 32'h0, 32'h0);
-    stimulus.push_row(4'b1111, stimulus.status(voq, 2047), stimulus.status(voq, 2047), stimulus.grant(voq, 4095), stimulus.grant(voq, 4095));
+    stimulus.push_grant_row(4'b1111, stimulus.status(voq, 2047), stimulus.status(voq, 2047), voq, 4095, voq, 4095);
     traffic.drain("saturation limits");
 
     // Grant up to each ceiling (R12)
@@ -1015,7 +1046,7 @@ module westport_clc_tb;
       stimulus.send_status(voq, 5);
       stimulus.send_grant(voq, 6);
       stimulus.send_grant(voq, 5, LANE_GRANT1);
-      stimulus.push_row(4'b1111, stimulus.status(voq, -2048), stimulus.status(voq, 2047), stimulus.grant(voq, 1), stimulus.grant(voq, 0));
+      stimulus.push_grant_row(4'b1111, stimulus.status(voq, -2048), stimulus.status(voq, 2047), voq, 1, voq, 0);
     end
     traffic.drain("saturation ceilings");
 
@@ -1031,7 +1062,7 @@ module westport_clc_tb;
     stimulus.send_status(voq, 1000, 1, STATE_OFF);
     stimulus.send_grant(voq, 0);
     stimulus.send_grant(voq, 1, LANE_GRANT1);
-    stimulus.push_row(4'b1100, 32'h0, 32'h0, stimulus.grant(voq, 0), stimulus.grant(voq, 4095));
+    stimulus.push_grant_row(4'b1100, 32'h0, 32'h0, voq, 0, voq, 4095);
     stimulus.send_status(voq, 0, 1, STATE_BACKLOG);
     stimulus.send_grant(voq, 1000);
     stimulus.send_status(voq, 0, 0);
@@ -1380,6 +1411,7 @@ module westport_clc_tb;
     bit [31:0] block_status;
     bit [11:0] voq_a;
     bit [11:0] voq_b;
+    bit [11:0] voq_off;
     traffic.set_ready(100);
 
     // Check IDCODE and BYPASS
@@ -1518,15 +1550,19 @@ module westport_clc_tb;
     $display("mbist: trst_n in mid-traffic");
     traffic.set_valid(70);
     traffic.set_ready(90);
+    // Stop the traffic in the process that offered it, because the order in
+    // which simulators resume a process after join differs
     fork
       tap_reset();
-      repeat (200) begin
-        @(negedge clk);
-        stimulus.top_up(2);
+      begin
+        repeat (200) begin
+          @(negedge clk);
+          stimulus.top_up(2);
+        end
+        stimulus.clear_lanes();
+        traffic.set_ready(100);
       end
     join
-    stimulus.clear_lanes();
-    traffic.set_ready(100);
     traffic.drain("mbist trst_n traffic");
 
     // Reset the core during a run
@@ -1552,6 +1588,66 @@ module westport_clc_tb;
     stimulus.send_grant(voq_b, 9);
     check_idle_clocks("mbist end");
     check_registers("mbist");
+
+    // Request a run while requests wait in a bank queue (S1). With
+    // every plane stopped, ready stays low only once the queues are full.
+    $display("mbist: a run requested while requests wait in the bank 6 queue");
+    voq_off = voq_in_bank(12'h2D5, 6);
+    stimulus.send_status(voq_off, 500, 1, STATE_OFF);
+    traffic.drain("mbist before queued run");
+    traffic.set_valid(100);
+    traffic.set_ready(0);
+    while (traffic.ready_low_run < 50) begin
+      @(negedge clk);
+      stimulus.top_up(2, 6);
+    end
+    $display("mbist: ports closed by full queues, %0d credit messages wait", traffic.board.outstanding);
+    traffic.clear_table_on_reopen = 1;
+    mbist_run_bit(1);
+    mbist_status(value);
+    expect_mbist(value, 16'h0008, "mbist queued draining");
+    traffic.set_ready(100);
+    mbist_wait(value, "mbist queued");
+    expect_mbist(value, 16'h0001, "mbist queued");
+    traffic.wait_ready(1, 0, 200, "mbist queued");
+    if (traffic.clear_table_on_reopen)
+      bench_error("mbist: ready did not reopen after the run with queued requests");
+    else if (traffic.outstanding_at_reopen != 0)
+      bench_error($sformatf("mbist: %0d credit messages had not left when ready rose after the run",
+                            traffic.outstanding_at_reopen));
+    else
+      $display("mbist: every credit message left before ready rose");
+
+    // Run traffic after the run, and grant to a VOQ that the clear turned on
+    repeat (200) begin
+      @(negedge clk);
+      stimulus.top_up(2);
+    end
+    stimulus.clear_lanes();
+    mbist_run_bit(0);
+    stimulus.send_grant(voq_off, 7);
+    traffic.drain("mbist after queued run");
+    check_registers("mbist queued run");
+
+    // Raise the run bit again while the aborted run clears the table. The
+    // second update comes 5 tck cycles (100 ns) after the first, inside the
+    // 128-cycle clear, so the rise reaches the engine while it is busy.
+    $display("mbist: a rise of the run bit while the engine is busy");
+    traffic.clear_table_on_reopen = 1;
+    mbist_run_bit(1);
+    #(400ns);
+    tap.scan_dr_twice(64'h0, 64'h1, 1);
+    #(300ns);
+    mbist_status(value);
+    expect_mbist(value, 16'h0008, "mbist kept rise");
+    mbist_wait(value, "mbist kept rise");
+    expect_mbist(value, 16'h0001, "mbist kept rise");
+    mbist_run_bit(0);
+    stimulus.send_grant(voq_a, 5);
+    traffic.drain("mbist kept rise");
+    if (traffic.clear_table_on_reopen) bench_error("mbist: ready never closed for the kept run");
+    check_idle_clocks("mbist kept rise");
+    check_registers("mbist kept rise");
   endtask
 
   task automatic test_mbist_fault();
@@ -1656,7 +1752,7 @@ module westport_clc_tb;
   task automatic offer_row(bit [3:0] lanes, bit [11:0] voq_first, bit [11:0] voq_second, output longint accept_edge);
     longint rows;
     rows = traffic.accepted_rows;
-    stimulus.push_row(lanes, 32'h0, 32'h0, stimulus.grant(voq_first, 1), stimulus.grant(voq_second, 1));
+    stimulus.push_grant_row(lanes, 32'h0, 32'h0, voq_first, 1, voq_second, 1);
     while (traffic.accepted_rows == rows) @(negedge clk);
     accept_edge = traffic.last_accept_edge;
   endtask
@@ -1682,7 +1778,11 @@ module westport_clc_tb;
     int expected;
     expected = predicted_plane(changes);
     if (expected < 0) bench_error($sformatf("%s: no plane eligible for the message", where));
-    voq = stimulus.voq();
+
+    // Take a VOQ whose grant passes, since earlier traffic may have turned
+    // some VOQs off
+    do voq = stimulus.voq();
+    while (!traffic.model.grant_passes(grant_word(voq, 12'd1, 8'd0)));
     traffic.seen.delete();
     traffic.log_seen = 1;
     offer_row(4'b0100, voq, voq, accept_edge);
