@@ -262,7 +262,10 @@ written:
 - the credit message, when a grant is being updated,
 - a return buffer place, when its bank's credit message arrives and the
   place is next to be written,
-- a plane queue buffer place, when a message fills it.
+- a plane queue buffer place, when a message reaches the output stage
+  (a register file read returns, or a message passes the empty file)
+  and the place is next to be written, also when the message goes on
+  to the output register.
 
 Each of them is open while ``scan_en`` is 1. The entry, slot, update and
 message gates are also open while the core is in reset, while the table is

@@ -12,7 +12,10 @@ SCAN_CHAINS := $(CHECK_PNR_DIR)/scan_chains.txt
 SIM_NETLIST := $(CHECKS_DIR)/netlist/$(TOP)_sim.v
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
 REGISTER_FILE_MODELS := tb/clc_tb_clock_pkg.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
-BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh)) design.json $(REGISTER_FILE_MODELS)
+# The gate monitors bind into RTL modules that a netlist no longer has, so
+# they belong to the monitored bench alone
+GATE_MONITORS := tb/clc_tb_gate_monitor.sv
+BENCH_FILES := $(filter-out $(GATE_MONITORS),$(sort $(wildcard tb/*.sv tb/*.svh))) design.json $(REGISTER_FILE_MODELS)
 NETLIST_SIM := scripts/netlist_sim.py
 
 CHECKS := check_constant_registers check_scan check_scan_capture check_mbist_netlist check_mbist_synth check_xprop check_slvt check_clocks check_utilization check_views

@@ -29,6 +29,25 @@ max = 1.111
 figure = "power_mw"
 max = 80.0
 
+# The gate monitors bind into the RTL's modules and into the clock gate
+# cell, which the main bench may not reach, so they run as a bench of
+# their own: the main bench's files with the bind file, and the run list
+# tests/cases/monitor_runs.txt
+[[extra_bench]]
+top = "westport_clc_tb"
+files = [
+  "tb/clc_tb_clock_pkg.sv",
+  "tb/clc_tb_pkg.sv",
+  "tb/clc_tb_traffic.sv",
+  "tb/clc_tb_ring.sv",
+  "tb/clc_tb_tap.sv",
+  "tb/westport_clc_tb.sv",
+  "tb/clc_tb_gate_monitor.sv",
+]
+inc = ["tb"]
+plusargs = ["+test=sustained +seed=1", "+test=plane_closed +seed=3"]
+timescale = "1ns/1ps"
+
 # Modes
 [[mode]]
 name = "func"

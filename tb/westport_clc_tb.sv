@@ -332,6 +332,7 @@ module westport_clc_tb;
     $display("bench: credit messages by plane %0d %0d %0d %0d, cycles closed by plane %0d %0d %0d %0d",
              traffic.transferred[0], traffic.transferred[1], traffic.transferred[2], traffic.transferred[3],
              traffic.closed_cycles[0], traffic.closed_cycles[1], traffic.closed_cycles[2], traffic.closed_cycles[3]);
+    clc_tb_clock_pkg::report_monitors();
     if (bench_errors == 0) begin
       $display("BENCH PASS");
     end else begin
