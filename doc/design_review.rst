@@ -286,8 +286,10 @@ change to the architecture is reviewed the same way.
      - medium
      - The gate is the entry's hold. A later test checks that an entry's
        clock pulses only from the write pointer over the valid slots.
-     - the locked testbench and the mutant runs on the new RTL; an entry
-       gate held open fails 10 of the 12 runs
+     - the testbench and the mutant runs on the new RTL, where an entry
+       gate held open fails 10 of the 12 runs, and since release 1.6 the
+       entry gate monitor of the second run list (run record
+       *Verification gaps closed*)
    * - C4
      - Downsizing down to the 6.9 ps by which the hand-off reports read
        below sign-off on the worst path. On a single path the router's
@@ -313,10 +315,11 @@ change to the architecture is reviewed the same way.
      - The interface now says the gates are forced open while MBIST tests
        the register files, after every queue has drained, and the plan
        that a forced opening comes only while every conflict queue is
-       empty. A bench case with an MBIST request while requests wait in a
-       bank queue belongs to the next change of the bench.
-     - the reviewer's own bench run of that case on the RTL (30 of 30
-       messages); not in the locked testbench
+       empty. Release 1.6 adds the case to the testbench.
+     - the S1 phase of the testbench's mbist run, an MBIST request while
+       281 credit messages and nine requests of bank 6 wait, which fails
+       with the gates forced open for the whole port hold (run record
+       *Verification gaps closed*)
    * - S2
      - The documents said every enable is ORed with ``clock_force``, but
        the 32 return buffer gates, the 8 plane buffer gates and the 8
@@ -336,15 +339,19 @@ change to the architecture is reviewed the same way.
        open, because that is release 1.4's clocking. The fault costs power
        only.
      - minor
-     - A bench monitor bound to the clock gate wrapper that counts gated
-       pulses in the idle window, and the enable test of C3 widened to
-       these gates, at the next change of the bench.
-     - the power split of the closure run; not in the locked testbench
+     - Release 1.6 binds a monitor into the module of every gated
+       register group, which judges each pulse against the group's
+       enable rule.
+     - the gate monitors of the second run list, each seen to fail with
+       its group's gate held open (run record *Verification gaps
+       closed*)
 
-Every bench run named above also runs in sign-off's gate-level simulation
-on the synthesized and on the routed netlist, from three random start
-states and from all ones. That covers R3 (``test=sustained``), R5, R6 and
-R7 (``test=core_reset``) and R8 (``test=planes``) on the final netlist.
-R4 is judged by signoff ir on the routed layout, and R11 by the scan shift
-simulation of the routed netlist (``make check_scan``), which takes each
-chain's polarity from the stitched chain list.
+Every run of the main bench named above also runs in sign-off's gate-level
+simulation on the synthesized and on the routed netlist, from three random
+start states and from all ones. That covers R3 (``test=sustained``), R5,
+R6 and R7 (``test=core_reset``) and R8 (``test=planes``) on the final
+netlist. R4 is judged by signoff ir on the routed layout, and R11 by the
+scan shift simulation of the routed netlist (``make check_scan``), which
+takes each chain's polarity from the stitched chain list. The gate
+monitors of the second run list bind into the RTL's modules, so they run
+on the RTL alone, and the gate-level runs leave them out.

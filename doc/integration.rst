@@ -457,30 +457,32 @@ What the capture test covers
 The project's capture test applies 64 such patterns, with random load
 values and random functional inputs, to the final netlist in the simulator
 and compares every unloaded bit and every output with a three-valued
-evaluation of the same netlist from the cells' Liberty functions. It shows
-that the chains load and unload every flop, that the capture clocks reach
-each flop through its clock gate, and that the logic between the flops
-computes what the cells' functions say. On the final netlist of the
-closure run of release 1.5 (commit 536d2fd) the test compared 695,572
-chain bits and 22,144 output bits with no mismatch, and 10,370 of the
-11,148 scan flops captured both a 0 and a 1. No scan flop's data input is
-tied to a constant (run records *Scan capture test* and *Constant
-registers removed*).
+evaluation of the same netlist from the cells' Liberty functions. Before
+the capture edge it loads every register file with seeded words, in the
+simulation and in the evaluation alike, so that their read data is known.
+It shows that the chains load and unload every flop, that the capture
+clocks reach each flop through its clock gate, and that the logic between
+the flops computes what the cells' functions say. On the final netlist of
+release 1.5's layout, which release 1.6 keeps, the test compared 713,472
+chain bits and 22,144 output bits with no mismatch and no unknown bit, and
+10,887 of the 11,148 scan flops captured both a 0 and a 1. No scan flop's
+data input is tied to a constant (run records *Scan capture test* and
+*Constant registers removed*).
 
 Fewer flops capture both values than in release 1.4 (11,112), because of
 the clock gates that release 1.5 added (run record *Power and area
-recovery*). The 512 flops of the plane queue buffers lost their hold
-select and now load register file read data, which the test leaves
-unknown. Another 226 conflict queue entry and return buffer flops sit
-behind gates that stay closed in most patterns, so each captures one
-value only.
+recovery*). Of the 261 that capture one value only, 228 conflict queue
+entry, return buffer and update flops sit behind gates that stay closed
+in the patterns that would give the other value, 23 MBIST and run
+synchronizer flops are held by ``trst_n`` or a closed gate, and 10 never
+got the other value from the random patterns. At 256 patterns 11,122
+capture both.
 
 No ATPG was run, so there is no fault coverage figure, and these patterns
 are no production test set. The simulation has no delays, so it tests no
 transition fault and does not exercise ``scan_en`` or the capture at
-speed. The register files are not loaded, so whatever their read data
-reaches is unknown in the test and is not compared. Because ``trst_n`` is
-held low, the test access port is not tested, and the MBIST engine's
+speed. The register files are loaded through the simulator, which a
+tester cannot do. Because ``trst_n`` is held low, the test access port is not tested, and the MBIST engine's
 control flops and results stay in reset and capture only their reset
 values.
 
