@@ -22,6 +22,8 @@ release 1.4 showed register groups clocked on cycles where they hold: each
 now has clock gates of its own (*Power and area recovery*). Commit 8b9e281
 keeps the conflict queue entries in a packed array, because sign-off's
 reading of the RTL made the gated entries a memory that it cannot map.
+Release 1.6 keeps release 1.5's RTL and layout and adds tests and
+checks (*Verification gaps closed*).
 
 At synthesis, WNS and TNS are timed at the slow corner (SS, 0.63 V, 100 C)
 in functional mode with ideal clocks and wires estimated by fan-out,
@@ -484,6 +486,24 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 7,999
      - Releases
+   * - testbench, coverage and mutants with the second bench (commit d2450b8)
+     - sign-off design, bench, coverage and mutants; 30 of 30 and 19 of 20 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Verification gaps closed
+   * - closure run of release 1.6 on release 1.5's layout (commit d2450b8)
+     - GDS and full sign-off with --record, SIGNOFF PASS with both goals; checks pass, 10 of 10; figures equal release 1.5's
+     - 55.9
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 7,999
+     - Verification gaps closed
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

@@ -338,6 +338,35 @@ synchronizer flops held by ``trst_n`` or a closed gate, and 10 never got
 the other value from random patterns. At 256 patterns 11,122 capture
 both.
 
+Closure run
+-----------
+
+The closure run at commit d2450b8 (``make signoff SIGNOFF_FLAGS=--record``
+on release 1.5's build folder, whose layout no input of this release
+changes) gave SIGNOFF PASS with both goals met, and ``make checks`` passed
+10 of 10. Every figure that ``runs/signoff.csv`` records came out as in
+release 1.5, so the file did not change.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+           note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 100 (control): rtl/clc_conflict_queue.sv:122: ... clock_force stuck at 0 ...
+   PASS  goals        5 of 5 items passed
+   figures: ... synth_cells=39527 die_area_um2=20821 cell_area_um2=7999.3 power_mw=72.675
+     period_ns=1.111 setup_slack_ns=0.055853 hold_slack_ns=0.009903 ...
+   SIGNOFF PASS westport_clc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   scan_capture: PASS, 64 patterns, 713472 chain bits and 22144 output bits compared with no mismatch, 0 unknown, 10887 of 11148 scan flops captured both values
+   checks: PASS, 10 checks on build/westport_clc/pnr/11_final.odb
+
+The mutants item reads 30 of 30 and 19 of 20 with both benches. The
+gate-level item ran the new mbist phases on the synthesized and the final
+netlist from three random starts and from all ones.
+
 What is still unchecked
 -----------------------
 
