@@ -59,10 +59,12 @@ Release 1.6
 
 Release 1.6 is commit c0c5972, built from a clean clone into an empty
 build folder by ``make signoff SIGNOFF_FLAGS=--release``. That run gives
-TBD-1.6 at ``westport_clc``, and ``make checks`` passes, TBD-1.6, on its
-own build. It rebuilt release 1.5's final DEF (SHA-256
-``142b1b4c51c29b07dafa943c775105f54b0da47abdb50ae2d946494b3b12cdc2``,
-TBD-1.6). The figures come from the closure run at commit d2450b8 (``make
+**SIGNOFF PASS** at ``westport_clc`` with both goals met and record 19 of
+19, and ``make checks`` passes, 10 of 10, on its own build. It rebuilt
+release 1.5's synthesized netlist and final DEF (SHA-256
+``142b1b4c51c29b07dafa943c775105f54b0da47abdb50ae2d946494b3b12cdc2``)
+bit for bit. Release 1.6 builds from commit c0c5972 with ``make signoff``,
+and the patch base of release 1.5 serves it unchanged. The figures come from the closure run at commit d2450b8 (``make
 signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS, ``make checks`` 10 of 10),
 which found every recorded figure as in release 1.5.
 

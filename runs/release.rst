@@ -490,3 +490,75 @@ passed, 7 of 7, in 16 minutes beside the release run.
    * - mutants caught, all and control
      - 29 of 30, 20 of 20
      - 28 of 30, 19 of 20
+
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's RTL, constraints, flow and layout and
+closes the verification gaps that release 1.5 left (run record
+*Verification gaps closed*). The closure run at commit d2450b8 (``make
+signoff SIGNOFF_FLAGS=--record`` on release 1.5's build) gave SIGNOFF PASS
+with both goals met and found every recorded figure as before, so
+``runs/signoff.csv`` did not change.
+
+The release run (commit c0c5972, a clean clone into an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release``, 50 minutes to the sign-off
+verdict beside a CI run) synthesized the RTL, laid it out in full and ran
+sign-off. Its synthesized netlist and final DEF have release 1.5's
+checksums (DEF SHA-256
+142b1b4c51c29b07dafa943c775105f54b0da47abdb50ae2d946494b3b12cdc2).
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 7 (all): rtl/clc_clock_gate.sv:9: ... clk inverted at pin CLK of u_collector.g_bank[3].g_entry[1].u_entry_gate.u_icg
+           note: survivor 100 (control): rtl/clc_conflict_queue.sv:122: ... clock_force stuck at 0 ...
+   PASS  goals        5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   figures: ... synth_cells=39527 die_area_um2=20821 cell_area_um2=7999.3 power_mw=72.675
+     period_ns=1.111 setup_slack_ns=0.055853 hold_slack_ns=0.009903 ...
+   SIGNOFF PASS westport_clc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+At a release the mutants item takes the main bench alone, 29 of 30 and 19
+of 20. Mutant 7 is caught by the second bench, which a release does not
+count, and mutant 100 is argued equivalent in the run record.
+
+``make checks`` then ran on the release build and passed, 10 of 10:
+
+.. code-block:: text
+
+   constant registers: PASS, none of 11210 register bits is constant
+   scan_capture: PASS, 64 patterns, 713472 chain bits and 22144 output bits compared with no mismatch, 0 unknown, 10887 of 11148 scan flops captured both values
+   xprop: PASS, no control output unknown after reset
+   clk        10923     242.2     257.7     270.0      27.8      40.0  ok
+   clk        10923     145.0     155.1     163.9      18.9      40.0  ok
+   checks: PASS, 10 checks on build/westport_clc/pnr/11_final.odb
+
+CI (``.ci/run`` in a clean clone of commit c0c5972 with an empty HOME)
+passed, 7 of 7, in 17 minutes beside the release run. Its function step,
+with the second bench in coverage and mutants, took 446 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (edf5408)
+     - Release 1.6 (c0c5972)
+   * - layout, final DEF SHA-256
+     - ``142b1b...cdc2``
+     - the same
+   * - listed runs passing, two-state and four-state simulator
+     - 12 and 11 of 12
+     - 14 and 14 of 14 (two lists)
+   * - mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 30 of 30 and 19 of 20 with both benches, 29 and 19 at the release
+   * - lines and branches covered
+     - 99.2%, 95.0%
+     - 99.5%, 95.3%
+   * - capture: chain bits compared, unknown, flops with both values
+     - 695,572, 17,900, 10,370
+     - 713,472, 0, 10,887

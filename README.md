@@ -39,7 +39,7 @@ figures equal those of release 1.5's closure run at commit 536d2fd
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
 | Equivalence | RTL and netlists equal | final and synthesized netlists proved equal to the RTL; synthesized netlist proved equal with the reference's unknowns left free | sign-off equiv, rtl, `make equivalence` |
 | Testbench quality | 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | 30 of 30 and 19 of 20 with the monitored second bench, 29 of 30 and 19 of 20 by the main bench alone, which is what binds at a release (28 and 19 in release 1.5); the one control survivor is argued equivalent in the record; 99.5% lines, 95.3% branches | sign-off mutants, coverage |
-| Scan and MBIST in simulation on the final netlist | pass | all 16 chains shift with their listed length and polarity; with the register files loaded, 64 capture patterns compare 713,472 chain bits and 22,144 output bits with no mismatch and none unknown (17,900 unknown before), and 10,887 of 11,148 scan flops capture both values (10,370 before); MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits, on the synthesized netlist too | `make check_scan`, `make check_mbist_netlist`, `make check_mbist_synth`; `make check_scan_capture` on the release 1.5 layout at commit a3fb982 |
+| Scan and MBIST in simulation on the final netlist | pass | all 16 chains shift with their listed length and polarity; with the register files loaded, 64 capture patterns compare 713,472 chain bits and 22,144 output bits with no mismatch and none unknown (17,900 unknown before), and 10,887 of 11,148 scan flops capture both values (10,370 before); MBIST passes, and a stuck bit in bank 5 and plane 2 raises exactly those fail bits, on the synthesized netlist too | `make check_scan`, `make check_scan_capture`, `make check_mbist_netlist`, `make check_mbist_synth` |
 | Clock spread of `clk` sinks, register files included | the 40 ps of setup uncertainty (project check) | 27.8 ps at SS, 18.9 ps at FF | `make check_clocks` |
 | Spare cells for changes after masks | about 1 to 2% of the cells, every cell within about 20 um of a group | 68 groups of 16, 1,088 cells (2.57% of the standard cells at the spares stage, 2.2% of the placed cells), every cell within 18.8 um; the plane selector's group by its level, depth and choice registers | spares stage, `make spare_report`, `doc/integration.rst` |
 
@@ -47,19 +47,23 @@ figures equal those of release 1.5's closure run at commit 536d2fd
 
 Release 1.6 is commit c0c5972, built from a clean clone into an empty
 build folder by `make signoff SIGNOFF_FLAGS=--release`
-([runs/release.rst](runs/release.rst)). That run gives TBD-1.6 at
-`westport_clc` at the release bars with `clk` at 1.111 ns and both goals
-met (period at most 1.111 ns, power at most 80.0 mW), and `make checks`
-passes, TBD-1.6, on its own build. Its figures come from the closure run at
+([runs/release.rst](runs/release.rst)). That run gives **SIGNOFF PASS**
+at `westport_clc` at the release bars with `clk` at 1.111 ns and both
+goals met (period at most 1.111 ns, power at most 80.0 mW), with the
+record check finding all 19 figures as recorded, and `make checks` passes,
+10 of 10, on its own build. The figures come from the closure run at
 commit d2450b8 (`make signoff SIGNOFF_FLAGS=--record`, SIGNOFF PASS,
-`make checks` 10 of 10), which `runs/signoff.csv` records.
+`make checks` 10 of 10), which `runs/signoff.csv` records. CI passed in a
+clean clone of commit c0c5972, 7 of 7, in 17 minutes. Later commits add
+only records and documents.
 
 Release 1.6 keeps the RTL, constraints, flow and layout of release 1.5.
-Its release run rebuilt release 1.5's final DEF, SHA-256
-`142b1b4c51c29b07dafa943c775105f54b0da47abdb50ae2d946494b3b12cdc2`
-(TBD-1.6). The release closes gaps that release 1.5 left in the testbench
-and the netlist tests, adds runs and checks and takes none out. The limits
-and both goals stay as they were.
+Its release run rebuilt release 1.5's synthesized netlist and final DEF
+(SHA-256 `142b1b4c51c29b07dafa943c775105f54b0da47abdb50ae2d946494b3b12cdc2`)
+bit for bit, so the patch base of release 1.5 below serves it too. The
+release closes gaps that release 1.5 left in the testbench and the netlist
+tests, adds runs and checks and takes none out. The limits and both goals
+stay as they were.
 
 Release 1.5 is commit edf5408, and its figures come from the closure run at
 commit 536d2fd. It still builds from its own commit: in a checkout of
