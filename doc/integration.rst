@@ -160,11 +160,11 @@ Hand-off views
 
 ``make views`` writes these files from the routed database into
 ``build/westport_clc/views/``, with the timing reports below. ``make
-check_views`` holds the abstract to the pin plan and the timing models to
-the port budgets, and runs among the project checks of ``make signoff``.
-The
-timing models and the parasitics are each written in a session that has
-loaded one corner alone.
+check_views`` holds the abstract to the pin plan and each timing model to
+the port budgets of its mode, and runs among the project checks of ``make
+signoff``. Each timing model is written in a session that has loaded one
+corner alone. The functional session of a corner also extracts that
+corner's parasitics, and the scan shift session reads them from its file.
 
 .. list-table::
    :header-rows: 1
@@ -185,10 +185,17 @@ loaded one corner alone.
        every layer that the block uses as blocked over the die.
    * - ``westport_clc_ss.lib``
      - SS, 0.63 V, 100 C, functional
-     - Time setup at the block's ports in the chip.
+     - Time setup and hold at the block's ports in the chip's functional
+       mode.
    * - ``westport_clc_ff.lib``
      - FF, 0.77 V, 25 C, functional
-     - Time hold at the block's ports in the chip.
+     - Time hold at the block's ports in the chip's functional mode.
+   * - ``westport_clc_shift_ss.lib``
+     - SS, 0.63 V, 100 C, scan shift
+     - Time setup and hold at the block's ports in scan shift and capture.
+   * - ``westport_clc_shift_ff.lib``
+     - FF, 0.77 V, 25 C, scan shift
+     - Time hold at the block's ports in scan shift and capture.
    * - ``westport_clc.v``
      - all
      - Simulate the chip at gate level, run LVS and time the chip flat. The
@@ -206,7 +213,7 @@ loaded one corner alone.
        register clock pin at the mean clock arrival as reference.
    * - ``westport_clc_shift.sdc``
      - scan shift
-     - The same for scan shift, which the timing models do not cover.
+     - The same for scan shift.
    * - ``westport_clc.odb``
      - all
      - Open the routed database in the router for an ECO.
@@ -215,14 +222,188 @@ loaded one corner alone.
      - The routed layout for tools that can't read the database, such as
        sign-off.
 
-The timing models carry the 5% derates of the constraints but no clock
-uncertainty, and they were written without the driving cells of the
-constraints, which would otherwise count the driver into every arc. Each
-clock pin gives its tree's least and greatest delay as
-``min_clock_tree_path`` and ``max_clock_tree_path``. For ``clk`` at a
-30 ps transition these are 207.3 and 246.4 ps at SS and 132.1 and
-157.2 ps at FF in the views of the closure run of release 1.5 (commit
-536d2fd).
+Timing models
+~~~~~~~~~~~~~
+
+Each model holds one cell, ``westport_clc``, in a library named after its
+file (``westport_clc_shift_ss`` in ``westport_clc_shift_ss.lib``). The
+functional models hold ``test_mode`` and ``scan_en`` at 0, so neither pin
+has an arc there. The scan shift models hold ``test_mode`` at 1 and give
+``scan_en`` setup and hold arcs to both ``clk`` and ``ring_clk``. In both
+modes ``scan_in`` and ``scan_out`` have arcs to ``clk`` for chains 0 to 14
+and to ``ring_clk`` for chain 15, and every other port has the same arcs,
+apart from the reset paths that the next section describes.
+
+The models were written without the driving cells of the constraints,
+which would otherwise count the driver into every arc, and they carry no
+clock uncertainty. Their setup and hold arcs already hold the 5% derates
+of the block's constraints, but their clock-to-output arcs and clock tree
+arcs do not. Apply the 5% early and late derates on cells and nets in the
+chip's constraints, as sign-off requires. Derates set with ``-cell_delay``
+and ``-net_delay`` then scale the clock-to-output arcs and leave the setup
+and hold arcs as they are. Without them the model gives the outputs 16.9
+to 33.9 ps more setup slack than the routed block at SS and 10.2 to
+17.1 ps more at FF, and 15.8 to 33.1 and 9.5 to 16.5 ps more hold slack,
+as ``make model_compare`` reports (next section).
+Each clock pin gives its tree's least and greatest delay, without
+derates, as ``min_clock_tree_path`` and ``max_clock_tree_path``. For
+``clk`` at a 30 ps transition these are 207.3 and 246.4 ps at SS and
+132.1 and 157.2 ps at FF in both modes.
+
+Models against the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model_compare`` times the routed block and each model on the same
+ports and fails where they disagree. Every side, mode and corner has a
+session of its own that loads one corner alone. The block's session reads
+the routed database with that corner's SPEF from the views. The model's
+session instantiates the model in a small top, which it writes from the
+model's own pins. Both read the constraints from which the model was
+written, and the top takes only the commands that name ports and clocks
+alone: the clocks, their uncertainty, the 5% derates, the case analysis,
+the output loads and, in scan shift, the false path from ``rst_n`` to the
+outputs. Every port is then timed from the edge of its own clocks with a
+delay of 0, at a 30 ps transition on the clock pins, 20 ps on the other
+inputs and 5 fF on each output.
+
+The step compares the worst setup and hold slack of every input and
+output for each clock that captures it. The clocks, the pins under case
+analysis and the four bounded inputs of the next section are left out.
+It fails when a slack differs by more than 1.0 ps (``MODEL_TOLERANCE``),
+when a port has no path on one side, or when a session's output is
+missing, cut short or can't be read. It prints one line for each port
+group, mode, corner and check at the bit with the largest difference, and
+``build/westport_clc/views/model_compare.rpt`` lists every check.
+
+On the views written again from the layout of the closure run of release
+1.5 (commit 536d2fd), ``make model_compare`` passed with 4,656 checks on
+582 ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Checks
+     - Model less block (ps)
+   * - functional
+     - SS
+     - 1,162
+     - -0.6 to +0.2
+   * - functional
+     - FF
+     - 1,162
+     - -0.4 to +0.2
+   * - scan shift
+     - SS
+     - 1,166
+     - -0.6 to +0.5
+   * - scan shift
+     - FF
+     - 1,166
+     - -0.4 to +0.5
+
+The largest difference is on the hold check of ``ring_out_data[62]`` in
+functional mode at SS. A
+model at SS with 50 ps added to the setup arc of ``credit3_ready`` failed
+the step on that port alone (block 949.6 ps, model 899.4 ps), and so did
+the unchanged views with the tolerance set to 0.01 ps.
+
+Exceptions left out of the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer applies case analysis, but it leaves out every path
+exception that names an endpoint with ``-to`` or ``-through``, and every
+exception of the block does. The crossing bounds between the ring
+bridge's two sides, from the MBIST run level to its synchronizer and from
+the MBIST status to the test access port, with their hold cuts, run from
+register to register and do not reach a port, so the models lose nothing
+by them. The exceptions that start at a port are lost, and the models time
+those ports as ordinary inputs and outputs of their clocks. The figures
+below come from the same run of ``make model_compare``, which times each
+bounded input from each of its clocks alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Exception in the block
+     - Mode
+     - Block at SS
+     - Model at SS
+     - Effect at the port
+   * - 1,111 ps bound from ``rst_n`` to every register and clock gate
+       enable, clock latency ignored
+     - functional, shift
+     - slack 996.2 and 169.2 ps
+     - setup arc to ``clk``, slack 1,170.8 and 9,223.2 ps
+     - optimistic
+   * - the same bound from ``ring_rst_n``
+     - functional, shift
+     - slack 1,042.1 and 831.8 ps
+     - setup arcs to ``clk`` and ``ring_clk``, slack on ``clk`` 1,208.3 and
+       9,886.1 ps
+     - optimistic
+   * - the same bound from ``trst_n``
+     - functional, shift
+     - slack 1,027.7 and 594.1 ps
+     - setup arcs to ``clk`` and ``tck``, slack on ``clk`` 1,190.5 and
+       9,650.5 ps
+     - optimistic
+   * - 1,111 ps bound from ``ring_node_id`` to the node number register
+     - both
+     - slack 1,050.6 ps
+     - setup arc to ``ring_clk``, slack 9,980.5 ps
+     - optimistic
+   * - hold cut on each of these four inputs
+     - both
+     - no hold check
+     - hold slack of -191.6 ps (``rst_n``), -232.4 ps (``ring_rst_n``),
+       -212.6 ps (``trst_n``) on ``clk`` and -83.1 ps (``ring_node_id``)
+       on ``ring_clk``, so the pin must be held that long after the edge
+     - pessimistic
+   * - false path from ``rst_n`` to ``grant*_ready``, ``status*_ready`` and
+       ``credit*_valid``
+     - shift
+     - no path
+     - combinational arcs, with the derates 240.8 ps at the earliest and
+       447.7 ps at the latest
+     - pessimistic
+
+The slacks are those of an input that switches at the clock edge, at a
+20 ps transition without a driving cell, with the constraints'
+uncertainty and derates. In scan shift ``test_mode`` takes ``rst_n`` past
+its synchronizer to every flop, which is why the block's share of the
+bound is so much larger there.
+
+Keep these bounds in the chip's constraints, because the models can't
+carry them. Bound each of the four inputs from its source with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, as
+the block does, and leave the block its share of the 1,111 ps at SS,
+which is the bound less the block's slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Share inside the block, functional (ps)
+     - Share inside the block, scan shift (ps)
+   * - ``rst_n``
+     - 114.8
+     - 941.8
+   * - ``ring_rst_n``
+     - 68.9
+     - 279.2
+   * - ``trst_n``
+     - 83.3
+     - 516.9
+   * - ``ring_node_id``
+     - 60.4
+     - 60.4
+
+In scan shift, cut the paths from ``rst_n`` to the ready and valid outputs
+too, because the tester holds the reset as a level there. Otherwise the
+chip times the model's reset arcs to these outputs as real paths.
 
 Timing reports
 --------------
@@ -281,25 +462,28 @@ takes it off each clock-to-output time. The mean arrival lies between the
 least and the greatest tree delay of the model, and the check takes
 whichever of the two leaves the block less time. The clock uncertainty is
 taken off the period, because sign-off applies it on top of each budget,
-and the budget's minimum delay outside is 0. A port then meets its budget
-when all of these hold:
+and the budget's minimum delay outside is 0. The check scales the latest
+clock-to-output times by 1.05 and the earliest by 0.95, because the models
+leave those derates to the chip. A port then meets its budget when all of
+these hold:
 
 - The required input time, the period less the uncertainty, the setup
   time and the greatest tree delay, is at least the budget.
-- The output time, the clock-to-output time less the least tree delay, is
-  at most the period less the uncertainty and the budget.
+- The output time, the derated clock-to-output time less the least tree
+  delay, is at most the period less the uncertainty and the budget.
 - An input's hold time is at most the least tree delay less the hold
   uncertainty.
-- An output's earliest clock-to-output time, less the greatest tree delay,
-  is at least the hold uncertainty.
+- An output's earliest derated clock-to-output time, less the greatest
+  tree delay, is at least the hold uncertainty.
 
 The tables are read at a 30 ps transition on the clock pins and 20 ps on
 the data pins, about what the BUFx4_ASAP7_75t_R driver of sign-off gives
 at SS, and at a 5 fF load on each output. The check prints, for each port
 group, the time that the block takes inside and the time that it leaves
 outside (the period less the uncertainty and the inside time), which must
-be at least the budget. The table below comes from the views of the
-closure run of release 1.5 (commit 536d2fd), with ``clk`` at 1.111 ns.
+be at least the budget. The table below comes from the functional views
+written again from the layout of the closure run of release 1.5 (commit
+536d2fd), with ``clk`` at 1.111 ns.
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +500,9 @@ closure run of release 1.5 (commit 536d2fd), with ``clk`` at 1.111 ns.
      - 15.3
    * - grant ready
      - 500
-     - 676.7
-     - 176.7
-     - 82.0
+     - 646.6
+     - 146.6
+     - 69.6
    * - status inputs
      - 560
      - 863.3
@@ -326,9 +510,9 @@ closure run of release 1.5 (commit 536d2fd), with ``clk`` at 1.111 ns.
      - 14.3
    * - status ready
      - 560
-     - 678.4
-     - 118.4
-     - 92.8
+     - 648.4
+     - 88.4
+     - 79.9
    * - ``plane_congestion``
      - 680
      - 887.3
@@ -336,9 +520,9 @@ closure run of release 1.5 (commit 536d2fd), with ``clk`` at 1.111 ns.
      - 12.8
    * - credit outputs
      - 625
-     - 738.1
-     - 113.1
-     - 31.3
+     - 711.1
+     - 86.1
+     - 21.5
    * - credit ready
      - 625
      - 703.0
@@ -351,34 +535,57 @@ closure run of release 1.5 (commit 536d2fd), with ``clk`` at 1.111 ns.
      - 16.5
    * - ring outputs
      - 4,000
-     - 9,356.6
-     - 5,356.6
-     - 177.4
+     - 9,322.2
+     - 5,322.2
+     - 165.3
 
 The check holds the test access port and scan pins to 40% of their clock
-period in the same way. Their smallest margin at SS is 242.1 ps
-(``scan_out`` on ``clk``) and their smallest hold margin at FF 22.3 ps
-(``scan_in`` on ``clk``). The credit ready inputs have the least
+period in the same way. Their smallest margin at SS is 212.6 ps
+(``scan_out`` on ``clk``) and their smallest hold margin at FF 22.0 ps
+(``scan_out`` on ``clk``). The credit ready inputs have the least
 margin, because each must steer its plane queue's output buffer within the
 cycle. The check takes the greatest tree delay of the model where
-sign-off takes the mean clock arrival, so it gives less than flat timing.
+sign-off takes the mean clock arrival, and it can't credit the common part
+of the clock paths, so it gives less than flat timing on the outputs. On
+these views its margins at SS for the grant, status, congestion and credit
+ports lie 7.5 to 8.0 ps below the slacks of the timing reports on the
+outputs and 1.7 to 2.6 ps above them on the inputs, where the constraints'
+driver adds a delay that the check leaves out.
+
+The scan shift models are held to the budgets of scan shift, which give
+every port 40% of its clock's period (4,000 ps on ``clk`` and ``ring_clk``,
+8,000 ps on ``tck``). ``scan_en`` is held there as an input of both scan
+clocks, and ``test_mode`` has no arc. In the shift models at SS every port
+group keeps at least 1,484.8 ps of margin (``tdo``, whose falling-edge
+path is the same in both modes), ``scan_en`` takes 1,586.0 ps inside on
+``clk`` and leaves a margin of 4,374.0 ps, and the smallest hold margin at
+FF is 12.8 ps (``plane_congestion``). The check lists the paths from
+``rst_n`` to the eight ready and valid outputs that the shift models carry
+as combinational arcs, and it fails on any other path from an input to an
+output.
 
 The same check holds the LEF to the pin plan (*WESTPORT-CLC design plan*,
 section Pins). Every pin must touch only its own edge, north and south
 pins lie on M5 within 50 um of the edge's centre, west and east pins lie
 on M4 below the bank macros, and ``clk`` lies within 0.5 um of the centre
 of the north edge. Each edge must carry the plan's number of pins, VDD and
-VSS must lie on M9 alone, and the LEF and both models must have the same
-ports. Every port other than the clocks, the resets, ``ring_node_id``,
-``test_mode`` and ``scan_en``, which crossing bounds and case analysis
-time, must have a budget. A missing file, section or arc fails the check.
+VSS must lie on M9 alone, and the LEF and all four models must have the
+same ports. Each model's library must carry its file's name. Every port
+other than the clocks, the resets, ``ring_node_id`` and ``test_mode``,
+which crossing bounds and case analysis time, must have a budget, and so
+must ``scan_en`` in the shift models. A missing file, section or arc fails
+the check.
 
 On the views of the closure runs of releases 1.0, 1.2, 1.3, 1.4 and 1.5
-``make check_views`` passed. A LEF with
-one grant pin moved to the south edge, and a Liberty with 200 ps added to
-the setup time of ``credit1_ready``, each failed it (run record *Hand-off
-views and their check*). No chip-level timing run has read the models
-yet.
+``make check_views`` passed, and it passed on the four models of the views
+written again from release 1.5's layout. A LEF with one grant pin moved to
+the south edge, and a Liberty with 200 ps added to the setup time of
+``credit1_ready``, each failed it (run record *Hand-off views and their
+check*). So did a shift model without the pin ``scan_in[3]``, one with a
+combinational arc from ``scan_en`` to ``grant0_ready``, one with 6,000 ps
+added to the setup time of ``scan_en``, a functional model given as a
+shift model and a shift model under another file name. No timing run of
+the chip has read the models yet.
 
 Scan and test access
 --------------------

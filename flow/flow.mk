@@ -12,13 +12,15 @@ endif
 
 VIEWS_DIR := $(BUILD)/views
 GDS := $(VIEWS_DIR)/$(TOP).gds
-VIEWS := $(GDS) $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc .odb .def)
+VIEWS := $(GDS) $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .v _ss.spef _ff.spef \
+  _func.sdc _shift.sdc .odb .def)
 
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_DIR=$(CURDIR)/flow FAMILY_STAGE=$(FAMILY_STAGE) FAMILY_SLACK=$(FAMILY_SLACK) \
   THREADS=$(THREADS) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) $(VIEWS_ENV) \
   BASE_DB=$(CURDIR)/$(BASE_DB) ECO_CHANGE=$(ECO_CHANGE) FINAL_FROM=$(FINAL_FROM)
 
-.PHONY: path_families floorplan place place_checks layout_pictures ir check_floorplan cts route eco final gds views check_views
+.PHONY: path_families floorplan place place_checks layout_pictures ir check_floorplan cts route eco final gds views check_views \
+  model_compare
 
 floorplan: $(PNR_DIR)/6_pdn.odb
 place: $(PNR_DIR)/7_place.odb
@@ -162,8 +164,9 @@ $(GDS): $(PNR_DIR)/11_final.odb scripts/def_to_gds.py
 	@tail -2 $(VIEWS_DIR)/gds.log
 
 # Abstract and constraints from the final database, then each corner's
-# parasitics and timing model in a session of its own
-VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) MODEL_CORNER=$(MODEL_CORNER)
+# parasitics and functional timing model in a session of its own, and each
+# corner's scan shift model on those parasitics in another
+VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) MODEL_CORNER=$(MODEL_CORNER) MODEL_MODE=$(MODEL_MODE)
 
 $(addprefix $(VIEWS_DIR)/$(TOP),.lef _func.sdc _shift.sdc) &: $(PNR_DIR)/11_final.odb flow/views.tcl flow/corners.tcl $(SDC)
 	@mkdir -p $(VIEWS_DIR)
@@ -174,8 +177,15 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_func.s
 	@echo "views: parasitics and timing model at $*"
 	$(call pnr_run,flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_$*.log)
 
-$(VIEWS_DIR)/$(TOP)_ss.%: MODEL_CORNER = SS
-$(VIEWS_DIR)/$(TOP)_ff.%: MODEL_CORNER = FF
+# The shorter stem makes this rule win over the one above for shift models
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/$(TOP)_%.spef flow/timing_model.tcl flow/setup.tcl
+	@echo "views: scan shift timing model at $*"
+	$(call pnr_run,flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_shift_$*.log)
+
+$(VIEWS_DIR)/$(TOP)_ss.% $(VIEWS_DIR)/$(TOP)_shift_ss.lib: MODEL_CORNER = SS
+$(VIEWS_DIR)/$(TOP)_ff.% $(VIEWS_DIR)/$(TOP)_shift_ff.lib: MODEL_CORNER = FF
+$(VIEWS_DIR)/$(TOP)_ss.% $(VIEWS_DIR)/$(TOP)_ff.%: MODEL_MODE = func
+$(VIEWS_DIR)/$(TOP)_shift_ss.lib $(VIEWS_DIR)/$(TOP)_shift_ff.lib: MODEL_MODE = shift
 
 $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/11_final.odb
 	@cp $(PNR_DIR)/$(TOP).v $@
@@ -188,10 +198,37 @@ $(VIEWS_DIR)/$(TOP).def: $(PNR_DIR)/11_final.odb
 	@cp $(PNR_DIR)/11_final.def $@
 
 # Hold the abstract's pins to the pin plan and the timing models' ports to
-# the port budgets
-check_views: $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib) scripts/check_views.py
+# the port budgets of their mode
+check_views: $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib) scripts/check_views.py
 	@python3 scripts/check_views.py --lef $(VIEWS_DIR)/$(TOP).lef \
-	  --liberty $(VIEWS_DIR)/$(TOP)_ss.lib --liberty $(VIEWS_DIR)/$(TOP)_ff.lib
+	  --liberty $(VIEWS_DIR)/$(TOP)_ss.lib --liberty $(VIEWS_DIR)/$(TOP)_ff.lib \
+	  --shift-liberty $(VIEWS_DIR)/$(TOP)_shift_ss.lib --shift-liberty $(VIEWS_DIR)/$(TOP)_shift_ff.lib
+
+# Time the routed block and each timing model in a top of its own on the
+# same ports, in both modes at both corners, and fail where a slack differs
+# by more than MODEL_TOLERANCE ps
+MODEL_COMPARE_DIR := $(VIEWS_DIR)/model_compare
+MODEL_COMPARE_SESSIONS := func_SS func_FF shift_SS shift_FF
+MODEL_TOLERANCE ?= 1.0
+
+# One session for each side, mode and corner, named SIDE_MODE_CORNER
+$(MODEL_COMPARE_DIR)/%.txt: $(PNR_DIR)/11_final.odb $(filter %.lib %.spef %.sdc,$(VIEWS)) scripts/model_compare.tcl flow/setup.tcl
+	@mkdir -p $(@D)
+	@echo "views: port timing of $*"
+	$(call pnr_run,scripts/model_compare.tcl,$(MODEL_COMPARE_DIR)/$*.log)
+	@tail -1 $(MODEL_COMPARE_DIR)/$*.log
+
+compare_word = $(word $(1),$(subst _, ,$*))
+compare_corner = $(if $(filter SS,$(call compare_word,3)),ss,ff)
+$(MODEL_COMPARE_DIR)/%.txt: PNR_ENV += COMPARE_DIR=$(abspath $(MODEL_COMPARE_DIR)) \
+  COMPARE_SIDE=$(call compare_word,1) COMPARE_MODE=$(call compare_word,2) COMPARE_CORNER=$(call compare_word,3) \
+  COMPARE_SDC=$(abspath $(PNR_DIR))/timing_model_$(call compare_word,2).sdc \
+  COMPARE_SPEF=$(abspath $(VIEWS_DIR))/$(TOP)_$(compare_corner).spef \
+  COMPARE_LIBERTY=$(abspath $(VIEWS_DIR))/$(TOP)_$(if $(filter shift,$(call compare_word,2)),shift_)$(compare_corner).lib
+
+model_compare: $(foreach side,block model,$(MODEL_COMPARE_SESSIONS:%=$(MODEL_COMPARE_DIR)/$(side)_%.txt)) scripts/model_compare.py
+	@python3 scripts/model_compare.py $(MODEL_COMPARE_DIR) $(MODEL_COMPARE_SESSIONS) --tolerance $(MODEL_TOLERANCE) \
+	  --report $(VIEWS_DIR)/model_compare.rpt
 
 # Setup paths of a placed stage below FAMILY_SLACK ps, grouped into families by the units and
 # registers that they start and end at: make path_families FAMILY_STAGE=7_place

@@ -25,21 +25,23 @@ read_mode_constraints
 write_sdc -mode func $views/westport_clc_func.sdc
 write_sdc -mode shift $views/westport_clc_shift.sdc
 
-# Keep a copy of the functional constraints without driving cells for the
+# Keep a copy of each mode's constraints without driving cells for the
 # timing models, which would otherwise count the driver into every arc
-set source [open $views/westport_clc_func.sdc]
-set model [open $results/timing_model.sdc w]
-set dropped 0
-foreach line [split [read $source] \n] {
-  if {[string match "set_driving_cell *" $line]} {
-    incr dropped
-    continue
+foreach mode {func shift} {
+  set source [open $views/westport_clc_$mode.sdc]
+  set model [open $results/timing_model_$mode.sdc w]
+  set dropped 0
+  foreach line [split [read $source] \n] {
+    if {[string match "set_driving_cell *" $line]} {
+      incr dropped
+      continue
+    }
+    puts $model $line
   }
-  puts $model $line
+  close $source
+  close $model
+  if {$dropped == 0} {
+    error "views: no set_driving_cell found in the $mode constraints"
+  }
+  puts "views: $dropped driving cell lines left out of the $mode timing model constraints"
 }
-close $source
-close $model
-if {$dropped == 0} {
-  error "views: no set_driving_cell found in the functional constraints"
-}
-puts "views: $dropped driving cell lines left out of the timing model constraints"

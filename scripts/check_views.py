@@ -24,6 +24,13 @@ PERIOD = {"clk": 1111.0, "ring_clk": 10000.0, "tck": 20000.0}
 SETUP_UNCERTAINTY = 40.0
 HOLD_UNCERTAINTY = 8.0
 
+# The model writer keeps the 5% derates of the constraints in the setup and
+# hold arcs but leaves them out of the clock-to-output and clock tree arcs,
+# which the chip's own derates then scale. Scale the clock-to-output times
+# here, or the outputs would be judged about 5% short.
+LATE_DERATE = 1.05
+EARLY_DERATE = 0.95
+
 # Port budgets: name, direction, ports, budget outside the block for each
 # clock that the ports may be timed to
 BUDGETS = [
@@ -45,6 +52,27 @@ BUDGETS = [
 # Clocks, and the resets, strap and test controls that crossing bounds or
 # case analysis time in place of a budget
 UNBUDGETED = r"clk|ring_clk|tck|rst_n|ring_rst_n|trst_n|ring_node_id|test_mode|scan_en"
+
+# Scan shift runs every clock at 100 MHz or slower and gives every port 40%
+# of its clock period. The scan enable is timed there to both scan clocks.
+SHIFT_PERIOD = {"clk": 10000.0, "ring_clk": 10000.0, "tck": 20000.0}
+SHIFT_BUDGETS = [(name, direction, pattern, {clock: 0.4 * SHIFT_PERIOD[clock] for clock in budgets})
+                 for name, direction, pattern, budgets in BUDGETS]
+SHIFT_BUDGETS.append(("scan enable", "input", r"scan_en",
+                      {"clk": 0.4 * SHIFT_PERIOD["clk"], "ring_clk": 0.4 * SHIFT_PERIOD["ring_clk"]}))
+SHIFT_UNBUDGETED = r"clk|ring_clk|tck|rst_n|ring_rst_n|trst_n|ring_node_id|test_mode"
+
+# Paths from an input straight to an output. In test mode the core reset
+# pin reaches the ready and valid outputs without a register, and the shift
+# constraints cut these paths. The model writer drops that exception, so
+# the shift models carry them as combinational arcs, and no other is
+# expected.
+SHIFT_FEEDTHROUGHS = [(r"rst_n", r"grant[01]_ready|status[01]_ready|credit[0-3]_valid")]
+
+MODES = {
+    "func": (PERIOD, BUDGETS, UNBUDGETED, []),
+    "shift": (SHIFT_PERIOD, SHIFT_BUDGETS, SHIFT_UNBUDGETED, SHIFT_FEEDTHROUGHS),
+}
 
 failures = []
 
@@ -270,11 +298,13 @@ def interpolate(axis, values, x):
 
 
 class Model:
-    def __init__(self, path, point):
+    def __init__(self, path, point, mode):
         self.path = path
         library = parse_liberty(path)
         self.name = library.args[0] if library.args else "?"
         self.point = point
+        self.mode = mode
+        self.period, self.budgets, self.unbudgeted, self.feedthroughs = MODES[mode]
 
         # Units of the tables
         time_unit = library.attributes.get("time_unit", "")
@@ -380,9 +410,9 @@ def port_timing(model, pin, direction, budgets):
             raise ValueError(f"{pin} has {len(setup)} setup and {len(hold)} hold arcs")
         for kind, clock, timing in setup:
             edge = kind.split("_")[1]
-            capture = PERIOD[clock] if edge == "rising" else PERIOD[clock] / 2
+            capture = model.period[clock] if edge == "rising" else model.period[clock] / 2
             latest = max(model.table(timing, "rise_constraint"), model.table(timing, "fall_constraint"))
-            used = latest + model.insertion(clock, "max_clock_tree_path", edge) + PERIOD[clock] - capture
+            used = latest + model.insertion(clock, "max_clock_tree_path", edge) + model.period[clock] - capture
             rows.append(("setup", clock, used))
         for kind, clock, timing in hold:
             edge = kind.split("_")[1]
@@ -399,25 +429,25 @@ def port_timing(model, pin, direction, budgets):
         early = [arc for arc in arcs if "sdf_cond" in arc[2].attributes] or arcs
         for kind, clock, timing in late:
             edge = kind.split("_")[0]
-            launch = 0.0 if edge == "rising" else PERIOD[clock] / 2
-            latest = max(model.table(timing, "cell_rise"), model.table(timing, "cell_fall"))
+            launch = 0.0 if edge == "rising" else model.period[clock] / 2
+            latest = LATE_DERATE * max(model.table(timing, "cell_rise"), model.table(timing, "cell_fall"))
             used = launch + latest - model.insertion(clock, "min_clock_tree_path", edge)
             rows.append(("setup", clock, used))
         for kind, clock, timing in early:
             edge = kind.split("_")[0]
-            launch = 0.0 if edge == "rising" else PERIOD[clock] / 2
-            earliest = min(model.table(timing, "cell_rise"), model.table(timing, "cell_fall"))
+            launch = 0.0 if edge == "rising" else model.period[clock] / 2
+            earliest = EARLY_DERATE * min(model.table(timing, "cell_rise"), model.table(timing, "cell_fall"))
             margin = launch + earliest - model.insertion(clock, "max_clock_tree_path", edge) - HOLD_UNCERTAINTY
             rows.append(("hold", clock, margin))
     return rows
 
 
 def check_budgets(model):
-    print(f"check_views: {model.name} at {model.point['clock_transition']:.0f} ps on the clock pins, "
-          f"{model.point['data_transition']:.0f} ps on the data pins and {model.point['load']:.0f} fF on each output")
+    print(f"check_views: {model.name} in {model.mode} mode at {model.point['clock_transition']:.0f} ps on the clock "
+          f"pins, {model.point['data_transition']:.0f} ps on the data pins and {model.point['load']:.0f} fF on each output")
     claimed = set()
     table = []
-    for name, direction, pattern, budgets in BUDGETS:
+    for name, direction, pattern, budgets in model.budgets:
         pins = sorted(pin for pin in model.pins if re.fullmatch(pattern, base_name(pin)))
         if not pins:
             fail(f"{model.name}: no {direction} pin for {name}")
@@ -444,7 +474,7 @@ def check_budgets(model):
                 continue
             used, setup_pin = worst[(clock, "setup")]
             margin, hold_pin = worst.get((clock, "hold"), (None, None))
-            outside = PERIOD[clock] - SETUP_UNCERTAINTY - used
+            outside = model.period[clock] - SETUP_UNCERTAINTY - used
             ok = outside >= budget and margin is not None and margin >= 0
             table.append((name, direction, clock, len(pins), used, outside, budget, margin, ok, setup_pin, hold_pin))
             if outside < budget:
@@ -454,8 +484,23 @@ def check_budgets(model):
             elif margin < 0:
                 fail(f"{model.name}: {name}: hold missed by {-margin:.1f} ps on {hold_pin}")
     for pin in sorted(set(model.pins) - claimed):
-        if not re.fullmatch(UNBUDGETED, base_name(pin)):
+        if not re.fullmatch(model.unbudgeted, base_name(pin)):
             fail(f"{model.name}: port {pin} has no budget")
+
+    # List the paths from input to output and fail on any that the
+    # constraints do not cut
+    arcs = sorted({(source, pin) for pin in model.pins for _, source, _ in model.arcs(pin, {"combinational"})})
+    feedthroughs = {}
+    for source, pin in arcs:
+        known = any(re.fullmatch(inputs, base_name(source)) and re.fullmatch(outputs, base_name(pin))
+                    for inputs, outputs in model.feedthroughs)
+        if not known:
+            fail(f"{model.name}: combinational arc from {source} to {pin}, which no budget times")
+        else:
+            feedthroughs.setdefault(source, set()).add(pin)
+    for source, pins in sorted(feedthroughs.items()):
+        print(f"check_views: {source} reaches {len(pins)} outputs without a register, cut in the {model.mode} "
+              f"constraints: {' '.join(sorted(pins))}")
 
     header = ("port group", "dir", "clock", "pins", "inside (ps)", "outside (ps)", "budget (ps)", "hold (ps)", "")
     print("check_views: " + " ".join(f"{word:>12}" if index else f"{word:18}" for index, word in enumerate(header)))
@@ -469,7 +514,8 @@ def check_budgets(model):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract of the block")
-    parser.add_argument("--liberty", required=True, action="append", help="timing model, once for each corner")
+    parser.add_argument("--liberty", required=True, action="append", help="functional timing model, once for each corner")
+    parser.add_argument("--shift-liberty", action="append", default=[], help="scan shift timing model, once for each corner")
     parser.add_argument("--clock-transition", type=float, default=30.0, help="transition at clock pins in ps")
     parser.add_argument("--data-transition", type=float, default=20.0, help="transition at data pins in ps")
     parser.add_argument("--load", type=float, default=5.0, help="load on each output in fF")
@@ -487,13 +533,17 @@ def main():
         fail(f"LEF not read: {error}")
 
     # Port timing of each model
-    for path in args.liberty:
+    models = [(path, "func") for path in args.liberty] + [(path, "shift") for path in args.shift_liberty]
+    for path, mode in models:
         print(f"check_views: port timing of {path}")
         try:
-            model = Model(path, point)
+            model = Model(path, point, mode)
         except (OSError, ValueError, IndexError) as error:
             fail(f"Liberty not read: {error}")
             continue
+        library = os.path.splitext(os.path.basename(path))[0]
+        if model.name != library:
+            fail(f"{path}: library {model.name}, the file name gives {library}")
         check_budgets(model)
         if lef_pins is not None:
             signal = {name for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
@@ -504,7 +554,7 @@ def main():
     if failures:
         print(f"check_views: FAIL, {len(failures)} problems")
         return 1
-    print(f"check_views: PASS, pins and port budgets of {args.lef} and {len(args.liberty)} timing models")
+    print(f"check_views: PASS, pins and port budgets of {args.lef} and {len(models)} timing models")
     return 0
 
 
