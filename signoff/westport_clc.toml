@@ -131,3 +131,90 @@ reason = "in scan shift the reset synchronizers pass the pins straight through s
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "$build/pnr/power_sources.toml"
+
+# Faults planted in the project's own checks, each on a built file of the
+# copy or on a source. The -o options stop make at the database, view or
+# record that a check reads, so that no layout stage, view or synthesis is
+# made again in the copy. Four faults run side by side, with one thread each.
+[[fault]]
+name = "constant_register"
+build = "bash tests/faults/constant_register.sh"
+# The free synthesis runs in make checks after the sign-off command, so the
+# check reads the register record of the layout synthesis here. It has the
+# same form and removes no register.
+command = "make -o build/westport_clc/synth/registers.tsv check_constant_registers CONSTANT_DIR=build/westport_clc/synth THREADS=1"
+says = "u_dispatch/lane_grant removed, constant 0"
+needs = ["build/westport_clc/synth/registers.tsv"]
+
+[[fault]]
+name = "scan_polarity"
+build = "bash tests/faults/scan_polarity.sh"
+command = "make -o build/westport_clc/pnr/11_final.odb -o build/westport_clc/pnr/7_place.odb check_scan THREADS=1"
+says = "scan_shift: FAIL, chains 7 differ"
+needs = ["build/westport_clc/pnr/westport_clc.v"]
+
+[[fault]]
+name = "scan_swap"
+build = "bash tests/faults/scan_swap.sh"
+command = "make -o build/westport_clc/pnr/11_final.odb -o build/westport_clc/pnr/7_place.odb check_scan_capture THREADS=1"
+says = "3 chain links differ from the netlist"
+needs = ["build/westport_clc/pnr/westport_clc.v"]
+
+[[fault]]
+name = "mbist_bank_bit"
+patch = "tests/faults/mbist_bank_bit.patch"
+command = "make -o build/westport_clc/pnr/11_final.odb check_mbist_netlist THREADS=1"
+says = "MBIST_STATUS 0081, expected 0001"
+needs = ["build/westport_clc/pnr/westport_clc.v"]
+
+[[fault]]
+name = "mbist_plane_bit"
+patch = "tests/faults/mbist_plane_bit.patch"
+command = "make -o build/westport_clc/synth/westport_clc.v check_mbist_synth THREADS=1"
+says = "MBIST_STATUS 2001, expected 0001"
+needs = ["build/westport_clc/synth/westport_clc.v"]
+
+[[fault]]
+name = "xprop_skid_reset"
+patch = "tests/faults/xprop_skid_reset.patch"
+command = "make -o build/westport_clc/pnr/11_final.odb check_xprop THREADS=1"
+says = "xprop: rtl FAIL"
+needs = ["build/westport_clc/pnr/westport_clc.v"]
+
+[[fault]]
+name = "slvt_netlist"
+build = "bash tests/faults/slvt_netlist.sh"
+command = "make -o build/westport_clc/pnr/11_final.odb check_slvt THREADS=1"
+says = "cells: FAIL, SLVT is"
+needs = ["build/westport_clc/pnr/westport_clc.v"]
+
+[[fault]]
+name = "clock_limit"
+patch = "tests/faults/clock_limit.patch"
+command = "make -o build/westport_clc/pnr/11_final.odb check_clocks THREADS=1"
+says = "clocks slow: FAIL (clk FAIL)"
+needs = ["build/westport_clc/pnr/11_final.odb"]
+
+[[fault]]
+name = "utilization"
+build = "bash tests/faults/utilization.sh"
+command = "make -o build/westport_clc/pnr/7_place.odb check_utilization THREADS=1"
+says = "starting utilization: FAIL"
+needs = [
+  "build/westport_clc/pnr/1_floorplan.def",
+  "build/westport_clc/pnr/5_taps.def",
+  "build/westport_clc/pnr/7_spares.def",
+  "build/westport_clc/pnr/7_place.def",
+]
+
+[[fault]]
+name = "views_pin"
+build = "bash tests/faults/views_pin.sh"
+command = "make -o build/westport_clc/pnr/11_final.odb -o build/westport_clc/views/westport_clc.lef -o build/westport_clc/views/westport_clc_ss.lib -o build/westport_clc/views/westport_clc_ff.lib -o build/westport_clc/views/westport_clc_shift_ss.lib -o build/westport_clc/views/westport_clc_shift_ff.lib check_views THREADS=1"
+says = "FAIL pin grant0_valid touches the south edge"
+needs = [
+  "build/westport_clc/views/westport_clc_ss.lib",
+  "build/westport_clc/views/westport_clc_ff.lib",
+  "build/westport_clc/views/westport_clc_shift_ss.lib",
+  "build/westport_clc/views/westport_clc_shift_ff.lib",
+]
