@@ -399,7 +399,8 @@ The VOQ table
 
 Each VOQ holds a 14-bit two's complement balance (-8,192 to 8,191) and a
 2-bit flow state. After a core reset and after MBIST every VOQ holds
-balance 0 and state ON.
+balance 0 and state ON. The table is held in eight banks, and VOQ v lies
+in bank w[2:0] ^ w[5:3] ^ w[8:6], where w is v[11:2].
 
 Order of updates
 ~~~~~~~~~~~~~~~~
@@ -502,6 +503,10 @@ messages.
   collector serves the buffers in a rotating order, so that no bank
   waits behind the others. Which of two messages from different banks
   is given a plane first is free.
+- Each bank's buffer holds four messages. A flow status takes no place
+  in it, so status messages to a bank whose buffer is full are still
+  accepted and applied while no plane is eligible, as long as no grant
+  to that bank waits ahead of them.
 
 Registers
 ---------
@@ -814,14 +819,20 @@ first on a solid background and then on a checkerboard.
 4. At the end ``done`` rises, the VOQ table is cleared, ``busy`` falls
    and ready rises again.
 
+A run that starts on an idle block and runs to its end holds ready low
+for exactly 2,757 ``clk`` cycles, the same for every run.
+
 If the run bit falls while the block drains, the run ends with
 ``not_started`` at 1, the table keeps its contents and ready rises again.
 If the run bit falls during the March (also through Test-Logic-Reset),
 or ``trst_n`` falls, the March
 stops with ``aborted`` at 1 (or with all results cleared, for
-``trst_n``), the table is cleared and ready rises again. A run bit that
-stays high starts nothing further: lower it and raise it again for a new
-run. A rise that comes while the table is still being cleared at the end
+``trst_n``), the table is cleared and ready rises again. ``trst_n``
+reaches MBIST through two flops of ``clk``, like ``rst_n``, so a run that
+it stops while the block drains raises ready at the fourth ``clk`` edge
+after ``trst_n`` falls (the fifth, if it falls close to an edge). A run
+bit that stays high starts nothing further: lower it and raise it again
+for a new run. A rise that comes while the table is still being cleared at the end
 of a run is kept, and the new run starts when the clear ends if the run
 bit is still high. Ready is then high for one cycle between the two runs,
 and a row accepted in that cycle is drained by the new run. A core reset

@@ -20,6 +20,7 @@ module clc_tb_tap
   localparam int SCAN_DR = 1;
   localparam int SCAN_RESET = 2;
   localparam int SCAN_DR_TWICE = 3;
+  localparam int SCAN_DR_PAUSED = 4;
 
   tap_state_t state;
   bit         armed;
@@ -30,6 +31,7 @@ module clc_tb_tap
   bit [63:0]  request_data;
   bit [63:0]  request_second;
   int         request_length;
+  int         request_pause;
   bit [63:0]  captured;
   bit         served;
 
@@ -41,6 +43,7 @@ module clc_tb_tap
     request_data = 64'h0;
     request_second = 64'h0;
     request_length = 0;
+    request_pause = 0;
     captured = 64'h0;
     served = 0;
     tms = 1'b0;
@@ -101,6 +104,23 @@ module clc_tb_tap
         if (request_kind == SCAN_RESET) begin
           repeat (5) clock_tap(1, 0, bit_out);
           if (state != TEST_LOGIC_RESET) bench_error("tap: five cycles with tms high did not reach Test-Logic-Reset");
+        end else if (request_kind == SCAN_DR_PAUSED) begin
+          if (state == TEST_LOGIC_RESET) clock_tap(0, 0, bit_out);
+          clock_tap(1, 0, bit_out);
+          clock_tap(0, 0, bit_out);
+          clock_tap(0, 0, bit_out);
+          for (int i = 0; i < request_length; i++) begin
+            clock_tap(i == request_pause - 1 || i == request_length - 1, request_data[i], bit_out);
+            captured[i] = bit_out;
+
+            // Wait in Pause-DR, then go on through Exit2-DR
+            if (i == request_pause - 1) begin
+              repeat (3) clock_tap(0, 0, bit_out);
+              clock_tap(1, 0, bit_out);
+              if (i < request_length - 1) clock_tap(0, 0, bit_out);
+            end
+          end
+          clock_tap(1, 0, bit_out);
         end else begin
           if (state == TEST_LOGIC_RESET) clock_tap(0, 0, bit_out);
           clock_tap(1, 0, bit_out);
@@ -161,6 +181,13 @@ module clc_tb_tap
     bit [63:0] unused;
     request_second = second;
     scan(SCAN_DR_TWICE, first, length, unused);
+  endtask
+
+  // Shift a data register with a stop in Pause-DR after the first pause
+  // bits. With pause equal to length, Exit2-DR leads straight to Update-DR.
+  task automatic scan_dr_paused(bit [63:0] data_in, int length, int pause, output bit [63:0] data_out);
+    request_pause = pause;
+    scan(SCAN_DR_PAUSED, data_in, length, data_out);
   endtask
 
   task automatic reset_by_tms();

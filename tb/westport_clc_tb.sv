@@ -256,6 +256,7 @@ module westport_clc_tb;
     if (test_name == "planes") begin
       test_planes();
       test_plane_closed();
+      counter_carry();
       finish_bench();
     end
   end
@@ -296,6 +297,7 @@ module westport_clc_tb;
     @(started);
     if (test_name == "mbist") begin
       test_mbist();
+      test_mbist_timing();
       finish_bench();
     end
   end
@@ -749,6 +751,7 @@ module westport_clc_tb;
     end
     check_idle_clocks("hotspot full rate");
     check_registers("hotspot");
+    status_past_full_buffers();
   endtask
 
   task automatic test_ordering();
@@ -1321,6 +1324,7 @@ module westport_clc_tb;
     outcome = access.status == RING_OK ? "OK" : "with an error status";
     $display("core reset: first ring access answered %s", outcome);
     check_registers("core reset");
+    release_sweep();
   endtask
 
   task automatic test_ring_reset();
@@ -1649,6 +1653,100 @@ module westport_clc_tb;
     if (traffic.clear_table_on_reopen) bench_error("mbist: ready never closed for the kept run");
     check_idle_clocks("mbist kept rise");
     check_registers("mbist kept rise");
+  endtask
+
+  // Wait until ready rises and give the cycles it was low
+  task automatic wait_port_hold(output longint cycles, input string where);
+    int waited;
+    cycles = 0;
+    waited = 0;
+    while (!(traffic.ready_low_run == 0 && cycles > 0) && waited < 20000) begin
+      @(negedge clk);
+      if (traffic.ready_low_run > 0) cycles = traffic.ready_low_run;
+      waited++;
+    end
+    if (traffic.ready_low_run > 0 || cycles == 0) bench_error($sformatf("%s: ready did not fall and rise again", where));
+  endtask
+
+  task automatic test_mbist_timing();
+    localparam longint HOLD_CYCLES = 2757;
+    bit [15:0] value;
+    bit [63:0] captured;
+    longint held;
+    int edges;
+
+    // Read IDCODE with a stop in Pause-DR, and set the run bit through Exit2-DR
+    $display("mbist: data register scans through Pause-DR");
+    traffic.drain("mbist before paused scans");
+    tap.instruction(IR_IDCODE);
+    tap.scan_dr_paused(64'h0, 32, 16, captured);
+    if (captured[31:0] != IDCODE_VALUE)
+      bench_error($sformatf("mbist: IDCODE read with a stop in Pause-DR reads %08h", captured[31:0]));
+    tap.instruction(IR_MBIST_CONTROL);
+    traffic.clear_table_on_reopen = 1;
+    tap.scan_dr_paused(64'h1, 1, 1, captured);
+    tap.scan_dr(64'h1, 1, captured);
+    if (captured[0] != 1'b1) bench_error("mbist: Update-DR after Exit2-DR did not set the run bit");
+    mbist_wait(value, "mbist paused update");
+    expect_mbist(value, 16'h0001, "mbist paused update");
+    mbist_run_bit(0);
+    traffic.drain("mbist paused update");
+
+    // Time the port hold of two runs on an idle block
+    for (int run = 0; run < 2; run++) begin
+      $display("mbist: port hold of run %0d on an idle block", run + 1);
+      traffic.clear_table_on_reopen = 1;
+      mbist_run_bit(1);
+      wait_port_hold(held, "mbist timed run");
+      mbist_status(value);
+      expect_mbist(value, 16'h0001, "mbist timed run");
+      if (held != HOLD_CYCLES)
+        bench_error($sformatf("mbist: ready low for %0d cycles in run %0d, expected %0d", held, run + 1, HOLD_CYCLES));
+      else
+        $display("mbist: ready low for %0d cycles", held);
+      mbist_run_bit(0);
+      traffic.drain("mbist timed run");
+    end
+
+    // Stop a draining run by trst_n at a known phase of clk
+    $display("mbist: trst_n while the block drains");
+    write_register(REG_CONGESTION_WEIGHT, 0);
+    traffic.ready_percent[2] = 0;
+    for (int i = 0; i < 12; i++) stimulus.send_grant(stimulus.voq(), 6, (i % 2 == 1) ? LANE_GRANT1 : LANE_GRANT0);
+    traffic.wait_cycles(100);
+    if (traffic.board.outstanding == 0) bench_error("mbist: nothing waits on plane 2 before trst_n");
+    mbist_run_bit(1);
+    #(1us);
+    mbist_status(value);
+    expect_mbist(value, 16'h0008, "mbist draining before trst_n");
+    edges = 0;
+    fork
+      begin
+        @(posedge clk);
+        #(period_ns * 0.4 * 1ns);
+        trst_n = 1'b0;
+        #(40ns);
+        trst_n = 1'b1;
+      end
+      begin
+        @(negedge trst_n);
+        while (grant0_ready !== 1'b1 && edges < 20) begin
+          @(posedge clk);
+          edges++;
+          #(period_ns * 0.25 * 1ns);
+        end
+      end
+    join
+    if (edges != 4)
+      bench_error($sformatf("mbist: ready rose at clk edge %0d after trst_n fell in the drain, expected 4", edges));
+    else
+      $display("mbist: ready rose at clk edge %0d after trst_n fell", edges);
+    mbist_status(value);
+    expect_mbist(value, 16'h0000, "mbist trst_n in the drain");
+    traffic.ready_percent[2] = 100;
+    traffic.drain("mbist trst_n in the drain");
+    write_register(REG_CONGESTION_WEIGHT, 4);
+    check_registers("mbist timing");
   endtask
 
   task automatic test_mbist_fault();
@@ -1997,6 +2095,147 @@ module westport_clc_tb;
     changes = '{change(5, 0, 0)};
     timed_grant("plane_closed: opens after reset", changes);
     check_registers("plane_closed");
+  endtask
+
+  // Status past full message buffers
+
+  // With no plane enabled, fill one bank's four message places with passing
+  // grants, then offer status messages to the same bank. A status needs no
+  // place, so every one must be accepted and applied.
+  task automatic status_past_full_buffers();
+    bit [11:0] voq;
+    int waited;
+    int statuses;
+    statuses = 48;
+    $display("hotspot: status messages to a bank whose message buffer is full, no plane enabled");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      write_register(REG_PLANE_ENABLE, 32'h0);
+
+      // Fill the four places
+      for (int i = 0; i < 4; i++) begin
+        do voq = voq_in_bank(stimulus.voq(), bank);
+        while (!traffic.model.grant_passes(grant_word(voq, 12'd1, 8'd0)));
+        stimulus.send_grant(voq, 1, LANE_GRANT0 + i % 2);
+      end
+      traffic.wait_cycles(40);
+
+      // Offer status messages on both lanes
+      for (int i = 0; i < statuses; i++)
+        stimulus.send_status(voq_in_bank(stimulus.voq(), bank), stimulus.random.range(-3, 3), 0, STATE_OFF,
+                             LANE_STATUS0 + i % 2);
+      waited = 0;
+      while (traffic.queued() > 0 && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (traffic.queued() > 0)
+        bench_error($sformatf("hotspot: bank %0d took %0d of %0d status messages in %0d cycles with its message buffer full",
+                              bank, statuses - traffic.queued(), statuses, waited));
+      traffic.wait_cycles(16);
+      check_register(REG_STATUS_APPLIED, "hotspot full buffer");
+
+      // Let the grants leave
+      stimulus.row_queue.delete();
+      write_register(REG_PLANE_ENABLE, 32'hF);
+      traffic.drain("hotspot full buffer");
+    end
+    check_registers("hotspot full buffers");
+  endtask
+
+  // Reads around the core reset release
+
+  // Hold a read of CONGESTION_WEIGHT on the ring while the core is in reset,
+  // send it, and release rst_n half a cycle later in each trial. The read
+  // before each trial is of DEVICE_ID, whose value after reset (0) differs
+  // from the weight's (4), so a stale answer cannot pass.
+  task automatic release_sweep();
+    clc_ring_access access;
+    int answered_ok;
+    int answered_error;
+    answered_ok = 0;
+    answered_error = 0;
+    $display("core reset: a read reaching the core in each cycle around the release");
+    for (int half = 16; half < 52; half++) begin
+      check_register(REG_DEVICE_ID, "core reset release sweep");
+      ring.hold_requests = 1;
+      access = ring.submit(0, REG_CONGESTION_WEIGHT, 0);
+      @(posedge clk);
+      #(period_ns * 0.3 * 1ns);
+      rst_n = 1'b0;
+      repeat (6) @(posedge clk);
+
+      // Send the read, then release the reset
+      @(posedge ring_clk);
+      ring.hold_requests = 0;
+      #(half * period_ns * 0.5 * 1ns);
+      @(posedge clk);
+      #(period_ns * 0.4 * 1ns);
+      rst_n = 1'b1;
+      ring.wait_for(access, "core reset release sweep");
+      traffic.wait_ready(1, 0, 200, "core reset release sweep");
+
+      // Judge the answer
+      if (access.dropped || (access.status != RING_OK && access.status != RING_ERROR)) begin
+        bench_error($sformatf("core reset: %s at release offset %0d half cycles %s", access.describe(), half,
+                              access.dropped ? "dropped" : "answered RETRY"));
+      end else if (access.status == RING_ERROR) begin
+        answered_error++;
+      end else begin
+        answered_ok++;
+        if (access.read_data != traffic.model.register_value(REG_CONGESTION_WEIGHT))
+          bench_error($sformatf("core reset: %s at release offset %0d half cycles read %08h, expected %08h",
+                                access.describe(), half, access.read_data,
+                                traffic.model.register_value(REG_CONGESTION_WEIGHT)));
+      end
+    end
+    $display("core reset: release sweep, %0d reads answered OK, %0d with an error status", answered_ok, answered_error);
+    if (answered_ok == 0 || answered_error == 0)
+      bench_error("core reset: the release sweep did not cross the release");
+    check_registers("core reset release sweep");
+  endtask
+
+  // Credit counters past bit 15
+
+  // Send at least 32,800 messages on every plane since the last core reset,
+  // two planes at a time so that each takes one message per cycle.
+  task automatic counter_carry();
+    bit [3:0] levels[PLANES];
+    bit [3:0] pairs[2];
+    int target;
+    int cycles;
+    bit reached;
+    target = 32800;
+    $display("planes: more than 32,768 messages on every plane, two planes at a time");
+    traffic.set_ready(100);
+    traffic.set_valid(100);
+    levels = '{0, 0, 0, 0};
+    set_congestion(levels);
+    pairs = '{4'b0011, 4'b1100};
+    foreach (pairs[i]) begin
+      write_register(REG_PLANE_ENABLE, 32'(pairs[i]));
+      cycles = 0;
+      while (cycles < 3 * target) begin
+        reached = 1;
+        for (int p = 0; p < PLANES; p++)
+          if (pairs[i][p] && traffic.model.credits_sent[p] < 32'(target)) reached = 0;
+        if (reached) break;
+        @(negedge clk);
+        cycles++;
+        for (int lane = LANE_GRANT0; lane <= LANE_GRANT1; lane++)
+          if (stimulus.lane_queue[lane].size() < 2) stimulus.push(lane, stimulus.grant(stimulus.voq(), 1));
+      end
+      stimulus.clear_lanes();
+      traffic.drain("planes counter carry");
+      $display("planes: enable %b, %0d cycles, messages by plane since reset %0d %0d %0d %0d", pairs[i], cycles,
+               traffic.model.credits_sent[0], traffic.model.credits_sent[1], traffic.model.credits_sent[2],
+               traffic.model.credits_sent[3]);
+    end
+    for (int p = 0; p < PLANES; p++)
+      if (traffic.model.credits_sent[p] < 32'(target))
+        bench_error($sformatf("planes: plane %0d sent %0d messages since reset, short of %0d", p,
+                              traffic.model.credits_sent[p], target));
+    write_register(REG_PLANE_ENABLE, 32'hF);
+    check_registers("planes counter carry");
   endtask
 
 endmodule
