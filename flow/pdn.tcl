@@ -156,6 +156,43 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
+# Trim the M4 pads that the deck refuses. Its rule M4.W.3 forbids an M4
+# height that is an even multiple of 24 nm, and the vias onto the register
+# files' 0.096 um supply bars take a pad as tall as the bar. Each such via
+# is replaced by a copy whose pad is 24 nm shorter, which stays inside the
+# bar and keeps every cut.
+set m4_step [expr {round(0.024 * $dbu)}]
+foreach via [$block getVias] {
+  set even [lmap box [$via getBoxes] {
+    expr {[[$box getTechLayer] getName] eq "M4" && [$box getDY] % (2 * $m4_step) == 0}
+  }]
+  if {1 ni $even} {
+    continue
+  }
+  set trimmed [odb::dbVia_create $block [$via getName]_M4]
+  foreach box [$via getBoxes] is_even $even {
+    set shrink [expr {$is_even ? $m4_step / 2 : 0}]
+    odb::dbBox_create $trimmed [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shrink}] \
+      [$box xMax] [expr {[$box yMax] - $shrink}]
+  }
+  set replaced 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox getBlockVia] ne $via} {
+          continue
+        }
+        set origin [$sbox getViaXY]
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $trimmed [lindex $origin 0] [lindex $origin 1] $shape
+        incr replaced
+      }
+    }
+  }
+  puts "pdn: $replaced vias [$via getName] replaced by [$trimmed getName] with a shorter M4 pad"
+}
+
 # The platform leaves M8 and M9 without resistance
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
