@@ -11,7 +11,9 @@ Fields, registers, the ring protocol and the test access port are specified
 in *WESTPORT-CLC interface*, which governs where these notes are shorter.
 The layout figures below are those of the closure run of release 1.5 (run
 record *Power and area recovery*, commit 536d2fd) unless another run is
-named.
+named. Release 1.7 keeps that layout's placement and routing and trims
+only the M4 pads of the grid's vias onto the register file bars (run
+record *Tapeout review of release 1.7*), so the figures hold for it.
 
 Clocks
 ------
@@ -782,7 +784,7 @@ grid stay as they are. Release 1.3 made such a change (closed planes, see
 *WESTPORT-CLC interface*, section Plane selection) on the layout of
 release 1.2, and these are the steps that it ran (run record *Closed planes
 in metal alone*). No change has been patched on the layouts of releases
-1.4 and 1.5 yet. On the layout of release 1.5 you run the same steps with
+1.4, 1.5 and 1.7 yet. On the release layout you run the same steps with
 ``LAYOUT=patch`` and the release's commit and final DEF checksum on the
 command line (the README gives both):
 

@@ -224,8 +224,8 @@ on the high side.
 
 .. Table written by scripts/ir_map.py (make ir_maps). Edit the script, not the table.
 
-``make ir_maps`` wrote this table from the release 1.5 closure run (commit
-536d2fd), at the workload's 72.7 mW.
+``make ir_maps`` wrote this table from closure run of release 1.7 (commit
+a9339d3).
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +293,12 @@ short of both edges of the file, clear of the signal pins on its pin edge.
 They take 6% of the M5 routing resource (the global router's M5 resource
 fell from 623,940 to 587,620), and the layout still routes with no
 violation.
+
+Each V4 array on a bar has a 0.072 um M4 pad inside the 0.096 um bar. The
+via that the grid generator makes takes a pad as tall as the bar, and the
+deck's rule M4.W.3 refuses an M4 height that is an even multiple of 24 nm,
+so ``flow/pdn.tcl`` replaces it with a copy whose pad is 24 nm shorter.
+The cuts, and so the drop, are the same.
 
 With the connection fixed, VSS kept 2.2 mV of margin, less than 3.1 mV.
 The drop that remained lay along the open ends. Banks 0 and 7 stand

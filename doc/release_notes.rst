@@ -18,6 +18,12 @@ what is still open are given in the `README <../README.md>`__.
      - Closure run
      - Layout
      - ``clk`` in ``func``
+   * - 1.7
+     - see the run record *Releases*
+     - a9339d3
+     - that of release 1.5 with the register file bar vias' M4 pads
+       trimmed, final DEF ``bddb7f...bfa95``
+     - 1.111 ns
    * - 1.6
      - c0c5972
      - d2450b8
@@ -54,6 +60,50 @@ what is still open are given in the `README <../README.md>`__.
      - the first
      - 1.25 ns
 
+Release 1.7
+-----------
+
+The figures of release 1.7 come from the closure run at commit a9339d3
+(``make signoff SIGNOFF_FLAGS=--record``), which gave SIGNOFF PASS with
+both goals met and the ``faults`` item passing 10 of 10, and ``make
+checks`` 10 of 10. Every recorded figure equals release 1.5's. The release
+run is recorded in the run record `Releases <../runs/release.rst>`__.
+
+Release 1.7 is a tapeout review of the release 1.5 layout. It changes no
+RTL or constraint, and one detail of the grid (run record `Tapeout review
+of release 1.7 <../runs/tapeout_review.rst>`__):
+
+- The whole die was checked against the flow's KLayout deck: 136 of the
+  231 windows by sign-off's drc item at five draws, the other 95 by the
+  deck outside sign-off (``scripts/drc_deck.py``). The deck found 5,312
+  markers of M4.W.3, a rule outside the classes that stock layouts break,
+  on the M4 pads of the grid's vias onto the register files' supply bars.
+  ``flow/pdn.tcl`` now trims those pads to 0.072 um inside the bar, and
+  the block was laid out again from the grid stage with the same
+  placement and routing. On the new layout every window of the die was
+  checked again, and the markers left are tabled by rule and by what
+  they lie on (``scripts/drc_markers.py``).
+- Sign-off's mutants item was run at seeds 2, 3 and 4. Checks at the end
+  of the mbist, planes, hotspot and core_reset runs catch seven of the 14
+  survivors, and the other seven are argued equivalent. The interface
+  states what the checks rely on.
+- Each of the ten project checks has a planted fault in
+  ``signoff/westport_clc.toml`` (``tests/faults/``), so sign-off's
+  ``faults`` item runs them at every release instead of reading N/A.
+- ``make views`` writes timing models of scan shift at SS and FF.
+  ``make check_views`` holds them to the scan shift budgets and now
+  applies the derates that the models leave to the chip, and ``make
+  model_compare`` times every port of the block against each model.
+
+Building release 1.7
+~~~~~~~~~~~~~~~~~~~~
+
+The patch base of release 1.7 is the closure run's layout::
+
+   make LAYOUT=patch BASE_COMMIT=a9339d3 \
+     BASE_DEF_SHA256=bddb7fe3e6450412d4d049630505bdbd30da4166895346d0604199a7204bfa95 \
+     ECO_CHANGE=<change file> signoff
+
 Release 1.6
 -----------
 
@@ -64,9 +114,13 @@ build folder by ``make signoff SIGNOFF_FLAGS=--release``. That run gives
 release 1.5's synthesized netlist and final DEF (SHA-256
 ``142b1b4c51c29b07dafa943c775105f54b0da47abdb50ae2d946494b3b12cdc2``)
 bit for bit. Release 1.6 builds from commit c0c5972 with ``make signoff``,
-and the patch base of release 1.5 serves it unchanged. The figures come from the closure run at commit d2450b8 (``make
-signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS, ``make checks`` 10 of 10),
-which found every recorded figure as in release 1.5.
+and the patch base of release 1.5 serves it unchanged. The figures come
+from the closure run at commit d2450b8 (``make signoff
+SIGNOFF_FLAGS=--record``, SIGNOFF PASS, ``make checks`` 10 of 10), which
+found every recorded figure as in release 1.5. CI passed in a clean clone
+of commit c0c5972, 7 of 7, in 17 minutes. Release 1.6 is declared at
+commit c8a3031, and the commits between the two add only records and
+documents.
 
 Release 1.6 keeps the RTL, constraints, flow and layout of release 1.5 and
 closes the verification gaps that release 1.5 left open (see `Gaps left
@@ -77,23 +131,29 @@ open by release 1.5`_, and the run record `Verification gaps closed
   simulator's old order, so one seed gives one stimulus in both
   simulators. Ten of the twelve listed runs keep their stimulus bit for
   bit, the sustained workload among them. The core_reset run lowers
-  ``rst_n`` 1 ps off a falling clock edge, and the mbist run gains phases.
+  ``rst_n`` 1 ps off a falling clock edge, which moves one queue refill,
+  and the mbist run gains phases.
 - The closed-plane case draws a VOQ whose grant passes, by the rule of
   *Grant* in the interface. ``plane_closed`` and ``planes`` pass seeds 1
   to 50 in both simulators.
-- The mbist run requests MBIST while requests wait in a conflict queue
-  (review row S1), and raises the run bit again during the clear at the
-  end of an aborted run, which the interface now states.
+- The mbist run requests MBIST while 281 credit messages and nine
+  requests of bank 6 wait (review row S1), and checks the drain, the
+  March, the cleared table and traffic after the run. It raises the run
+  bit again during the clear at the end of an aborted run, which the
+  interface now states, so ``u_mbist.start_pending`` stuck at 0 fails.
 - Gate monitors bound into the RTL judge every gated register group
-  against its enable rule (review rows C3 and S3), and a check bound to
-  the clock gate cell finds a gated clock that rises away from ``clk``.
+  against its enable rule (review rows C3 and S3), and each fails with
+  its group's gate held open. A check bound to the clock gate cell finds a
+  gated clock that rises away from ``clk``, and it catches the inverted
+  clock at a return buffer gate in sign-off's second bench.
   They run in a second run list, ``tests/cases/monitor_runs.txt``, with
   the closed-plane case at seed 3, because the sign-off bench may have
   twelve runs at most and may not look inside the design.
 - Mutants caught: 30 of 30 and 19 of 20 with both benches, 29 and 19 by
   the main bench alone (28 and 19 in release 1.5). The control survivor
   (``clock_force`` stuck at 0 in bank 7's entry enables) is argued
-  equivalent at the ports.
+  equivalent at the ports, supported by monitor checks and by traces of
+  every output over all runs in both simulators.
 - The capture test loads the register files before capture (commit
   a3fb982, run record `Scan capture test <../runs/scan_capture.rst>`__,
   section Release 1.6: register files loaded). On release 1.5's final

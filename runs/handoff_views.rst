@@ -61,3 +61,10 @@ Not checked
   arcs of the models may be tighter than the constraints.
 - ASAP7's extraction rules hold one RC model, so the SS and FF SPEF files
   carry the same values.
+
+Release 1.7 added the scan shift models and ``make model_compare``
+(*Tapeout review of release 1.7*). It found that the models leave the 5%
+derates out of their clock-to-output arcs, which the check now applies,
+and that the dropped bounds on the reset and strap inputs make the setup
+arcs looser than the constraints, not tighter, while their hold arcs are
+tighter.
