@@ -119,7 +119,9 @@ the size of the window. Tap cells stand every 25 um in each row, and
 within 12.5 um of a tap cell's origin (it fails at a 10 um limit), less
 than half the rule's 30 um even with a cell's width added. The deck's two
 latch-up lines were also run on the whole die in 60 um tiles with 31 um
-borders (``scripts/drc_deck.py --whole-die ACTIVE.LUP.1``). @LUPRUN@
+borders (``scripts/drc_deck.py --whole-die ACTIVE.LUP.1``), but that run
+had not ended after an hour on four threads when the release run began,
+so the tap distance stands in for it.
 
 Markers by what they lie on
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
