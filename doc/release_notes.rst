@@ -19,7 +19,7 @@ what is still open are given in the `README <../README.md>`__.
      - Layout
      - ``clk`` in ``func``
    * - 1.7
-     - see the run record *Releases*
+     - 8de38de
      - a9339d3
      - that of release 1.5 with the register file bar vias' M4 pads
        trimmed, final DEF ``bddb7f...bfa95``
@@ -63,11 +63,17 @@ what is still open are given in the `README <../README.md>`__.
 Release 1.7
 -----------
 
-The figures of release 1.7 come from the closure run at commit a9339d3
-(``make signoff SIGNOFF_FLAGS=--record``), which gave SIGNOFF PASS with
-both goals met and the ``faults`` item passing 10 of 10, and ``make
-checks`` 10 of 10. Every recorded figure equals release 1.5's. The release
-run is recorded in the run record `Releases <../runs/release.rst>`__.
+Release 1.7 is commit 8de38de, built from a clean clone into an empty
+build folder by ``make signoff SIGNOFF_FLAGS=--release``. That run gives
+**SIGNOFF PASS** at ``westport_clc`` with both goals met, 31 passed with
+the ``faults`` item catching 10 of 10, and record 19 of 19, and ``make
+checks`` passes, 10 of 10, on its own build. Its final DEF equals the
+closure run's. The figures come from the closure run at commit a9339d3
+(``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS, ``make checks`` 10
+of 10), which found every recorded figure as in release 1.5. CI passed in
+a clean clone of commit 8de38de, 7 of 7, in 18 minutes. Release 1.7 is
+declared in a later commit, and the commits between add only records and
+documents.
 
 Release 1.7 is a tapeout review of the release 1.5 layout. It changes no
 RTL or constraint, and one detail of the grid (run record `Tapeout review

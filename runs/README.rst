@@ -561,6 +561,15 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 7,999
      - Tapeout review of release 1.7
+   * - release 1.7 from a clean clone (commit 8de38de)
+     - GDS and full sign-off at the release bars, SIGNOFF PASS with both goals, faults 10 of 10, record 19 of 19, the closure run's final DEF; checks pass, 10 of 10
+     - 55.9
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 7,999
+     - Releases
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

@@ -562,3 +562,79 @@ with the second bench in coverage and mutants, took 446 s.
    * - capture: chain bits compared, unknown, flops with both values
      - 695,572, 17,900, 10,370
      - 713,472, 0, 10,887
+
+Release 1.7
+-----------
+
+Release 1.7 is a tapeout review of the release 1.5 layout (run record
+*Tapeout review of release 1.7*). The flow's deck on the windows that
+sign-off's draws leave out found M4.W.3 markers on the grid's vias onto
+the register file bars, so the grid script trims their M4 pads and the
+block was laid out again with the same placement and routing. The closure
+run at commit a9339d3 (``make signoff SIGNOFF_FLAGS=--record``) gave
+SIGNOFF PASS with both goals met and the ``faults`` item passing 10 of 10,
+found every recorded figure as before, so ``runs/signoff.csv`` did not
+change, and ``make checks`` passed 10 of 10.
+
+The release run (commit 8de38de, a clean clone into an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release``, 62 minutes to the sign-off
+verdict and 66 minutes with ``make checks``, beside a CI run for the first
+18) synthesized the RTL, laid it out in full and ran sign-off. Its
+synthesized netlist and final DEF equal the closure run's (DEF SHA-256
+bddb7fe3e6450412d4d049630505bdbd30da4166895346d0604199a7204bfa95).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2915 s
+   PASS  mutants      2 of 2 items passed, 3088 s
+           note: survivor 7 (all): rtl/clc_clock_gate.sv:9: ... clk inverted at pin CLK of u_collector.g_bank[3].g_entry[1].u_entry_gate.u_icg
+           note: survivor 100 (control): rtl/clc_conflict_queue.sv:122: ... clock_force stuck at 0 ...
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 170 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=39527 die_area_um2=20821 cell_area_um2=7999.3 power_mw=72.675
+     period_ns=1.111 setup_slack_ns=0.055853 hold_slack_ns=0.009903 ...
+   SIGNOFF PASS westport_clc: 31 passed; not applicable: frozen, antenna, levels
+
+The ``faults`` item, N/A at earlier releases, now passes at the release.
+At a release the mutants item takes the main bench alone, 29 of 30 and 19
+of 20, as in release 1.6.
+
+``make checks`` then ran on the release build and passed, 10 of 10:
+
+.. code-block:: text
+
+   constant registers: PASS, none of 11210 register bits is constant
+   scan_capture: PASS, 64 patterns, 713472 chain bits and 22144 output bits compared with no mismatch, 0 unknown, 10887 of 11148 scan flops captured both values
+   clk        10923     242.2     257.7     270.0      27.8      40.0  ok
+   check_views: PASS, pins and port budgets of build/westport_clc/views/westport_clc.lef and 4 timing models
+   checks: PASS, 10 checks on build/westport_clc/pnr/11_final.odb
+
+CI (``.ci/run`` in a clean clone of commit 8de38de with an empty HOME)
+passed, 7 of 7, in 17 minutes 42 seconds beside the release run. Its
+function step took 444 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (c0c5972)
+     - Release 1.7 (8de38de)
+   * - layout, final DEF SHA-256
+     - ``142b1b...cdc2``
+     - ``bddb7f...bfa95`` (bar via M4 pads trimmed, same placement and routing)
+   * - sign-off checks passed at the release
+     - 30, ``faults`` N/A
+     - 31, ``faults`` 10 of 10
+   * - whole die against the flow's deck
+     - not run
+     - every window, only stock rules and window-cut latch-up boxes
+   * - mutants at seeds 2, 3, 4 (all, control)
+     - not run
+     - 28, 28, 29 of 30 and 20, 19, 19 of 20
+   * - lines and branches covered by the main bench
+     - 99.5%, 95.3%
+     - 99.7%, 97.3%
+   * - timing models
+     - functional, SS and FF
+     - functional and scan shift, SS and FF

@@ -21,9 +21,9 @@ Sign-off's drc item runs the flow's KLayout deck on a weighted draw of 47
 of the die's 231 windows (33 columns of 9.78 um by 7 rows of 9.22 um).
 It was run at four more seeds on the release 1.5 layout (``signoff run
 signoff/westport_clc.toml --only drc --seed N``, each with its own
-``--out``), and
-``scripts/drc_windows.py`` placed each drawn window on the grid. Every
-draw passed, with no marker outside the rules that stock layouts break.
+``--out``), and ``scripts/drc_windows.py`` placed each drawn window on the
+grid. Every draw passed, with no marker outside the rules that stock
+layouts break.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +120,9 @@ within 12.5 um of a tap cell's origin (it fails at a 10 um limit), less
 than half the rule's 30 um even with a cell's width added. The deck's two
 latch-up lines were also run on the whole die in 60 um tiles with 31 um
 borders (``scripts/drc_deck.py --whole-die ACTIVE.LUP.1``), but that run
-had not ended after an hour on four threads when the release run began,
-so the tap distance stands in for it.
+had not ended after 57 minutes on four threads and was stopped so as not
+to slow the release run. No verdict of the deck on the whole die exists
+for this rule, and the tap distance stands in for it.
 
 Markers by what they lie on
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,8 +259,10 @@ What a fix of the project's own shapes would take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid and the routing are the project's, so their markers were looked
-at for a fix. None is made in this release, because none costs nothing.
-The IR and track figures are estimates, and no fix was drawn or run.
+at for a fix. Apart from the M4.W.3 pads above, whose fix keeps every cut
+and costs nothing, none is made in this release, because none of these
+costs nothing. The IR and track figures are estimates, and no fix of these
+was drawn or run.
 
 .. list-table::
    :header-rows: 1
@@ -544,8 +547,11 @@ constraints.
 What is still unchecked
 -----------------------
 
-- The whole die ran through the flow's deck outside sign-off, in tiles.
-  Sign-off itself judged 136 of the 231 windows.
+- The whole die ran through the flow's deck outside sign-off, window by
+  window. Sign-off itself judged 136 of the 231 windows of the release 1.5
+  layout and the 47 of its default draw on the final one.
+- No run of the deck gave a verdict on the latch-up rule for the whole
+  die. The tap distance stands in, and it measures from cell origins.
 - No fix of the stock classes was drawn, so their IR and track costs are
   estimates.
 - Seven survivors of the three draws, and mutant 100 of the default draw,

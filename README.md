@@ -34,7 +34,7 @@ a9339d3 (`runs/signoff.csv`).
 | Grant to head of an empty plane queue | at most 10 cycles | 8 | bench run `test=latency` |
 | Size | about 48,000 cells | 39,527 synthesized, 48,877 placed | `make cells` |
 | Power of the sustained workload at 1.111 ns | at most 80.0 mW (goal) | 72.7 mW (register files 58.6 mW by the specification's figures); an estimate | sign-off power, goals |
-| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass; the whole die against the flow's deck shows only rules that stock layouts break | sign-off routing, drc, lvs; `runs/tapeout_review.rst` |
+| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass; every window of the die against the flow's deck shows only rules that stock layouts break, and latch-up boxes that the window cut makes | sign-off routing, drc, lvs; `runs/tapeout_review.rst` |
 | Equivalence | RTL and netlists equal | final and synthesized netlists proved equal to the RTL | sign-off equiv, rtl |
 | Testbench quality | 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | default draw 30 of 30 and 19 of 20 with both benches, 29 and 19 by the main bench alone, which binds at a release; seeds 2, 3, 4: 28, 28, 29 of 30 and 20, 19, 19 of 20; 99.7% lines, 97.3% branches | sign-off mutants, coverage |
 | Scan and MBIST on the final netlist | pass | 16 chains shift; 64 capture patterns with the register files loaded, no mismatch, none unknown; MBIST and its stuck bits, on the synthesized netlist too | `make checks` |
@@ -43,13 +43,18 @@ a9339d3 (`runs/signoff.csv`).
 
 ## Status
 
-The closure run of release 1.7 at commit a9339d3 (`make signoff
-SIGNOFF_FLAGS=--record`, [runs/tapeout_review.rst](runs/tapeout_review.rst))
-gives **SIGNOFF PASS** at `westport_clc` with both goals met (period at
-most 1.111 ns, power at most 80.0 mW) and the `faults` item passing 10 of
-10, and `make checks` passes 10 of 10. Every recorded figure equals
-release 1.5's, so `runs/signoff.csv` is unchanged. The release run from a
-clean clone is recorded in [runs/release.rst](runs/release.rst).
+Release 1.7 is commit 8de38de, built from a clean clone into an empty
+build folder by `make signoff SIGNOFF_FLAGS=--release`
+([runs/release.rst](runs/release.rst)). It gives **SIGNOFF PASS** at
+`westport_clc` at the release bars with both goals met (period at most
+1.111 ns, power at most 80.0 mW), 31 passed with the `faults` item
+catching 10 of 10, record 19 of 19, and `make checks` passes 10 of 10 on
+its own build. Its final DEF equals the closure run's. The figures come
+from the closure run at commit a9339d3 (`make signoff
+SIGNOFF_FLAGS=--record`, SIGNOFF PASS, `make checks` 10 of 10), which
+found every figure of `runs/signoff.csv` as recorded. CI passed in a clean
+clone of commit 8de38de, 7 of 7, in 18 minutes. Later commits add only
+records and documents.
 
 Release 1.7 is a tapeout review of the release 1.5 layout
 ([runs/tapeout_review.rst](runs/tapeout_review.rst)). The whole die was
@@ -86,7 +91,11 @@ Open items, none of which fails a check:
 - The DRC markers of the rules that stock layouts break are not mended.
   On the project's own grid and routing each fix costs IR margin or tracks
   (review record). Sign-off's drc item judges a draw of 47 of the 231
-  windows, so the whole die was checked with the flow's deck outside it.
+  windows, so the whole die was checked with the flow's deck outside it,
+  window by window. Its latch-up rule sees only 0.6 um past a window and
+  flags windows without a tap. A whole-die run of that rule did not
+  finish, so the tap distance (every cell within 12.5 um of a tap) stands
+  in.
 - The timing models leave the 5% derates out of their output arcs and
   drop the reset and strap bounds, which the chip must apply and keep
   (integration notes). No chip-level run has read them.
@@ -100,7 +109,7 @@ Open items, none of which fails a check:
 - The cures that the plan lists for a faster grade are not built.
 - A change after masks needs its patch written by hand, synthesis remaps
   the flat design on any change, no spare flop has been used, and the
-  patch stage is untried on the release 1.4 and 1.5 layouts.
+  patch stage is untried on the layouts since release 1.4.
 - Synthesis keeps 75 register bits that equal another register
   (`runs/constant_registers.rst`).
 - Register groups that still hold on most cycles take under 0.4 mW each
@@ -143,16 +152,11 @@ are named, with their versions and the steps they run, in
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the plan, with the derivation of the main
-  sizes and margins.
-- [doc/interface.rst](doc/interface.rst): ports, registers, ordering
-  rules, resets, the register ring, the test access port and MBIST.
-- [doc/integration.rst](doc/integration.rst): notes for chip integration,
-  with the hand-off views and which timing model serves which analysis.
-- [doc/power_grid.rst](doc/power_grid.rst): the grid plan and drop maps.
-- [doc/design_review.rst](doc/design_review.rst): the review of the plan
-  and the test that covers each finding.
-- [doc/release_notes.rst](doc/release_notes.rst): each release and how to
-  build it.
-- [runs/README.rst](runs/README.rst): the table of runs and their records.
-- [murphi/README.rst](murphi/README.rst): the protocol models.
+The plan with its derivations ([doc/plan.rst](doc/plan.rst)), the
+interface ([doc/interface.rst](doc/interface.rst)), the integration notes
+with the hand-off views ([doc/integration.rst](doc/integration.rst)), the
+power grid ([doc/power_grid.rst](doc/power_grid.rst)), the design review
+([doc/design_review.rst](doc/design_review.rst)), the release notes
+([doc/release_notes.rst](doc/release_notes.rst)), the runs and their
+records ([runs/README.rst](runs/README.rst)) and the protocol models
+([murphi/README.rst](murphi/README.rst)).
