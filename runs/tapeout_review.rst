@@ -121,8 +121,10 @@ than half the rule's 30 um even with a cell's width added. The deck's two
 latch-up lines were also run on the whole die in 60 um tiles with 31 um
 borders (``scripts/drc_deck.py --whole-die ACTIVE.LUP.1``), but that run
 had not ended after 57 minutes on four threads and was stopped so as not
-to slow the release run. No verdict of the deck on the whole die exists
-for this rule, and the tap distance stands in for it.
+to slow the release run. A second run on the final layout, on twelve
+threads after the release run, had not ended after 80 minutes either and
+was stopped. No verdict of the deck on the whole die exists for this
+rule, and the tap distance stands in for it.
 
 Markers by what they lie on
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
