@@ -47,7 +47,7 @@ synchronizes all that crosses between them. Each clock pin drives a tree
 inside the block.
 
 The ``clk`` tree feeds the gates of the banks, the plane queues, the
-counter groups and the MBIST engine. Release 1.5 adds 184 clock gates fed
+counter groups and the MBIST engine. Another 200 clock gates are fed
 from ``clk`` beside the bank gates, not behind them. They gate the
 conflict queue entries, the bank lane slots, the update, forwarding and
 message registers, and the places of the return buffers and of the plane

@@ -462,10 +462,15 @@ every cycle while it has any.
 Latency
 ~~~~~~~
 
-A grant that transfers at edge 0, that meets no other request in its bank
-and whose plane queue is empty, raises credit valid at edge 8: credit
-valid is first seen high just after the eighth rising edge of ``clk``
-after the accepting edge. The limit is 10 edges.
+In traffic in which no row carries two requests for one bank, every
+grant that transfers at edge 0 and passes, and whose plane queue is empty,
+raises credit valid at edge 8: credit valid is first seen high just after
+the eighth rising edge of ``clk`` after the accepting edge. The limit is
+10 edges. This holds at the full rate, with a grant for one bank in every
+row. Where a row carries two requests for one bank, the second waits in
+the bank's conflict queue, and because the collector takes two messages
+per cycle, the backlog that this leaves can delay later grants of other
+banks too.
 
 Plane selection
 ~~~~~~~~~~~~~~~
@@ -503,10 +508,12 @@ messages.
   collector serves the buffers in a rotating order, so that no bank
   waits behind the others. Which of two messages from different banks
   is given a plane first is free.
-- Each bank's buffer holds four messages. A flow status takes no place
-  in it, so status messages to a bank whose buffer is full are still
-  accepted and applied while no plane is eligible, as long as no grant
-  to that bank waits ahead of them.
+- Each bank's buffer holds six messages, counted from the grant's
+  issue in its bank until the collector has taken the message, so a bank
+  can send a message every cycle. A flow status takes no place in it, so
+  status messages to a bank whose buffer is full are still accepted and
+  applied while no plane is eligible, as long as no grant to that bank
+  waits ahead of them.
 
 Registers
 ---------

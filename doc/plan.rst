@@ -76,8 +76,9 @@ buses have a cycle of their own with registers at both ends.
      - An empty queue passes the message straight to the output register.
        Otherwise it is written behind the messages already waiting.
 
-A grant that meets no other request in its bank and finds its plane queue
-empty raises credit valid just after edge 8. The limit is 10 edges. The
+In traffic in which no row carries two requests for one bank, every grant
+whose plane queue is empty raises credit valid just after edge 8. The
+limit is 10 edges. The
 enqueue register takes the wire to the queue macros and the queue's bypass
 multiplexer out of the selection cycle, which already holds the 600 ps of
 plane selection. Without the empty-queue bypass the SRAM write and read
@@ -165,7 +166,9 @@ Credit flow control
 -------------------
 
 Three credit loops keep the queues from overflowing, and nothing that has
-been accepted is dropped.
+been accepted is dropped. Each loop holds at least as many places as the
+cycles for which a place is held, so none of them slows a queue that is
+fed at its full rate of one entry per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -174,18 +177,26 @@ been accepted is dropped.
      - Credits held by
      - Place counted
      - Returned
+     - Place held
+     - Places
    * - conflict queue
      - ``clc_dispatch``, one counter per bank
      - entry of the bank's conflict queue
      - one per issued request, over a two-cycle pipelined wire
+     - 5 cycles
+     - 11
    * - return buffer
      - ``clc_bank``
-     - entry of its four-entry return buffer at the collector
-     - when the collector takes the message
+     - entry of its six-entry return buffer at the collector
+     - when the collector takes the message, over two registers
+     - 6 cycles
+     - 6
    * - plane queue
      - ``clc_plane_select``
      - one of the 67 places of a plane
      - when the message transfers on its credit port
+     - 4 cycles
+     - 67
 
 When every eligible plane is full, the collector stops, the return buffers
 fill, the banks stop issuing grants, dispatch runs out of credits, the skid
@@ -233,9 +244,15 @@ as given in `Cell estimate`_.
 Return path
 ~~~~~~~~~~~
 
-Each bank's return buffer of four entries stands at the collector end of
+Each bank's return buffer of six entries stands at the collector end of
 its bus, and the bank issues a grant only against a credit for a place in
-it. With the buffer at the bank end, a bank would wait for the collector-end
+it. A grant issued in cycle 3 takes its place at edge 3. The message is
+registered at edge 4, written into the buffer at edge 5 and taken in cycle
+6. The collector registers the credit at edge 6 and the bank again at edge
+7, because the wire runs the length of the strip, and the bank counts the
+place free at edge 8. A grant can be issued against it in cycle 9, so each
+place serves one message every six cycles, and six places let a bank send
+a message every cycle. With the buffer at the bank end, a bank would wait for the collector-end
 register to empty and for its free signal to come back, and could send only
 one message every four cycles. The collector serves the eight buffers in a
 rotating order and takes up to two messages per cycle, which matches the
@@ -426,7 +443,7 @@ From release 1.5, register groups that hold on most cycles have gates of
 their own (see `Revision C: power and area recovery`_): each conflict
 queue entry, each lane slot, the update fields, the forwarding word and the
 credit message of every bank, each place of the collector's return buffers
-and each buffer place of the plane queues, 184 gates. Each is fed from the
+and each buffer place of the plane queues, 200 gates. Each is fed from the
 ungated ``clk`` at the level of the bank gate, never behind another gate,
 so that no register has two gates in series on its clock. Each enable comes
 from registers alone, never from the issue choice, the register file's read
@@ -1095,7 +1112,7 @@ word, credit message and update fields of each bank (about 2.0 mW) and the
 plane queue buffers (0.58 mW).
 
 Each of these groups now has clock gates of its own (see `Scan and clock
-gating`_), 184 in all:
+gating`_), 200 in all:
 
 .. list-table::
    :header-rows: 1
@@ -1120,7 +1137,7 @@ gating`_), 184 in all:
      - 1 per bank
      - grant in the update stage, or ``clock_force``
    * - return buffer places
-     - 4 per bank
+     - 6 per bank
      - the bank's credit message valid and the place next to be written
    * - plane queue buffer places
      - 2 per plane

@@ -214,7 +214,7 @@ module clc_bank
       update_valid           <= 1'b0;
       credit_return          <= 1'b0;
       message_credit_arrived <= 1'b0;
-      message_places         <= 3'd4;
+      message_places         <= 3'(RETURN_PLACES);
     end else begin
       update_valid           <= issue;
       credit_return          <= issue;

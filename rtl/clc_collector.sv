@@ -1,5 +1,7 @@
 // Return buffers and collector
-module clc_collector (
+module clc_collector
+  import clc_pkg::*;
+(
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
@@ -19,9 +21,9 @@ module clc_collector (
   output logic             idle
 );
 
-  logic [7:0][3:0][47:0] buffer;
-  logic [7:0][1:0]       write_pointer;
-  logic [7:0][1:0]       read_pointer;
+  logic [7:0][RETURN_PLACES-1:0][47:0] buffer;
+  logic [7:0][2:0]       write_pointer;
+  logic [7:0][2:0]       read_pointer;
   logic [7:0][2:0]       count;
   logic [7:0]            waiting;
   logic [7:0][47:0]      oldest;
@@ -39,14 +41,21 @@ module clc_collector (
   logic [47:0]           first_message;
   logic [47:0]           second_message;
 
-  logic [7:0][3:0]       entry_enable;
-  logic [7:0][3:0]       entry_clk;
+  logic [7:0][RETURN_PLACES-1:0] entry_enable;
+  logic [7:0][RETURN_PLACES-1:0] entry_clk;
+
+  function automatic logic [2:0] advance(logic [2:0] pointer, logic step);
+    if (!step) begin
+      return pointer;
+    end
+    return (pointer == 3'(RETURN_PLACES - 1)) ? 3'd0 : pointer + 3'd1;
+  endfunction
 
   // Write each return bus straight into its buffer. Each entry has its own
   // gate from the ungated clock, and the gate is the entry's only hold.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
-      assign entry_enable[bank][entry] = message_valid[bank] & (write_pointer[bank] == 2'(entry));
+    for (genvar entry = 0; entry < RETURN_PLACES; entry++) begin : g_entry
+      assign entry_enable[bank][entry] = message_valid[bank] & (write_pointer[bank] == 3'(entry));
 
       clc_clock_gate u_entry_gate (
         .clk         (clk),
@@ -61,10 +70,17 @@ module clc_collector (
     end
   end
 
+  // Select each oldest entry by compare, because the pointers never reach
+  // the two codes past the last entry
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       waiting[bank] = count[bank] != 3'd0;
-      oldest[bank]  = buffer[bank][read_pointer[bank]];
+      oldest[bank]  = '0;
+      for (int entry = 0; entry < RETURN_PLACES; entry++) begin
+        if (read_pointer[bank] == 3'(entry)) begin
+          oldest[bank] = buffer[bank][entry];
+        end
+      end
     end
   end
 
@@ -124,8 +140,8 @@ module clc_collector (
       pick_valid     <= '0;
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
-        write_pointer[bank] <= write_pointer[bank] + 2'(message_valid[bank]);
-        read_pointer[bank]  <= read_pointer[bank] + 2'(taken[bank]);
+        write_pointer[bank] <= advance(write_pointer[bank], message_valid[bank]);
+        read_pointer[bank]  <= advance(read_pointer[bank], taken[bank]);
         count[bank]         <= count[bank] + 3'(message_valid[bank]) - 3'(taken[bank]);
       end
       if (take_first) begin

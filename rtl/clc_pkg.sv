@@ -26,4 +26,9 @@ package clc_pkg;
     return {1'b1, fields};
   endfunction
 
+  // Return buffer places of each bank. A place is held from the issue edge
+  // until the collector's credit for it has crossed back, six cycles, so a
+  // bank needs six to send a message every cycle.
+  localparam int RETURN_PLACES = 6;
+
 endpackage

@@ -141,14 +141,19 @@ module clc_ring_bridge (
   end
 
   // A core reset can cut off the register access, so the answer of clc_regs
-  // is taken if it came and ERROR is given otherwise.
+  // is taken if it came and ERROR is given otherwise. A ring reset reaches
+  // this side before the ring side, which can still take the answer on an
+  // acknowledge that is crossing, so the answer is kept through the ring
+  // reset.
   always_ff @(posedge clk) begin
-    if (core_state == CORE_ACCESS && access_done) begin
-      core_error     <= access_error;
-      core_read_data <= access_read_data;
-    end else if (core_state != CORE_ACKNOWLEDGE) begin
-      core_error     <= 1'b1;
-      core_read_data <= 32'd0;
+    if (!ring_reset_clk) begin
+      if (core_state == CORE_ACCESS && access_done) begin
+        core_error     <= access_error;
+        core_read_data <= access_read_data;
+      end else if (core_state != CORE_ACKNOWLEDGE) begin
+        core_error     <= 1'b1;
+        core_read_data <= 32'd0;
+      end
     end
   end
 

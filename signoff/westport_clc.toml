@@ -107,7 +107,7 @@ reason = "the ring side holds the access stable from raising its request until t
 scheme = "qualified"
 from = ["u_ring_bridge.core_read_data", "u_ring_bridge.core_error"]
 to = ["u_ring_bridge.response_read_data", "u_ring_bridge.response_error"]
-reason = "the core side holds read data and status stable while its acknowledge is raised, and the ring side takes them on the synchronized acknowledge"
+reason = "the core side holds read data and status stable from raising its acknowledge until it sees the request fall, and keeps them through a ring reset, which reaches the ring side within two ring_clk edges, before the held pin releases the core side; the ring side takes them only on its synchronized acknowledge and out of reset"
 
 [[crossing]]
 scheme = "qualified"
