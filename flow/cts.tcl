@@ -71,12 +71,16 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # Build the trees of clk, ring_clk and tck from strong LVT buffers. The
-# skew bound keeps the port registers near the mean arrival.
+# skew bound keeps the port registers near the mean arrival. No tree wire
+# may run more than 60 um, because one bank's update gate once drove its
+# registers over 175 um of the strip through a single net, which routed
+# 19 ps later than the builder had estimated.
 set tree_options {
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   -root_buf BUFx24_ASAP7_75t_L
   -sink_clustering_size 24
   -sink_clustering_max_diameter 40
+  -distance_between_buffers 60
 }
 # With the register files' buffers counted by the builder, 25 ps gave a
 # routed clk spread of 26.9 ps at SS with 781 clock buffers, where 20 ps

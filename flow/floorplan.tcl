@@ -87,10 +87,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set rows $chosen
 }
 
-# Keep the outline frozen with the RTL, 231 rows or 322.65 x 64.53 um,
-# derived from the netlist of release 1.5. A later netlist only reports the
-# rows that 52% would give it.
-set frozen_rows 231
+# Keep the outline frozen with the RTL, 235 rows or 328.05 x 65.61 um,
+# derived from the netlist with six return places a bank. A later netlist
+# only reports the rows that 52% would give it.
+set frozen_rows 235
 puts "floorplan: 52% starting utilization gives $rows rows, the frozen outline has $frozen_rows"
 lassign [outline $frozen_rows] die_width die_height core_width core_height tap_total
 set rows $frozen_rows
