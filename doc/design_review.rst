@@ -11,7 +11,10 @@ design of release 1.2 fails under the new rule. Cases B1 to B5 came from
 the review of the plan's revision B, the 900 MHz grade of release 1.4.
 Cases C1 to C4 came from the review of revision C, the power recovery of
 release 1.5, and cases S1 to S3 from the review of its RTL change by one
-reviewer who had no part in it. Each fix is now part of the
+reviewer who had no part in it. Cases D1 and D2 are the faults that the six
+return places and the kept bridge answer of release 1.8 mend, and D3 to D8
+came from the review of that change by one reviewer who had no part in
+it. Each fix is now part of the
 *WESTPORT-CLC design plan* or the *WESTPORT-CLC interface*, and a later
 change to the architecture is reviewed the same way.
 
@@ -47,8 +50,9 @@ change to the architecture is reviewed the same way.
        every four cycles, so eight banks carry 2.0 messages per cycle and
        the block reaches 3.25 updates per cycle at depth 8.
      - serious
-     - The four-entry return buffer stands at the collector end, and the
-       bank issues a grant only against a credit for a place in it.
+     - The return buffer stands at the collector end, and the bank issues
+       a grant only against a credit for a place in it (six places, see
+       D1).
      - bench run test=sustained
    * - R4
      - On the planned M8 the 59 um VSS open end drops 12.2 mV, and spreading
@@ -345,6 +349,88 @@ change to the architecture is reviewed the same way.
      - the gate monitors of the second run list, each seen to fail with
        its group's gate held open (run record *Verification gaps
        closed*)
+
+   * - D1
+     - A return place is taken at the issue edge (edge 3) and counted free
+       at edge 8, so each of the four places carries one message in six
+       cycles. One grant per cycle to one bank lowers ready one cycle in
+       three (3,000 grants in 4,487 cycles), and at full rate without bank
+       conflicts 650 of 8,000 messages rise 11 to 14 edges after their
+       grant.
+     - serious
+     - Six places for each bank and six entries in its buffer at the
+       collector. The plan gives each credit loop's places against the
+       cycles for which a place is held.
+     - bench run test=latency (one bank at full rate, full rate without
+       bank conflicts)
+   * - D2
+     - A ring reset reaches the bridge's core half up to two ``ring_clk``
+       edges before its ring half. The core half then set its answer to
+       ERROR while the ring half could still take it on an acknowledge in
+       the synchronizer, so a write that took effect was answered ERROR
+       (7 of 60 writes with the reset at different moments).
+     - serious
+     - The core half keeps status and read data through its ring reset,
+       which ends only after the ring half has entered reset at the
+       minimum pulse width. The crossing waiver states this.
+     - bench run test=ring_reset (a ring reset at every nanosecond from 0
+       to 60 ns after a write is taken off the ring)
+   * - D3
+     - The collector takes two messages per cycle, the full grant rate. With
+       three planes closed for 10 cycles in traffic without bank
+       conflicts, ten messages wait at the collector and every later grant
+       takes 13 edges for as long as two grants pass in every row, although
+       its plane queue is empty. With random VOQs, grants that meet no
+       other request of their bank exceed 10 edges after earlier conflicts.
+     - serious
+     - None in this change: a third message per cycle would need a third
+       selection and is a new feature. The latency rule states its
+       conditions (no message held at the start, two eligible planes,
+       every credit ready high), and the backlog is an open item.
+     - open item in the README
+   * - D4
+     - The latency rule as first worded could not be tested: at full rate
+       almost no message finds a plane with depth 0, "raises credit valid"
+       is undefined for back-to-back messages, and the starting state was
+       not given.
+     - medium
+     - The interface states the rule at the ports: from a block that holds
+       no message, two eligible planes and every credit ready high, the
+       message is on its port at edge 8.
+     - bench run test=latency (full rate without bank conflicts)
+   * - D5
+     - The interface counted a return place until the collector takes the
+       message, three cycles, where it is held six.
+     - medium
+     - The interface counts the place until two edges after the collector
+       takes the message.
+     - bench run test=latency (one bank at full rate)
+   * - D6
+     - Six entries add 768 flops and 16 gates, which the outline, bump
+       columns and gate count of release 1.5 did not hold.
+     - medium
+     - The outline is derived again from the new netlist at 52% (235 rows),
+       the bumps follow the die, and the plan gives 200 gates.
+     - ``make check_utilization``, sign-off placement and ir
+   * - D7
+     - The interface said that flits are dropped and ``ring_out_valid`` is
+       0 while a ring reset lasts. The ring logic sees the reset only from
+       the third ``ring_clk`` edge after the fall, and a response whose
+       answer was taken can leave before then.
+     - medium
+     - The interface gives the edges at which the ring reset takes effect
+       and ends, and what can still leave before it does.
+     - bench run test=ring_reset
+   * - D8
+     - At the minimum ``ring_rst_n`` width of 3 ``ring_clk`` cycles, the
+       ring half's request can clear only just before the core half leaves
+       its reset, so the core half can serve a dropped write a second time.
+     - minor
+     - None: the core half's request synchronizer is held clear in reset,
+       the only effect is a dropped write applied twice, which the
+       interface already allows, and the second acknowledge falls before
+       the node can take a new request.
+     - not tested
 
 Every run of the main bench named above also runs in sign-off's gate-level
 simulation on the synthesized and on the routed netlist, from three random

@@ -462,15 +462,21 @@ every cycle while it has any.
 Latency
 ~~~~~~~
 
-In traffic in which no row carries two requests for one bank, every
-grant that transfers at edge 0 and passes, and whose plane queue is empty,
-raises credit valid at edge 8: credit valid is first seen high just after
-the eighth rising edge of ``clk`` after the accepting edge. The limit is
-10 edges. This holds at the full rate, with a grant for one bank in every
-row. Where a row carries two requests for one bank, the second waits in
-the bank's conflict queue, and because the collector takes two messages
-per cycle, the backlog that this leaves can delay later grants of other
-banks too.
+Start from a block that holds no credit message. In traffic in which no
+row carries two requests for one bank, while at least two planes are
+eligible in every cycle and every ``creditN_ready`` is high, every grant
+that transfers at edge 0 and passes has its message on its credit port
+at edge 8: credit valid is high and the port's data is that message just
+after the eighth rising edge of ``clk`` after the accepting edge. The
+limit is 10 edges. This holds at the full rate of two grants in every row.
+
+The collector takes two messages per cycle, the full rate of the two grant
+lanes, so a backlog at the collector drains only while fewer grants pass.
+Such a backlog is left when a row carries two requests for one bank (the
+second waits in the bank's conflict queue), or when fewer than two planes
+are eligible for some cycles. Later grants of every bank then take longer
+than 8 edges, and more than 10 if the backlog is long, although their
+plane queues are empty.
 
 Plane selection
 ~~~~~~~~~~~~~~~
@@ -508,9 +514,11 @@ messages.
   collector serves the buffers in a rotating order, so that no bank
   waits behind the others. Which of two messages from different banks
   is given a plane first is free.
-- Each bank's buffer holds six messages, counted from the grant's
-  issue in its bank until the collector has taken the message, so a bank
-  can send a message every cycle. A flow status takes no place in it, so
+- Each bank's buffer has six places. A place is taken when the bank
+  issues the grant and is free again two edges after the collector has
+  taken the message, six cycles in all when the collector takes each
+  message in the cycle after it arrives, so a bank can then send a
+  message every cycle. A flow status takes no place in it, so
   status messages to a bank whose buffer is full are still accepted and
   applied while no plane is eligible, as long as no grant to that bank
   waits ahead of them.
@@ -727,10 +735,15 @@ low for at least 3 ``ring_clk`` cycles and 3 ``clk`` cycles, and
        while it is in reset is answered with status ERROR and writes
        nothing. MBIST results are kept.
    * - ``ring_rst_n``
-     - the ring node and both sides of the register bridge. The open
-       request is dropped without a response. While the reset lasts, and
-       for the first two ``ring_clk`` edges after ``ring_rst_n`` rises,
-       incoming flits are dropped and ``ring_out_valid`` is 0.
+     - the ring node and both sides of the register bridge. The reset
+       reaches the ring logic at the third ``ring_clk`` edge after
+       ``ring_rst_n`` falls (the fourth if it falls close to an edge).
+       Up to that edge the node works on, and a response whose answer the
+       bridge has already taken can still leave. From that edge until
+       the second ``ring_clk`` edge after ``ring_rst_n`` rises (the third
+       if it rises close to an edge), incoming flits are dropped,
+       ``ring_out_valid`` is 0 and the open request is dropped without a
+       response.
      - traffic and configuration
    * - ``trst_n``
      - the test access port, and the MBIST results through a synchronizer

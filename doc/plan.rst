@@ -76,9 +76,13 @@ buses have a cycle of their own with registers at both ends.
      - An empty queue passes the message straight to the output register.
        Otherwise it is written behind the messages already waiting.
 
-In traffic in which no row carries two requests for one bank, every grant
-whose plane queue is empty raises credit valid just after edge 8. The
-limit is 10 edges. The
+In traffic in which no row carries two requests for one bank, from a
+block that holds no message, while at least two planes are eligible and
+every credit ready is high, every passing grant raises credit valid just
+after edge 8. The limit is 10 edges. The collector takes two messages per
+cycle, which is the full grant rate, so a backlog left by a conflict in a
+bank or by planes that were not eligible drains only while fewer grants
+pass, and delays grants of every bank until then. The
 enqueue register takes the wire to the queue macros and the queue's bypass
 multiplexer out of the selection cycle, which already holds the 600 ps of
 plane selection. Without the empty-queue bypass the SRAM write and read
@@ -439,7 +443,7 @@ Clock gates are ``clc_clock_gate`` around ICGx1_ASAP7_75t_R with SE on
 queue, the counter groups and the MBIST engine. Each of these enables is
 ORed with ``clock_force``.
 
-From release 1.5, register groups that hold on most cycles have gates of
+Register groups that hold on most cycles have gates of
 their own (see `Revision C: power and area recovery`_): each conflict
 queue entry, each lane slot, the update fields, the forwarding word and the
 credit message of every bank, each place of the collector's return buffers
