@@ -95,6 +95,21 @@ class clc_stimulus;
     end
   endfunction
 
+  // Refill every lane with uniformly random requests whose status never
+  // turns a VOQ off, so that every grant can pass
+  function void top_up_open(int depth);
+    bit [11:0] target;
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (lane_queue[lane].size() < depth) begin
+        target = voq();
+        if (lane == LANE_STATUS0 || lane == LANE_STATUS1)
+          push(lane, random_status(target, 0, 32, 10, 0));
+        else
+          push(lane, grant(target, random.range(1, 32)));
+      end
+    end
+  endfunction
+
   // Push a row with two grants. Give grant1 its tag before grant0, which
   // keeps the tags that every seed has always produced.
   function void push_grant_row(bit [LANES-1:0] valid, bit [31:0] status0, bit [31:0] status1,

@@ -49,6 +49,24 @@ module clc_tb_traffic
   bit              check_reopen;
   bit              armed;
 
+  // Credit ready pattern, in place of the random draw from pattern_from on.
+  // Every ready stays low until pattern_hold_until, and from then on plane p
+  // is ready at edge e when bit (e modulo pattern_length) of its pattern is 1.
+  longint          pattern_from;
+  longint          pattern_hold_until;
+  int              pattern_length;
+  bit [15:0]       ready_pattern[PLANES];
+
+  // Plane stays of the messages that left
+  typedef struct {
+    int     plane;
+    longint selection_edge;
+    longint transfer_edge;
+  } plane_stay_t;
+
+  bit              record_stays;
+  plane_stay_t     stays[$];
+
   // Driven values
   logic            lane_valid[LANES];
   logic [31:0]     lane_data[LANES];
@@ -109,6 +127,10 @@ module clc_tb_traffic
     congestion_change_percent = 0;
     log_seen = 0;
     last_accept_edge = 0;
+    pattern_from = 0;
+    pattern_hold_until = 0;
+    pattern_length = 0;
+    record_stays = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       valid_percent[lane] = 100;
       lane_valid[lane] = 1'b0;
@@ -117,6 +139,7 @@ module clc_tb_traffic
     end
     for (int plane = 0; plane < PLANES; plane++) begin
       ready_percent[plane] = 100;
+      ready_pattern[plane] = '1;
       congestion_level[plane] = 4'd0;
       credit_ready[plane] = 1'b0;
       holding[plane] = 0;
@@ -290,7 +313,11 @@ module clc_tb_traffic
     offered = armed && !in_reset && valid === 1'b1;
     if (offered && !holding[plane]) valid_since[plane] = edge_count;
 
+    // Draw ready even under a pattern, so that later draws stay those of the seed
     credit_ready[plane] = armed && random.chance(ready_percent[plane]);
+    if (pattern_length > 0 && edge_count + 1 >= pattern_from)
+      credit_ready[plane] = armed && edge_count + 1 >= pattern_hold_until
+                            && ready_pattern[plane][4'((edge_count + 1) % longint'(pattern_length))];
     if (offered && credit_ready[plane]) begin
       problem = board.check(plane, data, model.device_id, model.pipeline_id);
       if (problem == "") problem = board.check_given(plane, valid_since[plane]);
@@ -304,6 +331,10 @@ module clc_tb_traffic
         if (latency < latency_min) latency_min = latency;
         if (log_seen) seen.push_back('{board.last_match.voq, board.last_match.tag, plane,
                                        board.last_match.accept_edge, valid_since[plane]});
+
+        // Start the stay at the earliest selection edge that the scoreboard
+        // allows, because the ports do not show the actual one
+        if (record_stays) stays.push_back('{plane, board.given_floor[plane] - 1, edge_count + 1});
       end
       model.credits_sent[plane]++;
       transferred[plane]++;
@@ -355,6 +386,15 @@ module clc_tb_traffic
 
   function automatic void set_ready(int percent);
     for (int plane = 0; plane < PLANES; plane++) ready_percent[plane] = percent;
+  endfunction
+
+  // Start a ready pattern at an edge, after holding every ready low
+  function automatic void set_ready_pattern(longint from_edge, int hold_cycles, int length,
+                                            bit [15:0] pattern[PLANES]);
+    pattern_from = from_edge;
+    pattern_hold_until = from_edge + longint'(hold_cycles);
+    pattern_length = length;
+    for (int plane = 0; plane < PLANES; plane++) ready_pattern[plane] = pattern[plane];
   endfunction
 
   function automatic void set_valid(int percent);

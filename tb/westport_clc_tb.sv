@@ -563,39 +563,137 @@ module westport_clc_tb;
   task automatic test_sustained();
     int warm_up;
     int window;
+    int hold;
+    bit [15:0] pattern[PLANES];
     longint start_requests;
     longint start_edge;
+    longint start_passed;
+    longint start_refused;
+    longint start_sent;
+    longint end_edge;
+    longint cycles;
+    longint passed;
+    longint refused;
+    longint sent;
     real rate;
     warm_up = 800;
     window = 4000;
+    hold = 80;
 
-    // Refuse most grants of class 7, so that the collector is loaded below its two messages per cycle
-    write_register(REG_CLASS_CEILING0 + 7, 0);
+    // Hold every credit ready low for 80 cycles, then make two planes ready
+    // at each edge. The ports then take exactly the two messages per cycle
+    // that the grants bring, so the backlog of the hold, about 35 messages a
+    // plane, stays in the plane queues and every message passes through a
+    // register file. Ready on two cycles in three could take 2.67 messages
+    // per cycle, so the queues would drain and leave the register files idle.
+    pattern[0] = 16'b01;
+    pattern[1] = 16'b10;
+    pattern[2] = 16'b01;
+    pattern[3] = 16'b10;
     traffic.set_valid(100);
-    traffic.set_ready(100);
-    $display("sustained: four lanes offered every cycle, uniformly random VOQs");
+    traffic.set_ready_pattern(traffic.edge_count + 2, hold, 2, pattern);
+    $display("sustained: four lanes offered every cycle, uniformly random VOQs, no status turns a VOQ off");
+    $display("sustained: credit ready low for %0d cycles, then high on every other cycle of each plane", hold);
 
     start_requests = 0;
     start_edge = 0;
+    start_passed = 0;
+    start_refused = 0;
+    start_sent = 0;
     for (int cycle = 0; cycle < warm_up + window; cycle++) begin
       @(negedge clk);
-      stimulus.top_up(4);
+      stimulus.top_up_open(4);
       if (cycle == warm_up) begin
         start_requests = traffic.accepted_requests;
         start_edge = traffic.edge_count;
+        start_passed = longint'(traffic.model.grants_passed);
+        start_refused = longint'(traffic.model.grants_refused);
+        start_sent = all_transferred();
+        traffic.stays.delete();
+        traffic.record_stays = 1;
         $display("FIGURE sustained_start_ns %0.1f", now_ns());
       end
     end
-    rate = real'(traffic.accepted_requests - start_requests) / real'(traffic.edge_count - start_edge);
+    end_edge = traffic.edge_count;
+    cycles = end_edge - start_edge;
+    rate = real'(traffic.accepted_requests - start_requests) / real'(cycles);
     $display("FIGURE sustained_end_ns %0.1f", now_ns());
     $display("FIGURE updates_per_cycle %0.3f", rate);
     if (rate < 3.96) bench_error($sformatf("sustained rate %0.3f updates per cycle is below 3.96", rate));
 
+    // Check that every grant of the window passed
+    passed = longint'(traffic.model.grants_passed) - start_passed;
+    refused = longint'(traffic.model.grants_refused) - start_refused;
+    sent = all_transferred() - start_sent;
+    $display("sustained: %0d grants passed and %0d refused in %0d window cycles, %0.3f credit messages per cycle made, %0.3f sent",
+             passed, refused, cycles, real'(passed) / real'(cycles), real'(sent) / real'(cycles));
+    if (refused != 0) bench_error($sformatf("sustained: %0d grants refused in the window, expected none", refused));
+
     check_idle_clocks("sustained");
+    traffic.record_stays = 0;
+    check_plane_queues("sustained", start_edge, end_edge, 90);
     $display("sustained: %0d requests, %0d grants passed, %0d refused", traffic.accepted_requests,
              traffic.model.grants_passed, traffic.model.grants_refused);
     check_registers("sustained");
   endtask
+
+  // Register file use of each plane queue. A plane that holds six or more
+  // messages has one in its register file, because the output register and
+  // the two-entry buffer take three, and the cycle in which a message is
+  // given its plane and the enqueue register each carry at most one more on
+  // the way. Stays start at the earliest selection edge that the ports allow,
+  // so a message that waits at the collector counts a few cycles early.
+  function automatic void check_plane_queues(string where, longint from_edge, longint to_edge, int min_percent);
+    int depth_threshold;
+    int cycles;
+    int change[PLANES][];
+    longint first;
+    longint last;
+    int plane;
+    int held;
+    int deep_cycles;
+    int least;
+    longint total;
+    depth_threshold = 6;
+    cycles = int'(to_edge - from_edge);
+
+    // Check that every message left, since stays are recorded as they end
+    if (traffic.board.outstanding != 0)
+      bench_error($sformatf("%s: %0d credit messages never left", where, traffic.board.outstanding));
+
+    // Mark where each stay enters and leaves the window
+    foreach (change[p]) change[p] = new[cycles + 1];
+    foreach (traffic.stays[i]) begin
+      plane = traffic.stays[i].plane;
+      first = traffic.stays[i].selection_edge + 1;
+      last = traffic.stays[i].transfer_edge;
+      if (first <= from_edge) first = from_edge + 1;
+      if (last > to_edge + 1) last = to_edge + 1;
+      if (first >= last) continue;
+      change[plane][first - from_edge - 1]++;
+      change[plane][last - from_edge - 1]--;
+    end
+
+    // Count the deep cycles of each plane
+    for (int p = 0; p < PLANES; p++) begin
+      held = 0;
+      deep_cycles = 0;
+      least = PLANE_PLACES;
+      total = 0;
+      for (int i = 0; i < cycles; i++) begin
+        held += change[p][i];
+        if (held >= depth_threshold) deep_cycles++;
+        if (held < least) least = held;
+        total += longint'(held);
+      end
+      $display("%s: plane %0d held %0d or more messages in %0d of %0d window cycles (%0.1f%%), %0.1f on average, %0d at least",
+               where, p, depth_threshold, deep_cycles, cycles, 100.0 * real'(deep_cycles) / real'(cycles),
+               real'(total) / real'(cycles), least);
+      if (deep_cycles * 100 < min_percent * cycles)
+        bench_error($sformatf("%s: plane %0d held %0d or more messages in %0d of %0d window cycles, fewer than %0d%%",
+                              where, p, depth_threshold, deep_cycles, cycles, min_percent));
+    end
+  endfunction
 
   task automatic test_latency();
     bit [31:0] holds;
