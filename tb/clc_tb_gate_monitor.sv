@@ -246,33 +246,35 @@ module clc_tb_bank_monitor #(
 endmodule
 
 // Return buffer places of the collector
-module clc_tb_collector_monitor (
-  input logic            clk,
-  input logic            reset,
-  input logic            scan_en,
-  input logic [7:0]      message_valid,
-  input logic [7:0][3:0] entry_clk
+module clc_tb_collector_monitor #(
+  parameter int PLACES = 4
+) (
+  input logic                   clk,
+  input logic                   reset,
+  input logic                   scan_en,
+  input logic [7:0]             message_valid,
+  input logic [7:0][PLACES-1:0] entry_clk
 );
 
-  logic [7:0][1:0] next_place;
+  int next_place[8];
 
   // Count each bank's arrivals since reset to find its next place
   always @(posedge clk) begin
     for (int bank = 0; bank < 8; bank++) begin
-      if (reset) next_place[bank] <= 2'd0;
-      else if (message_valid[bank]) next_place[bank] <= next_place[bank] + 2'd1;
+      if (reset) next_place[bank] <= 0;
+      else if (message_valid[bank]) next_place[bank] <= (next_place[bank] + 1) % PLACES;
     end
   end
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-    for (genvar place = 0; place < 4; place++) begin : g_place
+    for (genvar place = 0; place < PLACES; place++) begin : g_place
       clc_tb_gate_rule #(
         .GROUP ("return buffer places")
       ) u_rule (
         .clk       (clk),
         .reset     (reset),
         .gated_clk (entry_clk[bank][place]),
-        .allowed   (scan_en | (message_valid[bank] & (next_place[bank] == 2'(place))))
+        .allowed   (scan_en | (message_valid[bank] & (next_place[bank] == place)))
       );
     end
   end
@@ -345,7 +347,10 @@ bind clc_bank clc_tb_bank_monitor #(
   .message_clk         (message_clk)
 );
 
-bind clc_collector clc_tb_collector_monitor u_gate_monitor (
+// Take the number of places from the collector's own gated clocks
+bind clc_collector clc_tb_collector_monitor #(
+  .PLACES ($bits(entry_clk) / 8)
+) u_gate_monitor (
   .clk           (clk),
   .reset         (reset),
   .scan_en       (scan_en),

@@ -5,6 +5,7 @@ package clc_tb_pkg;
   localparam int BANKS = 8;
   localparam int PLANES = 4;
   localparam int PLANE_PLACES = 67;
+  localparam int RETURN_PLACES = 6;
   localparam int BALANCE_MAX = 8191;
   localparam int BALANCE_MIN = -8192;
   localparam int LANES = 4;

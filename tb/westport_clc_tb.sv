@@ -231,6 +231,8 @@ module westport_clc_tb;
     @(started);
     if (test_name == "latency") begin
       test_latency();
+      latency_full_rate();
+      latency_no_conflicts();
       finish_bench();
     end
   end
@@ -289,6 +291,7 @@ module westport_clc_tb;
     @(started);
     if (test_name == "ring_reset") begin
       test_ring_reset();
+      ring_reset_across_write();
       finish_bench();
     end
   end
@@ -713,6 +716,226 @@ module westport_clc_tb;
     read_holds(holds);
     if (holds != 0) bench_error($sformatf("latency: %0d dispatch holds without a bank conflict", holds));
     check_registers("latency");
+  endtask
+
+  // Full-rate latency
+
+  // Offer rows until all are accepted, and count the edges at which ready
+  // was low. Each step looks a quarter cycle after the falling edge, when the
+  // port model has decided the coming edge.
+  task automatic watch_ready(longint rows_before, int rows, string where, output longint first_edge,
+                             output longint low_edge, output int low_edges);
+    int waited;
+    first_edge = -1;
+    low_edge = -1;
+    low_edges = 0;
+    waited = 0;
+    while (traffic.accepted_rows - rows_before < longint'(rows) && waited < 20 * rows + 400) begin
+      @(negedge clk);
+      #(period_ns * 0.25 * 1ns);
+      waited++;
+      if (first_edge < 0 && traffic.accepted_rows > rows_before) first_edge = traffic.last_accept_edge;
+      if (first_edge >= 0 && traffic.ready_low_run > 0) begin
+        if (low_edge < 0) low_edge = traffic.edge_count + 1 - first_edge;
+        low_edges++;
+      end
+    end
+    if (traffic.accepted_rows - rows_before < longint'(rows))
+      bench_error($sformatf("%s: %0d of %0d rows accepted in %0d cycles", where, traffic.accepted_rows - rows_before,
+                            rows, waited));
+    if (low_edges > 0)
+      bench_error($sformatf("%s: ready fell at edge %0d after the first row and was low at %0d edges before the last of %0d rows was accepted",
+                            where, low_edge, low_edges, rows));
+  endtask
+
+  // Send a grant for one VOQ on grant0 at every edge from a core reset. Back-to-back
+  // updates to one VOQ never stall, and each message finds its plane queue empty.
+  task automatic latency_full_rate();
+    bit [11:0] voq;
+    int grants;
+    int late;
+    int fastest;
+    int slowest;
+    int latency;
+    longint rows_before;
+    longint first_edge;
+    longint low_edge;
+    int low_edges;
+    credit_seen_t first_late;
+    voq = 12'h29E;
+    grants = 300;
+
+    // Start from defaults
+    $display("latency: one bank at full rate, grant0 offers VOQ %03h at every edge after a core reset", voq);
+    for (int p = 0; p < PLANES; p++) traffic.congestion_level[p] = 4'd0;
+    traffic.set_ready(100);
+    core_reset(0.5, 5);
+    traffic.wait_ready(1, 0, 200, "latency full rate");
+    if (!traffic.model.grant_passes(grant_word(voq, 12'd0, 8'd0)))
+      bench_error($sformatf("latency full rate: the model refuses a grant of 0 to VOQ %03h", voq));
+
+    // Offer tag n at edge n
+    traffic.seen.delete();
+    traffic.log_seen = 1;
+    rows_before = traffic.accepted_rows;
+    for (int n = 0; n < grants; n++) stimulus.push_row(4'b0100, 32'h0, 32'h0, grant_word(voq, 12'd0, 8'(n)), 32'h0);
+    watch_ready(rows_before, grants, "latency full rate", first_edge, low_edge, low_edges);
+    traffic.drain("latency full rate");
+    traffic.log_seen = 0;
+
+    // Check each message at edge 8
+    late = 0;
+    fastest = 1 << 30;
+    slowest = 0;
+    foreach (traffic.seen[i]) begin
+      latency = int'(traffic.seen[i].visible_edge - traffic.seen[i].accept_edge);
+      if (latency < fastest) fastest = latency;
+      if (latency > slowest) slowest = latency;
+      if (latency != 8) begin
+        if (late == 0) first_late = traffic.seen[i];
+        late++;
+      end
+    end
+    if (traffic.seen.size() != grants)
+      bench_error($sformatf("latency full rate: %0d credit messages seen, expected %0d", traffic.seen.size(), grants));
+    if (late > 0)
+      bench_error($sformatf("latency full rate: %0d of %0d credit messages not at edge 8 (%0d to %0d edges), first tag %02h accepted at edge %0d rose at edge %0d",
+                            late, traffic.seen.size(), fastest, slowest, first_late.tag,
+                            first_late.accept_edge - first_edge, first_late.visible_edge - first_late.accept_edge));
+    if (low_edges == 0 && late == 0 && traffic.seen.size() == grants)
+      $display("latency full rate: %0d grants accepted at %0d edges in a row, every credit message at edge 8", grants,
+               grants);
+  endtask
+
+  // Queue a row of two status messages and two grants for four different
+  // banks, drawn at random. Status messages keep every flow state on, so
+  // every grant can pass.
+  function automatic void push_spread_row();
+    int banks[BANKS];
+    int pick;
+    int swap;
+    int consumed[2];
+    bit set_state[2];
+    bit [1:0] state[2];
+    int amount[2];
+    bit [11:0] voq[LANES];
+    bit [31:0] word[LANES];
+
+    // Draw four banks without repeats
+    for (int bank = 0; bank < BANKS; bank++) banks[bank] = bank;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pick = lane + int'(stimulus.random.below(BANKS - lane));
+      swap = banks[lane];
+      banks[lane] = banks[pick];
+      banks[pick] = swap;
+      voq[lane] = voq_in_bank(stimulus.voq(), banks[lane]);
+    end
+
+    // Build the requests
+    for (int lane = LANE_STATUS0; lane <= LANE_STATUS1; lane++) begin
+      consumed[lane] = stimulus.random.range(-8, 24);
+      set_state[lane] = stimulus.random.chance(10);
+      state[lane] = stimulus.random.chance(50) ? STATE_ON : STATE_BACKLOG;
+      word[lane] = stimulus.status(voq[lane], consumed[lane], set_state[lane], set_state[lane] ? state[lane] : STATE_OFF);
+    end
+    for (int lane = LANE_GRANT0; lane <= LANE_GRANT1; lane++) begin
+      amount[lane - LANE_GRANT0] = stimulus.random.range(0, 32);
+      word[lane] = stimulus.grant(voq[lane], amount[lane - LANE_GRANT0]);
+    end
+    stimulus.push_row(4'hF, word[LANE_STATUS0], word[LANE_STATUS1], word[LANE_GRANT0], word[LANE_GRANT1]);
+  endfunction
+
+  // Offer four requests for four different banks at every edge, with every
+  // plane taking a message in every cycle
+  task automatic latency_no_conflicts();
+    int rows;
+    int late;
+    int slowest;
+    int empty;
+    int empty_late;
+    int latency;
+    int histogram[32];
+    bit queue_empty;
+    longint rows_before;
+    bit [31:0] refused_before;
+    longint first_edge;
+    longint low_edge;
+    int low_edges;
+    longint last_transfer[PLANES];
+    credit_seen_t message;
+    credit_seen_t first_late;
+    credit_seen_t first_empty_late;
+    string counts;
+    rows = 4000;
+
+    $display("latency: %0d rows of four requests for four different banks, drawn at random for each row", rows);
+    traffic.set_valid(100);
+    traffic.set_ready(100);
+    refused_before = traffic.model.grants_refused;
+    traffic.seen.delete();
+    traffic.log_seen = 1;
+    rows_before = traffic.accepted_rows;
+    for (int row = 0; row < rows; row++) push_spread_row();
+    watch_ready(rows_before, rows, "latency no conflicts", first_edge, low_edge, low_edges);
+    traffic.drain("latency no conflicts");
+    traffic.log_seen = 0;
+    if (traffic.model.grants_refused != refused_before)
+      bench_error($sformatf("latency no conflicts: %0d grants refused, so not every grant could pass",
+                            traffic.model.grants_refused - refused_before));
+    if (traffic.seen.size() != 2 * rows)
+      bench_error($sformatf("latency no conflicts: %0d credit messages seen, expected %0d", traffic.seen.size(),
+                            2 * rows));
+
+    // A message finds its plane queue empty when every earlier message of its
+    // plane has transferred by the edge at which it is due on credit valid,
+    // the accepting edge plus 8, so that nothing waits ahead of it. With
+    // credit ready held high a message transfers at the edge after it is
+    // first seen, and the messages of one plane transfer in the order seen.
+    foreach (last_transfer[p]) last_transfer[p] = 0;
+    foreach (histogram[i]) histogram[i] = 0;
+    late = 0;
+    slowest = 0;
+    empty = 0;
+    empty_late = 0;
+    foreach (traffic.seen[i]) begin
+      message = traffic.seen[i];
+      latency = int'(message.visible_edge - message.accept_edge);
+      queue_empty = last_transfer[message.plane]
+                    <= message.accept_edge + longint'(SELECT_DELAY) + longint'(QUEUE_DELAY);
+      last_transfer[message.plane] = message.visible_edge + 1;
+      histogram[latency < 31 ? latency : 31]++;
+      if (latency > slowest) slowest = latency;
+      if (queue_empty) empty++;
+      if (latency > 10) begin
+        if (late == 0) first_late = message;
+        late++;
+      end
+      if (queue_empty && latency != 8) begin
+        if (empty_late == 0) first_empty_late = message;
+        empty_late++;
+      end
+    end
+
+    // Report the spread
+    counts = "";
+    foreach (histogram[i]) if (histogram[i] > 0) counts = {counts, $sformatf(" %0d edges: %0d,", i, histogram[i])};
+    $display("latency no conflicts: %0d messages,%s %0d into empty plane queues", traffic.seen.size(), counts, empty);
+
+    // Judge the edges
+    if (late > 0)
+      bench_error($sformatf("latency no conflicts: %0d of %0d credit messages rose after edge 10 (up to edge %0d), first voq %03h tag %02h on plane %0d accepted at edge %0d rose at edge %0d",
+                            late, traffic.seen.size(), slowest, first_late.voq, first_late.tag, first_late.plane,
+                            first_late.accept_edge - first_edge, first_late.visible_edge - first_late.accept_edge));
+    if (empty_late > 0)
+      bench_error($sformatf("latency no conflicts: %0d of %0d credit messages into an empty plane queue not at edge 8, first voq %03h tag %02h on plane %0d accepted at edge %0d rose at edge %0d",
+                            empty_late, empty, first_empty_late.voq, first_empty_late.tag, first_empty_late.plane,
+                            first_empty_late.accept_edge - first_edge,
+                            first_empty_late.visible_edge - first_empty_late.accept_edge));
+    if (empty == 0) bench_error("latency no conflicts: no message found its plane queue empty, so edge 8 went unchecked");
+    if (low_edges == 0 && late == 0 && empty_late == 0 && empty > 0 && traffic.seen.size() == 2 * rows)
+      $display("latency no conflicts: %0d rows accepted at %0d edges in a row, every credit message by edge 10, the %0d into empty plane queues at edge 8",
+               rows, rows, empty);
+    check_registers("latency no conflicts");
   endtask
 
   // A grant to an untouched VOQ of a bank that reaches its class ceiling, or passes it by one
@@ -1506,6 +1729,127 @@ module westport_clc_tb;
     check_registers("ring reset");
   endtask
 
+  // Ring reset across a write
+
+  // Write CONGESTION_WEIGHT and pull ring_rst_n low a delay after the node
+  // takes the write off the ring, from 0 to 60 ns in steps of 1 ns. A write
+  // answered ERROR must leave the register as it was, one answered OK must
+  // have written it, and one dropped without a response may have done either.
+  task automatic ring_reset_across_write();
+    clc_ring_access access;
+    clc_ring_access check;
+    bit [31:0] previous;
+    bit [31:0] value;
+    bit [31:0] read_back;
+    real taken_ns;
+    real fall_ns;
+    real rise_ns;
+    real answer_ns;
+    int answered_ok;
+    int answered_error;
+    int unanswered;
+    int disagreed;
+    string outcome;
+    bit wrong;
+
+    $display("ring reset: ring_rst_n low for 39 ns from 0 to 60 ns after a write is taken off the ring");
+    ring.foreign_percent = 0;
+    ring.request_percent = 100;
+    ring.hold_requests = 0;
+    check = ring.submit(0, REG_CONGESTION_WEIGHT, 32'h0);
+    ring.wait_for(check, "ring reset across a write");
+    if (check.dropped || check.status != RING_OK)
+      bench_error("ring reset across a write: the first read of CONGESTION_WEIGHT failed");
+    previous = check.read_data;
+    answered_ok = 0;
+    answered_error = 0;
+    unanswered = 0;
+    disagreed = 0;
+
+    for (int delay = 0; delay <= 60; delay++) begin
+      value = 32'(4'(previous[3:0] + 4'd1 + 4'(stimulus.random.below(15))));
+      access = ring.submit(1, REG_CONGESTION_WEIGHT, value);
+
+      // Find the ring_clk edge at which the node captures the write
+      do @(posedge ring_clk); while (!access.sent);
+      taken_ns = now_ns();
+
+      // Keep each change of ring_rst_n 1 ps off the ring_clk edges, where the
+      // bench's copy of the reset synchronizer and the node's could disagree
+      answer_ns = -1.0;
+      fall_ns = 0.0;
+      rise_ns = 0.0;
+      fork
+        begin
+          #(delay * 1ns + 1ps);
+          ring_rst_n = 1'b0;
+          fall_ns = now_ns();
+          #(39ns);
+          ring_rst_n = 1'b1;
+          rise_ns = now_ns();
+        end
+        begin
+          for (int cycle = 0; cycle < 20 && answer_ns < 0.0 && !access.dropped; cycle++) begin
+            @(posedge ring_clk);
+            #1ps;
+            if (ring_out_valid === 1'b1 && ring_out_data[63:62] == OP_WRITE_RESPONSE && ring_out_data[41:34] == access.tag)
+              answer_ns = now_ns() - 0.001;
+          end
+        end
+      join
+
+      // Read back once the node is out of reset
+      while (!ring.sync_second) @(negedge ring_clk);
+      ring.wait_cycles(2);
+      check = ring.submit(0, REG_CONGESTION_WEIGHT, 32'h0);
+      ring.wait_for(check, "ring reset across a write");
+      if (check.dropped || check.status != RING_OK)
+        bench_error($sformatf("ring reset across a write: the read after the reset at delay %0d ns %s", delay,
+                              check.dropped ? "was dropped" : "failed"));
+      read_back = check.read_data;
+
+      // Judge the write by its response
+      wrong = 0;
+      if (!access.finished()) begin
+        outcome = "still open";
+        wrong = 1;
+      end else if (access.dropped) begin
+        outcome = "dropped without a response";
+        unanswered++;
+        wrong = read_back != previous && read_back != value;
+      end else if (access.status == RING_OK) begin
+        outcome = $sformatf("answered OK, the response leaving at %0.1f ns", answer_ns);
+        answered_ok++;
+        wrong = read_back != value;
+      end else if (access.status == RING_ERROR) begin
+        outcome = $sformatf("answered ERROR, the response leaving at %0.1f ns", answer_ns);
+        answered_error++;
+        wrong = read_back != previous;
+      end else begin
+        outcome = $sformatf("answered status %0d, the response leaving at %0.1f ns", access.status, answer_ns);
+        wrong = 1;
+      end
+      if (wrong) begin
+        disagreed++;
+        bench_error($sformatf("ring reset across a write: write of %0d taken off the ring at %0.1f ns, ring_rst_n low from %0.1f to %0.1f ns, %s, then CONGESTION_WEIGHT reads %0d (was %0d)",
+                              value, taken_ns, fall_ns, rise_ns, outcome, read_back, previous));
+      end else begin
+        $display("ring reset: delay %0d ns, write of %0d %s, CONGESTION_WEIGHT reads %0d", delay, value, outcome,
+                 read_back);
+      end
+      previous = read_back;
+      traffic.model.congestion_weight = read_back[3:0];
+    end
+
+    $display("ring reset: %0d writes across a ring reset, %0d answered OK, %0d answered ERROR, %0d without a response",
+             answered_ok + answered_error + unanswered, answered_ok, answered_error, unanswered);
+    if (answered_ok == 0 || unanswered == 0)
+      bench_error("ring reset across a write: the delays did not reach from a dropped write to an answered one");
+    else if (disagreed == 0)
+      $display("ring reset across a write: every response agrees with the value read back");
+    check_registers("ring reset across a write");
+  endtask
+
   task automatic test_mbist();
     bit [15:0] value;
     bit [63:0] captured;
@@ -2197,7 +2541,7 @@ module westport_clc_tb;
 
   // Status past full message buffers
 
-  // With no plane enabled, fill one bank's four message places with passing
+  // With no plane enabled, fill one bank's six message places with passing
   // grants, then offer status messages to the same bank. A status needs no
   // place, so every one must be accepted and applied.
   task automatic status_past_full_buffers();
@@ -2209,8 +2553,8 @@ module westport_clc_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       write_register(REG_PLANE_ENABLE, 32'h0);
 
-      // Fill the four places
-      for (int i = 0; i < 4; i++) begin
+      // Fill the places
+      for (int i = 0; i < RETURN_PLACES; i++) begin
         do voq = voq_in_bank(stimulus.voq(), bank);
         while (!traffic.model.grant_passes(grant_word(voq, 12'd1, 8'd0)));
         stimulus.send_grant(voq, 1, LANE_GRANT0 + i % 2);
