@@ -2546,6 +2546,7 @@ module westport_clc_tb;
   // place, so every one must be accepted and applied.
   task automatic status_past_full_buffers();
     bit [11:0] voq;
+    int amount;
     int waited;
     int statuses;
     statuses = 48;
@@ -2561,10 +2562,13 @@ module westport_clc_tb;
       end
       traffic.wait_cycles(40);
 
-      // Offer status messages on both lanes
-      for (int i = 0; i < statuses; i++)
-        stimulus.send_status(voq_in_bank(stimulus.voq(), bank), stimulus.random.range(-3, 3), 0, STATE_OFF,
-                             LANE_STATUS0 + i % 2);
+      // Offer status messages on both lanes, each draw in its own statement
+      // so that both simulators draw in the same order
+      for (int i = 0; i < statuses; i++) begin
+        amount = stimulus.random.range(-3, 3);
+        voq = voq_in_bank(stimulus.voq(), bank);
+        stimulus.send_status(voq, amount, 0, STATE_OFF, LANE_STATUS0 + i % 2);
+      end
       waited = 0;
       while (traffic.queued() > 0 && waited < 400) begin
         @(negedge clk);
