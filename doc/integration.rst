@@ -1,19 +1,17 @@
 WESTPORT-CLC integration notes
 ==============================
 
-WESTPORT-CLC is a flat hard block in ASAP7 with an outline of 322.65 x
-64.53 um (20,821 um² die, 19,986 um² core, 52.18% starting utilization),
+WESTPORT-CLC is a flat hard block in ASAP7 with an outline of 328.05 x
+65.61 um (21,524 um² die, 20,678 um² core, 51.99% starting utilization),
 which you place between the egress schedulers to the north and the fabric
 interface to the south. The chip carries two of them, one for each egress
 pipeline. Each serves 16 egress ports, takes two grants and two flow status
 messages per cycle at 900 MHz, and sends credit messages on four planes.
 Fields, registers, the ring protocol and the test access port are specified
 in *WESTPORT-CLC interface*, which governs where these notes are shorter.
-The layout figures below are those of the closure run of release 1.5 (run
-record *Power and area recovery*, commit 536d2fd) unless another run is
-named. Release 1.7 keeps that layout's placement and routing and trims
-only the M4 pads of the grid's vias onto the register file bars (run
-record *Tapeout review of release 1.7*), so the figures hold for it.
+The layout figures below are those of the closure run of release 1.8 (run
+record *Return places, ring reset answer and the peak workload*, commit
+f64aee5) unless another run is named.
 
 Clocks
 ------
@@ -139,10 +137,10 @@ Power
 -----
 
 The package places one row of bumps along the block's horizontal centre
-line (y = 32.265 um) at a 50 um pitch, alternating VDD and VSS, centred so
+line at a 50 um pitch, alternating VDD and VSS, centred so
 that the outer columns lie the same distance from each end. On the
-322.65 um die of release 1.5 VDD lands at x = 11.325, 111.325, 211.325 and
-311.325 um and VSS at x = 61.325, 161.325 and 261.325 um, each on a 16 um
+328.05 um die VDD lands at x = 14.025, 114.025, 214.025 and 314.025 um and
+VSS at x = 64.025, 164.025 and 264.025 um (y = 32.805 um), each on a 16 um
 square over the block's M9 straps. The block's grid is fed only there.
 
 M8 and M9 carry only power, and the block's signals use M1 to M7. No chip
@@ -150,9 +148,10 @@ signal can pass over the block, so route to its pins at the edges.
 
 Static drop within the block is at most 3% per rail at 1.25 times the peak
 workload's power (16.8 mV at the workload's power), measured from the bump
-landings. The closure run of release 1.5 (commit 536d2fd) measured
-11.5 mV on VSS and 10.9 mV on VDD at the workload's 72.7 mW at 900 MHz,
-of which the register files take 58.6 mW by the specification's figures.
+landings. The closure run of release 1.8 (commit f64aee5) measured
+12.5 mV on VSS and 10.1 mV on VDD at the peak workload's 73.4 mW at
+900 MHz, of which the register files take 58.6 mW by the specification's
+figures.
 The drop is therefore an estimate (*WESTPORT-CLC power grid*).
 The drop in the package and bumps above the landings adds to it, so the
 chip's share must be budgeted on top of the block's.
@@ -277,9 +276,8 @@ missing, cut short or can't be read. It prints one line for each port
 group, mode, corner and check at the bit with the largest difference, and
 ``build/westport_clc/views/model_compare.rpt`` lists every check.
 
-On the views written again from the layout of the closure run of release
-1.5 (commit 536d2fd), ``make model_compare`` passed with 4,656 checks on
-582 ports:
+On the views of the closure run of release 1.8 (commit f64aee5), ``make
+model_compare`` passed with 4,656 checks on 582 ports:
 
 .. list-table::
    :header-rows: 1
@@ -291,22 +289,21 @@ On the views written again from the layout of the closure run of release
    * - functional
      - SS
      - 1,162
-     - -0.6 to +0.2
+     - -0.9 to +0.3
    * - functional
      - FF
      - 1,162
-     - -0.4 to +0.2
+     - -0.4 to +0.3
    * - scan shift
      - SS
      - 1,166
-     - -0.6 to +0.5
+     - -0.9 to +0.4
    * - scan shift
      - FF
      - 1,166
-     - -0.4 to +0.5
+     - -0.4 to +0.4
 
-The largest difference is on the hold check of ``ring_out_data[62]`` in
-functional mode at SS. A
+The largest difference is on the hold check of ``grant1_ready`` at SS. A
 model at SS with 50 ps added to the setup arc of ``credit3_ready`` failed
 the step on that port alone (block 949.6 ps, model 899.4 ps), and so did
 the unchanged views with the tolerance set to 0.01 ps.
@@ -337,39 +334,39 @@ bounded input from each of its clocks alone.
    * - 1,111 ps bound from ``rst_n`` to every register and clock gate
        enable, clock latency ignored
      - functional, shift
-     - slack 996.2 and 169.2 ps
-     - setup arc to ``clk``, slack 1,170.8 and 9,223.2 ps
+     - slack 1,034.3 and 302.4 ps
+     - setup arc to ``clk``, slack 1,225.3 and 9,394.5 ps
      - optimistic
    * - the same bound from ``ring_rst_n``
      - functional, shift
-     - slack 1,042.1 and 831.8 ps
-     - setup arcs to ``clk`` and ``ring_clk``, slack on ``clk`` 1,208.3 and
-       9,886.1 ps
+     - slack 1,030.8 and 621.4 ps
+     - setup arcs to ``clk`` and ``ring_clk``, slack on ``clk`` 1,222.4 and
+       9,701.2 ps
      - optimistic
    * - the same bound from ``trst_n``
      - functional, shift
-     - slack 1,027.7 and 594.1 ps
-     - setup arcs to ``clk`` and ``tck``, slack on ``clk`` 1,190.5 and
-       9,650.5 ps
+     - slack 1,004.9 and 517.5 ps
+     - setup arcs to ``clk`` and ``tck``, slack on ``clk`` 1,194.0 and
+       9,594.9 ps
      - optimistic
    * - 1,111 ps bound from ``ring_node_id`` to the node number register
      - both
-     - slack 1,050.6 ps
-     - setup arc to ``ring_clk``, slack 9,980.5 ps
+     - slack 1,049.9 ps
+     - setup arc to ``ring_clk``, slack 9,979.6 ps
      - optimistic
    * - hold cut on each of these four inputs
      - both
      - no hold check
-     - hold slack of -191.6 ps (``rst_n``), -232.4 ps (``ring_rst_n``),
-       -212.6 ps (``trst_n``) on ``clk`` and -83.1 ps (``ring_node_id``)
+     - hold slack of -245.3 ps (``rst_n``), -248.5 ps (``ring_rst_n``),
+       -218.1 ps (``trst_n``) on ``clk`` and -82.3 ps (``ring_node_id``)
        on ``ring_clk``, so the pin must be held that long after the edge
      - pessimistic
    * - false path from ``rst_n`` to ``grant*_ready``, ``status*_ready`` and
        ``credit*_valid``
      - shift
      - no path
-     - combinational arcs, with the derates 240.8 ps at the earliest and
-       447.7 ps at the latest
+     - combinational arcs of 254.8 to 417.5 ps (setup at SS) and 107.6
+       to 179.2 ps (hold at FF)
      - pessimistic
 
 The slacks are those of an input that switches at the clock edge, at a
@@ -391,17 +388,17 @@ which is the bound less the block's slack:
      - Share inside the block, functional (ps)
      - Share inside the block, scan shift (ps)
    * - ``rst_n``
-     - 114.8
-     - 941.8
+     - 76.7
+     - 808.6
    * - ``ring_rst_n``
-     - 68.9
-     - 279.2
+     - 80.2
+     - 489.6
    * - ``trst_n``
-     - 83.3
-     - 516.9
+     - 106.1
+     - 593.5
    * - ``ring_node_id``
-     - 60.4
-     - 60.4
+     - 61.1
+     - 61.1
 
 In scan shift, cut the paths from ``rst_n`` to the ready and valid outputs
 too, because the tester holds the reset as a level there. Otherwise the
@@ -448,11 +445,11 @@ files rest on their typical-only views and are estimates. The router's
 extraction reads about 9% more wire capacitance than sign-off's, and its
 timer differs from sign-off's on some cells, so these reports give setup
 slack a few ps below sign-off's (see the run record *Timing reports
-against sign-off*). On the layout of the closure run of release 1.5
-(commit 536d2fd) they read +53.1 ps of setup at SS and +9.5 ps of hold at
-FF, where sign-off reads +55.9 and +9.9 ps, so neither shows a violation.
-The ``spec_SS`` and ``spec_FF`` sessions time the functional mode at the
-specification's 1.25 ns, with +192.1 ps of setup at SS.
+against sign-off*). On the layout of the closure run of release 1.8
+(commit f64aee5) they read +54.5 ps of setup at SS and +10.1 ps of hold
+at FF, where sign-off reads +62.3 and +9.3 ps, so neither shows a
+violation. The ``spec_SS`` and ``spec_FF`` sessions time the functional
+mode at the specification's 1.25 ns, with +193.5 ps of setup at SS.
 
 Port timing of the views
 ------------------------
@@ -484,8 +481,8 @@ at SS, and at a 5 fF load on each output. The check prints, for each port
 group, the time that the block takes inside and the time that it leaves
 outside (the period less the uncertainty and the inside time), which must
 be at least the budget. The table below comes from the functional views
-written again from the layout of the closure run of release 1.5 (commit
-536d2fd), with ``clk`` at 1.111 ns.
+of the closure run of release 1.8 (commit f64aee5), with ``clk`` at
+1.111 ns.
 
 .. list-table::
    :header-rows: 1
@@ -497,59 +494,59 @@ written again from the layout of the closure run of release 1.5 (commit
      - Hold margin at FF (ps)
    * - grant inputs
      - 500
-     - 850.2
-     - 350.2
-     - 15.3
+     - 837.2
+     - 337.2
+     - 18.1
    * - grant ready
      - 500
-     - 646.6
-     - 146.6
-     - 69.6
+     - 616.8
+     - 116.8
+     - 102.6
    * - status inputs
      - 560
-     - 863.3
-     - 303.3
-     - 14.3
+     - 852.0
+     - 292.0
+     - 16.9
    * - status ready
      - 560
-     - 648.4
-     - 88.4
-     - 79.9
+     - 697.1
+     - 137.1
+     - 78.2
    * - ``plane_congestion``
      - 680
-     - 887.3
-     - 207.3
-     - 12.8
+     - 862.0
+     - 182.0
+     - 20.6
    * - credit outputs
      - 625
-     - 711.1
-     - 86.1
-     - 21.5
+     - 715.6
+     - 90.6
+     - 26.4
    * - credit ready
      - 625
-     - 703.0
-     - 78.0
-     - 14.8
+     - 689.2
+     - 64.2
+     - 19.7
    * - ring inputs
      - 4,000
-     - 9,826.3
-     - 5,826.3
-     - 16.5
+     - 9,825.5
+     - 5,825.5
+     - 16.3
    * - ring outputs
      - 4,000
-     - 9,322.2
-     - 5,322.2
-     - 165.3
+     - 9,280.4
+     - 5,280.4
+     - 168.6
 
 The check holds the test access port and scan pins to 40% of their clock
-period in the same way. Their smallest margin at SS is 212.6 ps
-(``scan_out`` on ``clk``) and their smallest hold margin at FF 22.0 ps
-(``scan_out`` on ``clk``). The credit ready inputs have the least
+period in the same way. Their smallest margin at SS is 333.1 ps
+(``scan_out`` on ``clk``) and their smallest hold margin at FF 17.7 ps
+(``scan_in`` on ``clk``). The credit ready inputs have the least
 margin, because each must steer its plane queue's output buffer within the
 cycle. The check takes the greatest tree delay of the model where
 sign-off takes the mean clock arrival, and it can't credit the common part
 of the clock paths, so it gives less than flat timing on the outputs. On
-these views its margins at SS for the grant, status, congestion and credit
+the views of release 1.5 its margins at SS for the grant, status, congestion and credit
 ports lie 7.5 to 8.0 ps below the slacks of the timing reports on the
 outputs and 1.7 to 2.6 ps above them on the inputs, where the constraints'
 driver adds a delay that the check leaves out.
@@ -558,10 +555,10 @@ The scan shift models are held to the budgets of scan shift, which give
 every port 40% of its clock's period (4,000 ps on ``clk`` and ``ring_clk``,
 8,000 ps on ``tck``). ``scan_en`` is held there as an input of both scan
 clocks, and ``test_mode`` has no arc. In the shift models at SS every port
-group keeps at least 1,484.8 ps of margin (``tdo``, whose falling-edge
-path is the same in both modes), ``scan_en`` takes 1,586.0 ps inside on
-``clk`` and leaves a margin of 4,374.0 ps, and the smallest hold margin at
-FF is 12.8 ps (``plane_congestion``). The check lists the paths from
+group keeps at least 1,415.4 ps of margin (``tdo``, whose falling-edge
+path is the same in both modes), ``scan_en`` takes 1,488.3 ps inside on
+``clk`` and leaves a margin of 4,471.7 ps, and the smallest hold margin at
+FF is 11.8 ps (``scan_en`` on ``ring_clk``). The check lists the paths from
 ``rst_n`` to the eight ready and valid outputs that the shift models carry
 as combinational arcs, and it fails on any other path from an input to an
 output.
@@ -580,7 +577,7 @@ the check.
 
 On the views of the closure runs of releases 1.0, 1.2, 1.3, 1.4 and 1.5
 ``make check_views`` passed, and it passed on the four models of the views
-written again from release 1.5's layout. A LEF with one grant pin moved to
+written again from release 1.5's layout and on those of release 1.8. A LEF with one grant pin moved to
 the south edge, and a Liberty with 200 ps added to the setup time of
 ``credit1_ready``, each failed it (run record *Hand-off views and their
 check*). So did a shift model without the pin ``scan_in[3]``, one with a
@@ -615,16 +612,20 @@ clock and data inputs are tied low.
      - Clock
      - Flops
      - Polarity
-   * - 0 to 14
+   * - 0, 2, 6, 12
      - ``clk``
-     - 727
+     - 780
+     - non-inverting
+   * - 1, 3 to 5, 7 to 11, 13, 14
+     - ``clk``
+     - 779
      - inverting
    * - 15
      - ``ring_clk``
      - 243
      - inverting
 
-The figures are those of the closure run of release 1.5 (commit 536d2fd).
+The figures are those of the closure run of release 1.8 (commit f64aee5).
 Take them from the chain list of the netlist that you test, because a new
 layout can move a flop from one chain to another.
 
@@ -651,9 +652,9 @@ next to ``scan_in`` and let L be the chain's length. A value v that the
 flop at position k must hold (the inverse of its ``QN``) is shifted in as v
 XOR (k mod 2). The value that it captures leaves ``scan_out`` as v XOR
 ((L - k) mod 2), in cycle L - 1 - k of the unload. The unload of the
-last pattern needs one more load of 727 cycles, so n patterns take (n + 1)
-x 727 shift cycles and a capture of three cycles each. At 100 MHz a pattern
-takes 7.3 us, and 64 patterns take 0.47 ms.
+last pattern needs one more load of 780 cycles, so n patterns take (n + 1)
+x 780 shift cycles and a capture of three cycles each. At 100 MHz a pattern
+takes 7.8 us, and 64 patterns take 0.51 ms.
 
 Rising both clocks together in the shift is safe because no chain crosses
 between ``clk`` and ``ring_clk``. Keep the two capture pulses apart, as in
@@ -672,20 +673,18 @@ simulation and in the evaluation alike, so that their read data is known.
 It shows that the chains load and unload every flop, that the capture
 clocks reach each flop through its clock gate, and that the logic between
 the flops computes what the cells' functions say. On the final netlist of
-release 1.5's layout, which release 1.6 keeps, the test compared 713,472
-chain bits and 22,144 output bits with no mismatch and no unknown bit, and
-10,887 of the 11,148 scan flops captured both a 0 and a 1. No scan flop's
-data input is tied to a constant (run records *Scan capture test* and
-*Constant registers removed*).
+release 1.8 the test compared 763,648 chain bits and 22,144 output bits
+with no mismatch and no unknown bit, and 11,193 of the 11,932 scan flops
+captured both a 0 and a 1. No scan flop's data input is tied to a
+constant (run records *Scan capture test* and *Constant registers
+removed*).
 
-Fewer flops capture both values than in release 1.4 (11,112), because of
-the clock gates that release 1.5 added (run record *Power and area
-recovery*). Of the 261 that capture one value only, 228 conflict queue
-entry, return buffer and update flops sit behind gates that stay closed
-in the patterns that would give the other value, 23 MBIST and run
-synchronizer flops are held by ``trst_n`` or a closed gate, and 10 never
-got the other value from the random patterns. At 256 patterns 11,122
-capture both.
+Of the 739 flops that capture one value only, 708 return buffer, conflict
+queue entry and update flops sit behind clock gates that stay closed in
+the patterns that would give the other value (523 of them in the return
+buffers, whose gates open only for a message at the entry next to be
+written), 23 MBIST and run synchronizer flops are held by ``trst_n``, and
+8 never got the other value from the random patterns.
 
 No ATPG was run, so there is no fault coverage figure, and these patterns
 are no production test set. The simulation has no delays, so it tests no
@@ -708,9 +707,9 @@ masks. Each group has two INVx1, two INVx2, a BUFx4, two NAND2x1, two
 NOR2x1, an AOI22x1, an OAI21x1, an XOR2x2, two DFFHQNx1 and two TIELOx1,
 all RVT. Every input of an unused spare is tied low, the gates' inputs to
 the tie cell ``tie_1`` and the flops' D and CLK to ``tie_2``, and every
-output is open. Release 1.5 is a new layout of all layers, so all 1,088
-spares are free. They are 2.57% of the 42,372 standard cells at the spares
-stage and 2.2% of the 48,877 placed cells. The closed-plane change that
+output is open. Release 1.8 is a new layout of all layers, so all 1,088
+spares are free. They are 2.51% of the 43,407 standard cells at the spares
+stage and 2.2% of the 50,305 placed cells. The closed-plane change that
 release 1.3 made on 12 of them (`Using spares in a change after masks`_)
 is part of the RTL now. The spares are on no scan chain and off the clock
 tree. Their leakage is part of the power and IR figures. The plan gives the mix and the spacing
@@ -718,7 +717,7 @@ tree. Their leakage is part of the power and IR figures. The plan gives the mix 
 
 .. figure:: spares.png
 
-   Spare groups on the routed layout of release 1.5, drawn larger than
+   Spare groups on the routed layout of release 1.8, drawn larger than
    their cells. Those beside a unit are red.
 
 The cells are named ``spare_<group>_<cell>``, for example
@@ -727,7 +726,7 @@ The cells are named ``spare_<group>_<cell>``, for example
 script finds them with the pattern ``spare_*``. The groups ``grid00`` to
 ``grid56`` stand on a grid of three rows and 19 columns, numbered from the
 south-west corner along each row. At the spares stage every standard cell
-lay within 18.8 um of a group's centre, measured along the routing
+lay within 19.2 um of a group's centre, measured along the routing
 directions, against the plan's 20 um. Eleven more groups stand beside the
 control logic of the units:
 
@@ -738,41 +737,41 @@ control logic of the units:
      - Centre (um)
      - Beside
    * - ``bank0``
-     - 45.5, 39.7
+     - 128.3, 45.6
      - ``g_bank[0].u_bank``
    * - ``bank1``
-     - 123.7, 44.2
+     - 61.8, 28.1
      - ``g_bank[1].u_bank``
    * - ``bank2``
-     - 75.4, 28.8
+     - 79.3, 41.2
      - ``g_bank[2].u_bank``
    * - ``bank3``
-     - 106.0, 43.3
+     - 119.7, 39.1
      - ``g_bank[3].u_bank``
    * - ``bank4``
-     - 211.4, 32.3
+     - 242.0, 21.2
      - ``g_bank[4].u_bank``
    * - ``bank5``
-     - 254.4, 25.0
+     - 237.4, 38.1
      - ``g_bank[5].u_bank``
    * - ``bank6``
-     - 264.9, 37.8
+     - 284.8, 24.3
      - ``g_bank[6].u_bank``
    * - ``bank7``
-     - 290.3, 28.6
+     - 289.5, 41.5
      - ``g_bank[7].u_bank``
    * - ``dispatch``
-     - 115.2, 28.4
+     - 99.5, 27.8
      - ``u_dispatch``
    * - ``select``
-     - 226.1, 6.8
+     - 89.5, 7.2
      - ``u_plane_select``
    * - ``ring``
-     - 17.7, 4.7
+     - 22.7, 5.4
      - ``u_ring_node``
 
 The centres are those that the spares stage placed in the closure run of
-release 1.5 (commit 536d2fd). A new layout moves them, so take them from
+release 1.8 (commit f64aee5). A new layout moves them, so take them from
 its DEF.
 
 Using spares in a change after masks

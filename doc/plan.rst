@@ -728,12 +728,12 @@ proportional to current, so this equals 2.4% at the workload's power,
 which is 16.8 mV of the 0.7 V typical supply. Sign-off measures the drop at
 the power of the sustained run, which is the peak workload.
 
-At 900 MHz peak power is 83 mW: 58.5 mW in the register files (5.625 mW
-for each of the eight 128x64 files and 3.375 mW for each of the four
-64x64, the requirements' figures scaled with the clock) and about 25 mW of
-logic. The register file models carry no power data, so the drop figures
-are estimates. 83 mW is 119 mA per rail, 149 mA at 1.25 times, or
-0.45 mA per um of strip. Each 128x64 file draws 10.0 mA at 1.25 times
+At 900 MHz the sustained run takes 73.4 mW: 58.6 mW in the register
+files (5.625 mW for each of the eight 128x64 files and 3.375 mW for each
+of the four 64x64, the requirements' figures scaled with the clock) and
+14.7 mW of logic. The register file models carry no power data, so the
+power and the drop figures are estimates. 73.4 mW is 105 mA per rail,
+131 mA at 1.25 times, or 0.40 mA per um of the 328 um strip. Each 128x64 file draws 10.0 mA at 1.25 times
 within its 8.36 um width. Sign-off takes 0.401 ohm per square for M7, M8
 and M9.
 
@@ -969,7 +969,8 @@ these.
        at depth 10 on the RTL of the first full layout; 48,956 on the RTL
        and constraints of the closure run (commit 54a25fc); 47,913 at depth
        11 on the RTL of release 1.2, without the constant registers;
-       39,527 in release 1.5, whose clock gates took the hold selects out
+       39,527 in release 1.5, whose clock gates took the hold selects out;
+       40,555 in release 1.8, with six return places a bank
      - first synthesis, counted by unit (``make cells``), the closure
        run, *Constant registers removed* and *Power and area recovery*
    * - cell area after scan insertion, with taps
@@ -979,7 +980,8 @@ these.
    * - die width and height
      - 318 x 64 um
      - 334.80 x 66.96 um (22,418 um²), 52.1% starting utilization;
-       322.65 x 64.53 um (20,821 um²), 52.18%, in release 1.5
+       322.65 x 64.53 um (20,821 um²), 52.18%, in release 1.5;
+       328.05 x 65.61 um (21,524 um²), 51.99%, in release 1.8
      - floorplan stage of the first full layout and of the release 1.5
        closure run
    * - CONFLICT_DEPTH
@@ -992,7 +994,9 @@ these.
      - 73.8 mW (52.1 mW register files, 21.7 mW logic) in release 1.0 and
        74.0 mW (52.1 mW, 21.9 mW) in release 1.2; at 900 MHz 83.5 mW
        (58.6 mW, 24.9 mW) in release 1.4 and 72.7 mW (58.6 mW, 14.1 mW) in
-       release 1.5, estimates
+       release 1.5 on runs with about 8% of grants refused and no plane
+       queue register file in use; 73.4 mW (58.6 mW, 14.7 mW) in release
+       1.8 on the peak workload; all estimates
      - sign-off power of each release's closure run on the sustained run's
        activity
 

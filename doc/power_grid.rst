@@ -4,8 +4,8 @@ WESTPORT-CLC power grid
 The block is fed from one row of bumps along the die's horizontal centre
 line, at a 50 um pitch and alternating VDD and VSS. The row is centred on
 the die, so the outer columns stand the same distance from each end. On
-the 322.65 um die of release 1.5 that distance is 11.3 um. Each bump lands
-on a 16 um square at y = 32.27 um, and the grid is fed nowhere else.
+the 328.05 um die that distance is 14.0 um. Each bump lands on a 16 um
+square at y = 32.81 um, and the grid is fed nowhere else.
 Sign-off feeds VDD at 28 points and VSS at 28 points on the M9 straps under
 each of their landings (``signoff/power_sources.toml``, which
 ``scripts/power_sources.py`` writes from the layout).
@@ -14,13 +14,13 @@ each of their landings (``signoff/power_sources.toml``, which
    :header-rows: 1
 
    * - Column x (um)
-     - 11.3
-     - 61.3
-     - 111.3
-     - 161.3
-     - 211.3
-     - 261.3
-     - 311.3
+     - 14.0
+     - 64.0
+     - 114.0
+     - 164.0
+     - 214.0
+     - 264.0
+     - 314.0
    * - Rail
      - VDD
      - VSS
@@ -30,21 +30,21 @@ each of their landings (``signoff/power_sources.toml``, which
      - VSS
      - VDD
 
-The strip is 64.53 um high, about one bump pitch, so current runs along it
-rather than across it. VDD has a landing within 10 um of each end of the
-core. VSS has none beyond its outer landings at x = 61.3 and 261.3 um, so
-the last 60 um at each end is fed from one side only. These two open ends
+The strip is 65.61 um high, about one bump pitch, so current runs along it
+rather than across it. VDD has a landing within 14 um of each end of the
+core. VSS has none beyond its outer landings at x = 64.0 and 264.0 um, so
+the last 63 um at each end is fed from one side only. These two open ends
 set the grid, and the register files at their far ends (banks 0 and 7)
 draw the most current there.
 
 The straps, the register files' connection and the drop budget below were
 derived on the 334.80 x 66.96 um die of release 1.4, whose columns stood at
-17.4 um from each end, at the workload's 83.4 mW. Release 1.5 keeps the
-grid's structure on the narrower die and takes 72.7 mW, of which the logic
-takes 14.1 mW instead of 24.9 mW. Its drop at 1.25 times that power is
-13.6 mV on VDD and 14.4 mV on VSS, with 7.4 and 6.6 mV of margin, against
-14.2 and 16.8 mV in release 1.4 (table below). The worst VSS point is
-still bank 7's register file.
+17.4 um from each end, at that release's 83.4 mW. Release 1.8 keeps the
+grid's structure on a 328.05 x 65.61 um die, and its peak workload takes
+73.4 mW, of which the logic takes 14.7 mW. The drop at 1.25 times that
+power is 12.6 mV on VDD and 15.6 mV on VSS, with 8.4 and 5.4 mV of margin
+(table below). The worst VSS point is at the west end, at the clock buffer
+of bank 0's register file.
 
 Straps
 ------
@@ -154,10 +154,12 @@ to the cell pins. Drop in the package and bumps above the landings is not
 part of it, and the chip must budget that on top (*WESTPORT-CLC
 integration notes*, section Power).
 
-At 900 MHz the workload takes 83.4 mW, of which the register files take
-58.6 mW at the specification's figures scaled with the clock (5.625 mW for
-each 128x64 file and 3.375 mW for each 64x64 file). That is 119 mA on each
-rail, 149 mA at 1.25 times, or 0.45 mA per um of strip on average. Each
+At 900 MHz the peak workload takes 73.4 mW, of which the register files
+take 58.6 mW at the specification's figures scaled with the clock
+(5.625 mW for each 128x64 file and 3.375 mW for each 64x64 file). That is
+105 mA on each rail, 131 mA at 1.25 times, or 0.40 mA per um of strip on
+average. The parts below were sized at release 1.4's 83.4 mW, so they
+hold at this power with room to spare. Each
 bank's file draws 10.0 mA at 1.25 times within its 8.36 um, almost three
 times as much per um, and the banks at the far ends of the open ends set
 the worst VSS points. The grid keeps at least the 3.1 mV of margin that
@@ -224,8 +226,8 @@ on the high side.
 
 .. Table written by scripts/ir_map.py (make ir_maps). Edit the script, not the table.
 
-``make ir_maps`` wrote this table from closure run of release 1.7 (commit
-a9339d3).
+``make ir_maps`` wrote this table from closure run of release 1.8 (commit
+f64aee5).
 
 .. list-table::
    :header-rows: 1
@@ -234,26 +236,26 @@ a9339d3).
      - VDD
      - VSS
    * - Drop at the workload's power (sign-off)
-     - 10.9 mV (1.55%)
-     - 11.5 mV (1.65%)
+     - 10.1 mV (1.44%)
+     - 12.5 mV (1.78%)
    * - Drop at 1.25 times that power
-     - 13.6 mV (1.94%)
-     - 14.4 mV (2.06%)
+     - 12.6 mV (1.80%)
+     - 15.6 mV (2.23%)
    * - Limit
      - 21.0 mV (3%)
      - 21.0 mV (3%)
    * - Margin
-     - 7.4 mV
-     - 6.6 mV
+     - 8.4 mV
+     - 5.4 mV
    * - Worst point
-     - ``FILLER_222_782`` at (43.4, 61.3) um
-     - ``g_bank[7].u_bank.u_sram.u_macro`` at (317.2, 46.3) um
+     - ``g_bank[2].u_bank.u_sram.u_macro`` at (71.3, 47.8) um
+     - ``macro_clock_buffer_0`` at (11.2, 62.6) um
    * - Nearest feed point of the rail
-     - x = 18.6 um, 24.7 um away
-     - x = 268.6 um, 48.6 um away, beyond the outer landings
+     - x = 106.2 um, 34.9 um away
+     - x = 56.2 um, 45.0 um away, beyond the outer landings
    * - Other pins within 5 um in x, at 1.25 times
-     - 4.6 to 13.6 mV
-     - 6.5 to 9.8 mV
+     - 6.2 to 9.0 mV
+     - 7.8 to 15.6 mV
 
 .. End of the table written by scripts/ir_map.py.
 

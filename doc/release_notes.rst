@@ -18,6 +18,11 @@ what is still open are given in the `README <../README.md>`__.
      - Closure run
      - Layout
      - ``clk`` in ``func``
+   * - 1.8
+     - the release run's commit, see below
+     - f64aee5
+     - new in all layers, six return places, final DEF ``660068...bcdf``
+     - 1.111 ns
    * - 1.7
      - 8de38de
      - a9339d3
@@ -59,6 +64,54 @@ what is still open are given in the `README <../README.md>`__.
      - 18b4b80
      - the first
      - 1.25 ns
+
+Release 1.8
+-----------
+
+Release 1.8 is built from a clean clone into an empty build folder by
+``make signoff SIGNOFF_FLAGS=--release``, and its release run is recorded
+in `Releases <../runs/release.rst>`__. The figures come from the closure
+run at commit f64aee5 (``make signoff SIGNOFF_FLAGS=--record``), which
+passed every item but a planted fault of the project's utilization check
+that the new outline had weakened. The fault now upsizes further, and the
+faults item catches 10 of 10. ``make checks`` passed 10 of 10.
+
+Release 1.8 mends two faults of the release 1.7 RTL and lays the block out
+again (run record `Return places, ring reset answer and the peak workload
+<../runs/return_places.rst>`__):
+
+- A return place was held six cycles, so a bank's four places carried four
+  messages in six cycles: one grant per cycle to one bank lowered ready
+  one cycle in three, and some messages came up to 17 edges after their
+  grant at full rate without bank conflicts. Each bank now has six places
+  and six entries in its buffer at the collector. The interface and the
+  plan state the return buffer and each credit loop's places against the
+  cycles for which a place is held, and the latency rule at the ports.
+- A ring reset reached the register bridge's core half before its ring
+  half, and the core half's answer turned to ERROR while the ring half
+  could still take it, so a write that took effect was answered ERROR.
+  The core half now keeps its answer through the ring reset, and the
+  crossing waiver says so.
+- The sustained run, whose activity sets sign-off power and IR drop, is
+  now the peak workload: every grant passes, and every plane queue writes
+  and reads its register file throughout the window, which a new check
+  holds. Power is 73.4 mW, and the drop at 1.25 times that power 1.80%
+  on VDD and 2.23% on VSS (estimates).
+- The outline is derived again from the new netlist at 52% and 5:1 (235
+  rows, 328.05 x 65.61 um), and the tree builder may not run a clock wire
+  over 60 um, which brought the ``clk`` spread from 40.8 to 23.7 ps.
+- The latency, ring_reset and sustained runs gained cases, each seen to
+  fail on the release 1.7 RTL or stimulus. The review of the change added
+  cases D1 to D8 to *WESTPORT-CLC design review*.
+
+Building release 1.8
+~~~~~~~~~~~~~~~~~~~~
+
+The patch base of release 1.8 is the closure run's layout::
+
+   make LAYOUT=patch BASE_COMMIT=f64aee5 \
+     BASE_DEF_SHA256=660068f87b117b0f5c7f4ee8a16d55428b21d783b3a9ba4b371bab99f908bcdf \
+     ECO_CHANGE=<change file> signoff
 
 Release 1.7
 -----------

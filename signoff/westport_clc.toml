@@ -22,9 +22,8 @@ to_ns = "sustained_end_ns"
 figure = "period_ns"
 max = 1.111
 
-# Release 1.5 takes back power at the 900 MHz grade: the sustained
-# workload's power at most 80.0 mW, the register files at their fixed
-# figures
+# The power of the peak workload, the sustained run, at the 900 MHz grade
+# at most 80.0 mW, the register files at their fixed figures
 [[goal]]
 figure = "power_mw"
 max = 80.0

@@ -12,60 +12,59 @@ block, `westport_clc`, in a 5:1 strip under a row of power bumps.
 
 ## Targets and results
 
-The layout keeps release 1.5's placement and routing with `clk` at
-1.111 ns, and release 1.7 trims the M4 pads of the grid's vias onto the
-register file bars (final DEF SHA-256
-`bddb7fe3e6450412d4d049630505bdbd30da4166895346d0604199a7204bfa95`).
-Sign-off figures come from the closure run of release 1.7 at commit
-a9339d3 (`runs/signoff.csv`).
+Release 1.8 lays the block out anew with six return places in each bank
+and a register bridge that keeps its answer through a ring reset, with
+`clk` at 1.111 ns (final DEF SHA-256
+`660068f87b117b0f5c7f4ee8a16d55428b21d783b3a9ba4b371bab99f908bcdf`).
+Sign-off figures come from the closure run of release 1.8 at commit
+f64aee5 (`runs/signoff.csv`). Power and IR drop come from the testbench's
+sustained run, which is the peak workload: all four lanes at full rate,
+every grant passing, and every plane queue writing and reading its
+register file.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 900 MHz (1.111 ns) at SS (0.63 V, 100 C), 5% OCV, 40 ps setup uncertainty | setup slack at least 0; period at most 1.111 ns (goal) | +55.9 ps in `func`, +185.7 ps in `shift` | sign-off slack, goals |
-| The same layout at the specification's 800 MHz (1.25 ns) | setup slack at least 0 | +192.1 ps at SS | `make timing_reports` |
-| Hold at SS, TT and FF, 8 ps uncertainty | hold slack at least 0 | +9.9 ps (worst of both modes, at FF) | sign-off slack |
+| Core clock 900 MHz (1.111 ns) at SS (0.63 V, 100 C), 5% OCV, 40 ps setup uncertainty | setup slack at least 0; period at most 1.111 ns (goal) | +62.3 ps in `func`, +323.2 ps in `shift` | sign-off slack, goals |
+| The same layout at the specification's 800 MHz (1.25 ns) | setup slack at least 0 | +193.5 ps at SS | `make timing_reports` |
+| Hold at SS, TT and FF, 8 ps uncertainty | hold slack at least 0 | +9.3 ps (worst of both modes, at FF) | sign-off slack |
 | Ring clock 100 MHz, scan shift 100 MHz, test clock 50 MHz | met in every mode | met | sign-off slack |
 | Port budgets (grant 500, status 560, congestion 680, credit 625 ps, ring 4 ns) | as the specification | met in the functional and the scan shift models | sign-off sdc, clocks; `make check_views`, `make model_compare` |
-| Outline | 5:1 at 52% starting utilization; die at most 22,420 um2 | 322.65 x 64.53 um, 20,821 um2, 52.18% with the spare cells | `make check_utilization` |
+| Outline | 5:1 at 52% starting utilization; die at most 22,420 um2 | 328.05 x 65.61 um, 21,524 um2, 51.99% with the spare cells | `make check_utilization` |
 | Layers | signals M1 to M7, power on M8 and M9 | met | sign-off routing |
-| SLVT share | at most 35% of cells | 5.1% (2,499 of 48,877) | `make check_slvt` |
-| Static IR drop at 1.25 times peak power | at most 3% per rail | VDD 1.94%, VSS 2.06% (estimates) | sign-off ir |
-| Sustained rate, VOQs spread evenly | 4 updates per cycle (at least 3.96) | 4.000 | bench run `test=sustained` |
-| Grant to head of an empty plane queue | at most 10 cycles | 8 | bench run `test=latency` |
-| Size | about 48,000 cells | 39,527 synthesized, 48,877 placed | `make cells` |
-| Power of the sustained workload at 1.111 ns | at most 80.0 mW (goal) | 72.7 mW (register files 58.6 mW by the specification's figures); an estimate | sign-off power, goals |
-| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass; every window of the die against the flow's deck shows only rules that stock layouts break, and latch-up boxes that the window cut makes | sign-off routing, drc, lvs; `runs/tapeout_review.rst` |
+| SLVT share | at most 35% of cells | 3.4% (1,704 of 50,305) | `make check_slvt` |
+| Static IR drop at 1.25 times peak power | at most 3% per rail | VDD 1.80%, VSS 2.23% (estimates) | sign-off ir |
+| Sustained rate, VOQs spread evenly | 4 updates per cycle (at least 3.96) | 4.000, with every grant passing and 2.000 credit messages per cycle | bench run `test=sustained` |
+| Grant to head of an empty plane queue | at most 10 cycles | 8, also with a grant to one bank at every edge and at full rate without bank conflicts | bench run `test=latency` |
+| Size | about 48,000 cells | 40,555 synthesized, 50,305 placed | `make cells` |
+| Power of the peak workload at 1.111 ns | at most 80.0 mW (goal) | 73.4 mW (register files 58.6 mW by the specification's figures); an estimate | sign-off power, goals |
+| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass; the other 184 windows of the die against the flow's deck show only rules that stock layouts break, and latch-up boxes that the window cut makes | sign-off routing, drc, lvs; `runs/return_places.rst` |
 | Equivalence | RTL and netlists equal | final and synthesized netlists proved equal to the RTL | sign-off equiv, rtl |
-| Testbench quality | 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | default draw 30 of 30 and 19 of 20 with both benches, 29 and 19 by the main bench alone, which binds at a release; seeds 2, 3, 4: 28, 28, 29 of 30 and 20, 19, 19 of 20; 99.7% lines, 97.3% branches | sign-off mutants, coverage |
+| Testbench quality | 26 of 30 and 14 of 20 mutants caught; 90% lines and branches | default draw 30 of 30 and 19 of 20 with both benches, 29 and 19 by the main bench alone, which binds at a release; 99.7% lines, 97.4% branches | sign-off mutants, coverage |
 | Scan and MBIST on the final netlist | pass | 16 chains shift; 64 capture patterns with the register files loaded, no mismatch, none unknown; MBIST and its stuck bits, on the synthesized netlist too | `make checks` |
-| Clock spread of `clk` sinks | within the 40 ps of setup uncertainty (project check) | 27.8 ps at SS, 18.9 ps at FF | `make check_clocks` |
-| Spare cells | about 1 to 2% of the cells, within about 20 um | 68 groups, 1,088 cells (2.2%), every cell within 18.8 um | `make spare_report` |
+| Clock spread of `clk` sinks | within the 40 ps of setup uncertainty (project check) | 23.7 ps at SS, 17.3 ps at FF | `make check_clocks` |
+| Spare cells | about 1 to 2% of the cells, within about 20 um | 68 groups, 1,088 cells (2.2%), every cell within 19.2 um | `make spare_report` |
 
 ## Status
 
-Release 1.7 is commit 8de38de, built from a clean clone into an empty
-build folder by `make signoff SIGNOFF_FLAGS=--release`
-([runs/release.rst](runs/release.rst)). It gives **SIGNOFF PASS** at
-`westport_clc` at the release bars with both goals met (period at most
-1.111 ns, power at most 80.0 mW), 31 passed with the `faults` item
-catching 10 of 10, record 19 of 19, and `make checks` passes 10 of 10 on
-its own build. Its final DEF equals the closure run's. The figures come
-from the closure run at commit a9339d3 (`make signoff
-SIGNOFF_FLAGS=--record`, SIGNOFF PASS, `make checks` 10 of 10), which
-found every figure of `runs/signoff.csv` as recorded. CI passed in a clean
-clone of commit 8de38de, 7 of 7, in 18 minutes. Later commits add only
-records and documents.
+Release 1.8 is built from a clean clone into an empty build folder by
+`make signoff SIGNOFF_FLAGS=--release` ([runs/release.rst](runs/release.rst)).
+The figures come from the closure run at commit f64aee5 (`make signoff
+SIGNOFF_FLAGS=--record`), which passed every item but the planted
+utilization fault, whose inverter upsizing no longer moved the new
+outline's 51.98% past the 0.5% tolerance; the fault now upsizes further
+and is caught (sign-off faults item, 10 of 10), and `make checks` passed
+10 of 10.
 
-Release 1.7 is a tapeout review of the release 1.5 layout
-([runs/tapeout_review.rst](runs/tapeout_review.rst)). The whole die was
-checked against the flow's KLayout deck, which found M4.W.3 markers on the
-grid's vias onto the register file bars in windows that sign-off had never
-drawn. The grid script now trims those pads, and the block was laid out
-again with the same placement and routing. The mutants were drawn at
-three more seeds and every survivor got a test or a written argument,
-each project check has a planted fault that sign-off runs, and the views
-gained timing models of scan shift. What earlier releases changed and
-closed, and how each builds from its own commit, is in the
+Release 1.8 mends two faults of the release 1.7 RTL, each with a test
+that fails on that RTL
+([runs/return_places.rst](runs/return_places.rst)). A bank held each of
+its four return places for six cycles and so sent only four credit
+messages in six cycles, and now has six. A ring reset could turn a write
+that took effect into an ERROR answer, and the bridge now keeps its
+answer through the reset. The sustained run, which sets sign-off power
+and IR drop, is now the peak workload, and the block was laid out again
+from the derived outline. What earlier releases changed and closed, and
+how each builds from its own commit, is in the
 [release notes](doc/release_notes.rst).
 
 The testbench has two run lists: the twelve runs of
@@ -76,41 +75,60 @@ four-state script in `tools/` run both.
 
 Open items, none of which fails a check:
 
+- The collector takes two credit messages per cycle, the full rate of
+  the two grant lanes, so a backlog that a bank conflict or a cycle with
+  fewer than two eligible planes leaves behind drains only while fewer
+  grants pass. Until then grants of every bank take longer than 8 edges,
+  and more than 10 after a long backlog (13 edges after three planes
+  close for 10 cycles at full rate). The interface states the latency
+  rule with its conditions (*WESTPORT-CLC design review*, D3).
+
 - At a release sign-off ignores the second bench, so mutant 7 of the
   default draw (an inverted clock at a return buffer gate), which only its
   edge monitor catches, counts as a survivor there (29 of 30).
 - Eight mutants of four draws are argued equivalent at the ports, with
   traces of every output over both run lists, not proved (mutant 100 of
   the default draw, seven of seeds 2 to 4). The tracer is not in the
-  repository.
+  repository. The draws at seeds 2 to 4 were made on the release 1.7 RTL
+  and have not been drawn again on this one.
 - The enable-rule monitors bind only in RTL runs. The ready cycle between
   two kept MBIST runs is stated but no run accepts a row in it, and the
   two-state simulator's dropped wake-up at a falling edge is unexplained.
 - The new MBIST checks hold the port to exactly 2,757 cycles, so a change
   of MBIST timing must change the interface and the bench together.
+- The register file check of the sustained run judges each plane's depth
+  at the ports, so it counts a message that waits at the collector a few
+  cycles early. A probe bound into the RTL once counted about 2,000
+  writes and reads of each plane's register file in the window; it is
+  not part of the bench.
 - The DRC markers of the rules that stock layouts break are not mended.
   On the project's own grid and routing each fix costs IR margin or tracks
-  (review record). Sign-off's drc item judges a draw of 47 of the 231
-  windows, so the whole die was checked with the flow's deck outside it,
-  window by window. Its latch-up rule sees only 0.6 um past a window and
-  flags windows without a tap. A whole-die run of that rule did not
-  finish, so the tap distance (every cell within 12.5 um of a tap) stands
-  in.
+  (*Tapeout review of release 1.7*). Sign-off's drc item judges a draw of
+  47 of the 231 windows, so the other 184 windows of this layout were
+  checked with the flow's deck outside it. Its latch-up rule sees only
+  0.6 um past a window and flags windows without a tap. A whole-die run of
+  that rule did not finish on the release 1.7 layout, so the tap distance
+  (every cell within 12.5 um of a tap) stands in.
 - The timing models leave the 5% derates out of their output arcs and
   drop the reset and strap bounds, which the chip must apply and keep
   (integration notes). No chip-level run has read them.
 - Three planted faults are partial: the constant register fault uses the
   layout synthesis's record, the four-state fault only the RTL half, and
   the clock fault a narrower limit rather than a late sink.
-- Hold at FF has 9.9 ps of margin, and the fast model's port hold margins
-  are as low as 12.8 ps (plane congestion inputs).
+- Hold at FF has 9.3 ps of margin, and the fast models' port hold margins
+  are as low as 16.3 ps (ring inputs) in the functional model and 11.8 ps
+  (`scan_en` on `ring_clk`) in the shift model.
 - The hand-off timing reports and SPEF come from the router's extraction
-  and timer, which read +53.1 ps where sign-off reads +55.9 ps.
+  and timer, which read +54.5 ps of setup where sign-off reads +62.3 ps,
+  and +10.1 ps of hold where sign-off reads +9.3 ps.
 - The cures that the plan lists for a faster grade are not built.
 - A change after masks needs its patch written by hand, synthesis remaps
-  the flat design on any change, no spare flop has been used, and the
-  patch stage is untried on the layouts since release 1.4.
-- Synthesis keeps 75 register bits that equal another register
+  the flat design on any change, and no spare flop has been used. The
+  patch stage (`flow/base.mk`, `flow/eco_function.tcl`), which this
+  layout does not need, runs only with `LAYOUT=patch`, outside the
+  default build and CI; it last ran at commit e2f01fc on release 1.2's
+  layout and is untried on the layouts since release 1.4.
+- Synthesis keeps 75 register bits that equal another
   (`runs/constant_registers.rst`).
 - Register groups that still hold on most cycles take under 0.4 mW each
   and are left ungated.
@@ -119,7 +137,7 @@ Open items, none of which fails a check:
 - The bank pipeline model is cut down to one row and five requests in
   flight (`murphi/README.rst`).
 - No ATPG was run. The capture test applies random patterns without
-  delays, loads the register files through the simulator, and leaves 261
+  delays, loads the register files through the simulator, and leaves 739
   scan flops capturing one value at 64 patterns.
 
 ## Using the repository
@@ -134,8 +152,8 @@ Open items, none of which fails a check:
 | `tb/run.sh` | the listed testbench runs on the RTL |
 
 To patch a change after masks on the release layout, run `make
-LAYOUT=patch BASE_COMMIT=a9339d3
-BASE_DEF_SHA256=bddb7fe3e6450412d4d049630505bdbd30da4166895346d0604199a7204bfa95
+LAYOUT=patch BASE_COMMIT=f64aee5
+BASE_DEF_SHA256=660068f87b117b0f5c7f4ee8a16d55428b21d783b3a9ba4b371bab99f908bcdf
 ECO_CHANGE=<change file> signoff` with the frozen table added back to
 `signoff/westport_clc.toml` (`doc/integration.rst`, Using spares in a
 change after masks).
