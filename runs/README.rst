@@ -25,7 +25,12 @@ reading of the RTL made the gated entries a memory that it cannot map.
 Release 1.6 keeps release 1.5's RTL and layout and adds tests and
 checks (*Verification gaps closed*). Release 1.7 reviews that layout
 before tapeout and changes no RTL, constraint or layout (*Tapeout review
-of release 1.7*).
+of release 1.7*). Release 1.8 changes the RTL a sixth time, at commit
+94e8e86, because new tests showed a bank sending four credit messages in
+six cycles and a write that took effect answered ERROR across a ring
+reset: each bank has six return places, and the register bridge keeps its
+answer through a ring reset (*Return places, ring reset answer and the
+peak workload*).
 
 At synthesis, WNS and TNS are timed at the slow corner (SS, 0.63 V, 100 C)
 in functional mode with ideal clocks and wires estimated by fan-out,
@@ -570,6 +575,51 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 7,999
      - Releases
+   * - new latency, ring reset and sustained run checks on the release 1.7 RTL (commits 880e118 and 85737b6)
+     - testbench: one bank at full rate, full rate without bank conflicts and a ring reset across a write fail; the register file check fails on the old sustained stimulus
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Return places, ring reset answer and the peak workload
+   * - first layout with six return places (commit 94e8e86)
+     - GDS and sign-off's layout and timing checks, all pass; make check_clocks fails, clk spread 40.8 ps at SS
+     - 68.0
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 8,382
+     - Return places, ring reset answer and the peak workload
+   * - tree wires of 60 um at most (commit ad3555f)
+     - GDS and sign-off's layout and timing checks, all pass; checks pass, 10 of 10, clk spread 23.7 ps
+     - 62.3
+     - 0
+     - 9.3
+     - 0
+     - 0
+     - 8,348
+     - Return places, ring reset answer and the peak workload
+   * - closure run of release 1.8 (commit f64aee5)
+     - full sign-off with --record, SIGNOFF FAIL on the planted utilization fault alone (9 of 10); checks pass, 10 of 10; the flow's deck on the other 184 windows, only stock rules and window-cut latch-up boxes
+     - 62.3
+     - 0
+     - 9.3
+     - 0
+     - 0
+     - 8,348
+     - Return places, ring reset answer and the peak workload
+   * - utilization fault on INVx4 (commit 9e72c19)
+     - sign-off faults item alone, 10 of 10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Return places, ring reset answer and the peak workload
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

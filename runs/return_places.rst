@@ -201,3 +201,106 @@ and made no difference. No tree wire may now run more than 60 um
      - 23.7 / 17.3
      - +54.5
      - +10.1
+
+Sign-off
+--------
+
+The closure run (``make signoff SIGNOFF_FLAGS=--record`` at commit
+f64aee5, 28 minutes) passed every check but one:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1599 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 100 (control): rtl/clc_conflict_queue.sv:122: g_bank[0].u_bank.u_queue.clock_force stuck at 0 ...
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  faults       9 of 10 items passed, 65 s
+           fail utilization: the command exited with 0 and did not print 'starting utilization: FAIL'
+   SIGNOFF FAIL westport_clc (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+
+The planted fault of the utilization check put every INVx1 of the tap
+stage's placement on INVx2, about 0.5% of the core. The new outline starts
+at 51.98%, so the fault stayed within the check's 0.5% tolerance, where on
+the release 1.5 outline (52.18%) it had not. The fault now uses INVx4,
+about 1.5%, and the faults item alone (``--only faults``, its own
+``--out``) caught 10 of 10:
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 58 s
+
+``make checks`` passed 10 of 10 in the same run. The flow's deck ran on
+the 184 windows that sign-off's draw left out (``scripts/drc_deck.py``, 20
+minutes on four threads): 301,401 markers, all in the 20 rules that stock
+layouts break, and 116 ACTIVE.LUP.1 boxes of about a window's size, which
+the window cut makes. ``scripts/tap_distance.py`` finds every placed cell
+within 12.47 um of a tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7
+     - Release 1.8
+   * - synthesized cells
+     - 39,527
+     - 40,555
+   * - placed cells
+     - 48,877
+     - 50,305
+   * - die
+     - 322.65 x 64.53 um, 20,821 um2
+     - 328.05 x 65.61 um, 21,524 um2
+   * - cell area
+     - 7,999 um2
+     - 8,348 um2
+   * - setup, ``func`` at SS
+     - +55.9 ps
+     - +62.3 ps
+   * - setup, ``shift`` at SS
+     - +185.7 ps
+     - +323.2 ps
+   * - hold, worst at FF
+     - +9.9 ps
+     - +9.3 ps
+   * - ``clk`` spread SS / FF
+     - 27.8 / 18.9 ps
+     - 23.7 / 17.3 ps
+   * - wire length
+     - 410,778 um
+     - 417,028 um
+   * - power of the sustained run
+     - 72.7 mW
+     - 73.4 mW (peak workload)
+   * - drop at 1.25 times, VDD / VSS
+     - 1.94 / 2.06%
+     - 1.80 / 2.23%
+   * - mutants, main bench alone
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - coverage, lines / branches
+     - 99.7 / 97.3%
+     - 99.7 / 97.4%
+   * - scan flops capturing both values
+     - 10,887 of 11,148
+     - 11,193 of 11,932
+
+The power rose by 0.7 mW although every grant now passes and the plane
+queue register files run, because the register files count at their fixed
+figures and the logic took 14.7 mW instead of 14.1 mW. The worst VSS point
+moved from bank 7's register file to the west end, beside bank 0's, and
+the open ends beyond the outer VSS landings are 2.7 um longer on the new
+die.
+
+What was not run
+----------------
+
+- The mutants at seeds 2 to 4 were not drawn again on the new RTL.
+- The whole-die run of the latch-up rule was not tried again; the tap
+  distance stands in, as for release 1.7.
+- The ring reset case sweeps the fall of ``ring_rst_n`` in 1 ns steps at
+  one pulse width (39 ns); the other handshakes across a reset were read,
+  not simulated (design review D8).
+- No case holds planes closed at full rate to show the collector backlog
+  of design review D3; the case was worked in a cycle model outside the
+  repository.
