@@ -19,7 +19,7 @@ what is still open are given in the `README <../README.md>`__.
      - Layout
      - ``clk`` in ``func``
    * - 1.8
-     - the release run's commit, see below
+     - 17c9c66
      - f64aee5
      - new in all layers, six return places, final DEF ``660068...bcdf``
      - 1.111 ns
@@ -68,13 +68,18 @@ what is still open are given in the `README <../README.md>`__.
 Release 1.8
 -----------
 
-Release 1.8 is built from a clean clone into an empty build folder by
-``make signoff SIGNOFF_FLAGS=--release``, and its release run is recorded
-in `Releases <../runs/release.rst>`__. The figures come from the closure
-run at commit f64aee5 (``make signoff SIGNOFF_FLAGS=--record``), which
-passed every item but a planted fault of the project's utilization check
-that the new outline had weakened. The fault now upsizes further, and the
-faults item catches 10 of 10. ``make checks`` passed 10 of 10.
+Release 1.8 is commit 17c9c66, built from a clean clone into an empty
+build folder by ``make signoff SIGNOFF_FLAGS=--release``. That run gives
+**SIGNOFF PASS** at ``westport_clc`` with both goals met, 31 passed with
+the ``faults`` item catching 10 of 10, and record 19 of 19, and ``make
+checks`` passes, 10 of 10, on its own build. Its final DEF equals the
+closure run's. The figures come from the closure run at commit f64aee5
+(``make signoff SIGNOFF_FLAGS=--record``, ``make checks`` 10 of 10),
+which failed only a planted fault of the project's utilization check that
+the new outline had weakened; the fault now upsizes further. CI passed in
+a clean clone of commit 17c9c66, 7 of 7, in 10 minutes. Release 1.8 is
+declared in a later commit, and the commits between add only records and
+documents.
 
 Release 1.8 mends two faults of the release 1.7 RTL and lays the block out
 again (run record `Return places, ring reset answer and the peak workload

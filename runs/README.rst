@@ -620,6 +620,15 @@ The twelve register files add 3,119 um2 by their Liberty.
      - -
      - -
      - Return places, ring reset answer and the peak workload
+   * - release 1.8 from a clean clone (commit 17c9c66)
+     - GDS and full sign-off at the release bars, SIGNOFF PASS with both goals, faults 10 of 10, record 19 of 19, the closure run's final DEF; checks pass, 10 of 10
+     - 62.3
+     - 0
+     - 9.3
+     - 0
+     - 0
+     - 8,348
+     - Releases
 
 From global routing on, WNS and TNS are those of the functional mode at SS
 with propagated clocks, and hold WNS is the worst of both modes at SS, TT

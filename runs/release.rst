@@ -638,3 +638,80 @@ function step took 444 s.
    * - timing models
      - functional, SS and FF
      - functional and scan shift, SS and FF
+
+Release 1.8
+-----------
+
+Release 1.8 mends two RTL faults, a bank's four return places and the
+ring reset answer, lays the block out again from the derived outline, and
+takes power and IR drop from a sustained run that is now the peak
+workload (run record *Return places, ring reset answer and the peak
+workload*). The closure run at commit f64aee5 (``make signoff
+SIGNOFF_FLAGS=--record``) wrote ``runs/signoff.csv`` and failed only the
+planted utilization fault, which the new outline had weakened; the fault
+was made stronger (commit 9e72c19) and the faults item alone then passed
+10 of 10. ``make checks`` passed 10 of 10 on the closure build.
+
+The release run (commit 17c9c66, a clean clone into an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release``, 32 minutes to the sign-off
+verdict and 33 with ``make checks``, beside a CI run for the first 10)
+synthesized the RTL, laid it out in full and ran sign-off. Its synthesized
+netlist and final DEF equal the closure run's (DEF SHA-256
+660068f87b117b0f5c7f4ee8a16d55428b21d783b3a9ba4b371bab99f908bcdf).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1282 s
+   PASS  mutants      2 of 2 items passed, 1542 s
+           note: survivor 7 (all): rtl/clc_clock_gate.sv:9: ... clk inverted at pin CLK of u_collector.g_bank[3].g_entry[1].u_entry_gate.u_icg
+           note: survivor 100 (control): rtl/clc_conflict_queue.sv:122: ... clock_force stuck at 0 ...
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 95 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=40555 die_area_um2=21523 cell_area_um2=8348.4 power_mw=73.389
+     period_ns=1.111 setup_slack_ns=0.062345 hold_slack_ns=0.00929 ...
+   SIGNOFF PASS westport_clc: 31 passed; not applicable: frozen, antenna, levels
+
+``make checks`` then ran on the release build and passed, 10 of 10:
+
+.. code-block:: text
+
+   constant registers: PASS, none of 11994 register bits is constant
+   scan_capture: PASS, 64 patterns, 763648 chain bits and 22144 output bits compared with no mismatch, 0 unknown, 11193 of 11932 scan flops captured both values
+   clk        11707     272.0     282.4     295.7      23.7      40.0  ok
+   checks: PASS, 10 checks on build/westport_clc/pnr/11_final.odb
+
+CI (``.ci/run`` in a clean clone of commit 17c9c66 with an empty HOME)
+passed, 7 of 7, in 9 minutes 28 seconds beside the release run. Its
+function step took 267 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7 (8de38de)
+     - Release 1.8 (17c9c66)
+   * - layout, final DEF SHA-256
+     - ``bddb7f...bfa95``
+     - ``660068...bcdf`` (new in all layers)
+   * - return places of a bank
+     - 4
+     - 6
+   * - die
+     - 322.65 x 64.53 um
+     - 328.05 x 65.61 um
+   * - setup ``func`` SS, hold FF
+     - +55.9, +9.9 ps
+     - +62.3, +9.3 ps
+   * - power of the sustained run
+     - 72.7 mW, 8% of grants refused, register files of the plane queues idle
+     - 73.4 mW, the peak workload
+   * - drop at 1.25 times, VDD and VSS
+     - 1.94%, 2.06%
+     - 1.80%, 2.23%
+   * - sign-off checks passed at the release
+     - 31
+     - 31
+   * - mutants of the main bench (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20

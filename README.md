@@ -34,7 +34,7 @@ register file.
 | SLVT share | at most 35% of cells | 3.4% (1,704 of 50,305) | `make check_slvt` |
 | Static IR drop at 1.25 times peak power | at most 3% per rail | VDD 1.80%, VSS 2.23% (estimates) | sign-off ir |
 | Sustained rate, VOQs spread evenly | 4 updates per cycle (at least 3.96) | 4.000, with every grant passing and 2.000 credit messages per cycle | bench run `test=sustained` |
-| Grant to head of an empty plane queue | at most 10 cycles | 8, also with a grant to one bank at every edge and at full rate without bank conflicts | bench run `test=latency` |
+| Grant to head of an empty plane queue | at most 10 cycles | 8 from a block holding no message with two planes eligible, also with a grant to one bank at every edge and at full rate without bank conflicts; 13 while a backlog left by closed planes drains at full rate (open item) | bench run `test=latency` |
 | Size | about 48,000 cells | 40,555 synthesized, 50,305 placed | `make cells` |
 | Power of the peak workload at 1.111 ns | at most 80.0 mW (goal) | 73.4 mW (register files 58.6 mW by the specification's figures); an estimate | sign-off power, goals |
 | Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass; the other 184 windows of the die against the flow's deck show only rules that stock layouts break, and latch-up boxes that the window cut makes | sign-off routing, drc, lvs; `runs/return_places.rst` |
@@ -46,14 +46,18 @@ register file.
 
 ## Status
 
-Release 1.8 is built from a clean clone into an empty build folder by
-`make signoff SIGNOFF_FLAGS=--release` ([runs/release.rst](runs/release.rst)).
-The figures come from the closure run at commit f64aee5 (`make signoff
-SIGNOFF_FLAGS=--record`), which passed every item but the planted
-utilization fault, whose inverter upsizing no longer moved the new
-outline's 51.98% past the 0.5% tolerance; the fault now upsizes further
-and is caught (sign-off faults item, 10 of 10), and `make checks` passed
-10 of 10.
+Release 1.8 is commit 17c9c66, built from a clean clone into an empty
+build folder by `make signoff SIGNOFF_FLAGS=--release`
+([runs/release.rst](runs/release.rst)). It gives **SIGNOFF PASS** at
+`westport_clc` at the release bars with both goals met (period at most
+1.111 ns, power at most 80.0 mW), 31 passed with the `faults` item
+catching 10 of 10, record 19 of 19, and `make checks` passes 10 of 10 on
+its own build. Its final DEF equals the closure run's. The figures come
+from the closure run at commit f64aee5 (`make signoff
+SIGNOFF_FLAGS=--record`, `make checks` 10 of 10), which failed only a
+planted fault that the new outline had weakened and that was then made
+stronger. CI passed in a clean clone of commit 17c9c66, 7 of 7, in 10
+minutes. Later commits add only records and documents.
 
 Release 1.8 mends two faults of the release 1.7 RTL, each with a test
 that fails on that RTL
