@@ -80,9 +80,10 @@ at any time, in any order, and alone.
    * - ``ring_rst_n``
      - 3 ``ring_clk`` and 3 ``clk`` cycles
      - The ring node and the register bridge reset, and an open request is
-       dropped without a response. ``ring_out_valid`` stays 0 until two
-       ``ring_clk`` edges after release. Traffic and configuration are not
-       affected.
+       dropped without a response. ``ring_out_valid`` is 0 from the third
+       ``ring_clk`` edge after ``ring_rst_n`` falls until two ``ring_clk``
+       edges after release; a response that is ready may still leave
+       before then. Traffic and configuration are not affected.
    * - ``trst_n``
      - 3 ``clk`` cycles and one ``tck`` cycle
      - The test access port and the MBIST results reset, and a running

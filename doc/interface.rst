@@ -512,7 +512,8 @@ messages.
   plane. Across planes the order is free.
 - Messages wait at the collector in one buffer for each bank. The
   collector serves the buffers in a rotating order, so that no bank
-  waits behind the others. Which of two messages from different banks
+  waits behind the others. A bank's messages are given planes in the
+  order of their updates. Which of two messages from different banks
   is given a plane first is free.
 - Each bank's buffer has six places. A place is taken when the bank
   issues the grant and is free again two edges after the collector has
@@ -571,7 +572,7 @@ reset, wrap at 2^32 and are read-only.
      - [2:0]
      - 0
      - [0] the table is being cleared, [1] MBIST holds the ports,
-       [2] the input ports are open
+       [2] ready is high
    * - 0x010 to 0x017
      - ``CLASS_CEILING0`` to ``7``
      - RW
@@ -629,7 +630,7 @@ reset, wrap at 2^32 and are read-only.
 
 A counter counts every event of a cycle, so it can rise by more than one
 in a cycle. A write to ``CLASS_CEILING``, ``PLANE_ENABLE`` or
-``CONGESTION_WEIGHT`` acts on requests from a few cycles after the write
+``CONGESTION_WEIGHT`` acts on every request accepted after its write
 response leaves the node. The order against requests in flight is free.
 
 Register ring
@@ -735,15 +736,15 @@ low for at least 3 ``ring_clk`` cycles and 3 ``clk`` cycles, and
        while it is in reset is answered with status ERROR and writes
        nothing. MBIST results are kept.
    * - ``ring_rst_n``
-     - the ring node and both sides of the register bridge. The reset
-       reaches the ring logic at the third ``ring_clk`` edge after
-       ``ring_rst_n`` falls (the fourth if it falls close to an edge).
-       Up to that edge the node works on, and a response whose answer the
-       bridge has already taken can still leave. From that edge until
-       the second ``ring_clk`` edge after ``ring_rst_n`` rises (the third
-       if it rises close to an edge), incoming flits are dropped,
-       ``ring_out_valid`` is 0 and the open request is dropped without a
-       response.
+     - the ring node and both sides of the register bridge.
+       ``ring_out_valid`` is 0 from the third ``ring_clk`` edge after
+       ``ring_rst_n`` falls (the fourth, if it falls close to an edge).
+       Slots that leave before then are handled as usual, so a response
+       that is ready may still leave. From that edge until the second
+       ``ring_clk`` edge after ``ring_rst_n`` rises (the third if it
+       rises close to an edge), incoming flits are dropped,
+       ``ring_out_valid`` stays 0 and the open request is dropped without
+       a response.
      - traffic and configuration
    * - ``trst_n``
      - the test access port, and the MBIST results through a synchronizer
@@ -852,14 +853,16 @@ reaches MBIST through two flops of ``clk``, like ``rst_n``, so a run that
 it stops while the block drains raises ready at the fourth ``clk`` edge
 after ``trst_n`` falls (the fifth, if it falls close to an edge). A run
 bit that stays high starts nothing further: lower it and raise it again
-for a new run. A rise that comes while the table is still being cleared at the end
-of a run is kept, and the new run starts when the clear ends if the run
-bit is still high. Ready is then high for one cycle between the two runs,
-and a row accepted in that cycle is drained by the new run. A core reset
+for a new run. A rise that comes while the table is still being cleared
+at the end of a run, done or aborted, is kept, and the new run starts
+when the clear ends if the run bit is still high. Ready is then high for
+one cycle between the two runs, and a row accepted in that cycle is
+drained by the new run. A core reset
 stops a run. ``busy`` falls, and ``done``, ``not_started``,
 ``aborted`` and ``fail`` keep their values, so a run stopped by a core
 reset shows none of the three result bits. After the reset a run starts
-only on a new rise of the run bit.
+only on a new rise of the run bit. A rise while the core is in reset
+starts no run.
 
 Scan
 ----
