@@ -28,6 +28,9 @@ module clc_bank
   output logic [47:0]      message,
   input  logic             message_credit,
 
+  // a grant waits for a return place
+  output logic             place_wait,
+
   // events
   output logic             grant_passed,
   output logic             grant_refused,
@@ -223,6 +226,16 @@ module clc_bank
                               - 3'(issue & head_grant)
                               + 3'(refund)
                               + 3'(message_credit_arrived);
+    end
+  end
+
+  // Flag a grant held for want of a place. The flop is on the ungated clock
+  // so that it clears when the bank goes idle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      place_wait <= 1'b0;
+    end else begin
+      place_wait <= head_valid & head_grant & (message_places == 3'd0);
     end
   end
 

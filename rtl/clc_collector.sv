@@ -11,12 +11,16 @@ module clc_collector
   input  logic [7:0][47:0] message,
   output logic [7:0]       message_credit,
 
-  // messages that the planes can take this cycle, at most two
-  input  logic [1:0]       take_limit,
+  // messages that the planes can take this cycle, one for each eligible plane
+  input  logic [2:0]       take_limit,
 
-  // the cycle's first and second message
-  output logic [1:0]       pick_valid,
-  output logic [1:0][47:0] pick_message,
+  // the cycle's messages, oldest bank first from the rotating start
+  output logic [3:0]       pick_valid,
+  output logic [3:0][47:0] pick_message,
+
+  // a message starts its third cycle here while a plane is eligible
+  output logic             backlog,
+  output logic             planes_open,
 
   output logic             idle
 );
@@ -30,16 +34,16 @@ module clc_collector
 
   logic [2:0]            start;
   logic [7:0]            rotated;
-  logic [7:0]            first_rotated;
-  logic [7:0]            second_rotated;
-  logic [7:0]            first;
-  logic [7:0]            second;
-  logic                  take_first;
-  logic                  take_second;
+  logic [3:0][7:0]       chosen_rotated;
+  logic [3:0][7:0]       chosen;
+  logic [3:0]            take;
   logic [7:0]            taken;
+  logic [7:0]            taken_rotated;
   logic [2:0]            last_taken;
-  logic [47:0]           first_message;
-  logic [47:0]           second_message;
+  logic [3:0][47:0]      chosen_message;
+  logic [7:0]            arrived;
+  logic [7:0]            arrived_before;
+  logic [7:0]            late;
 
   logic [7:0][RETURN_PLACES-1:0] entry_enable;
   logic [7:0][RETURN_PLACES-1:0] entry_clk;
@@ -84,7 +88,7 @@ module clc_collector
     end
   end
 
-  // Find the first two waiting buffers from the rotating start
+  // Find the first four waiting buffers from the rotating start
   always_comb begin
     for (int place = 0; place < 8; place++) begin
       rotated[place] = waiting[3'(start + 3'(place))];
@@ -92,40 +96,64 @@ module clc_collector
   end
 
   always_comb begin
-    logic [1:0] seen;
-    seen = 2'd0;
+    logic [2:0] seen;
+    seen = 3'd0;
+    chosen_rotated = '0;
     for (int place = 0; place < 8; place++) begin
-      first_rotated[place]  = rotated[place] & (seen == 2'd0);
-      second_rotated[place] = rotated[place] & (seen == 2'd1);
-      if (rotated[place] && seen != 2'd2) begin
-        seen = seen + 2'd1;
+      for (int order = 0; order < 4; order++) begin
+        chosen_rotated[order][place] = rotated[place] & (seen == 3'(order));
+      end
+      if (rotated[place] && seen != 3'd4) begin
+        seen = seen + 3'd1;
       end
     end
   end
 
   always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      first[bank]  = first_rotated[3'(3'(bank) - start)];
-      second[bank] = second_rotated[3'(3'(bank) - start)];
+    for (int order = 0; order < 4; order++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        chosen[order][bank] = chosen_rotated[order][3'(3'(bank) - start)];
+      end
     end
   end
 
-  assign take_first  = (|first) & (take_limit != 2'd0);
-  assign take_second = (|second) & (take_limit == 2'd2);
-  assign taken       = (first & {8{take_first}}) | (second & {8{take_second}});
+  // Take as many as the planes can, in order
+  always_comb begin
+    for (int order = 0; order < 4; order++) begin
+      take[order] = (|chosen[order]) & (take_limit > 3'(order));
+    end
+  end
 
   always_comb begin
-    first_message  = '0;
-    second_message = '0;
+    taken         = '0;
+    taken_rotated = '0;
+    for (int order = 0; order < 4; order++) begin
+      taken         = taken | (chosen[order] & {8{take[order]}});
+      taken_rotated = taken_rotated | (chosen_rotated[order] & {8{take[order]}});
+    end
+  end
+
+  always_comb begin
+    chosen_message = '0;
     last_taken     = start;
-    for (int bank = 0; bank < 8; bank++) begin
-      first_message  = first_message | ({48{first[bank]}} & oldest[bank]);
-      second_message = second_message | ({48{second[bank]}} & oldest[bank]);
+    for (int order = 0; order < 4; order++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        chosen_message[order] = chosen_message[order] | ({48{chosen[order][bank]}} & oldest[bank]);
+      end
     end
     for (int place = 0; place < 8; place++) begin
-      if ((take_first && first_rotated[place]) || (take_second && second_rotated[place])) begin
+      if (taken_rotated[place]) begin
         last_taken = 3'(start + 3'(place));
       end
+    end
+  end
+
+  // Find messages in their third cycle here or later. A bank writes at
+  // most one message per cycle and the buffer is first in, first out, so
+  // they are those beyond the last two arrivals.
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      late[bank] = count[bank] > 3'(arrived[bank]) + 3'(arrived_before[bank]);
     end
   end
 
@@ -138,22 +166,30 @@ module clc_collector
       start          <= 3'd0;
       message_credit <= '0;
       pick_valid     <= '0;
+      backlog        <= 1'b0;
+      planes_open    <= 1'b0;
+      arrived        <= '0;
+      arrived_before <= '0;
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
         write_pointer[bank] <= advance(write_pointer[bank], message_valid[bank]);
         read_pointer[bank]  <= advance(read_pointer[bank], taken[bank]);
         count[bank]         <= count[bank] + 3'(message_valid[bank]) - 3'(taken[bank]);
       end
-      if (take_first) begin
+      if (take[0]) begin
         start <= last_taken + 3'd1;
       end
       message_credit <= taken;
-      pick_valid     <= {take_second, take_first};
+      pick_valid     <= take;
+      arrived        <= message_valid;
+      arrived_before <= arrived;
+      backlog        <= (|late) & (take_limit != 3'd0);
+      planes_open    <= take_limit != 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_message <= {second_message, first_message};
+    pick_message <= chosen_message;
   end
 
   assign idle = ~|waiting & ~|pick_valid;

@@ -24,6 +24,12 @@ module clc_dispatch
   // one credit from each bank per issued request
   input  logic [7:0]       credit_return,
 
+  // messages that wait for a plane, grants that wait for a return place
+  input  logic             collector_backlog,
+  input  logic [7:0]       place_wait,
+  input  logic             planes_open,
+  output logic             drain_hold,
+
   // table clear
   input  logic             clear_request,
   output logic             clear_active,
@@ -48,6 +54,7 @@ module clc_dispatch
   logic [7:0]                  room;
   logic [7:0]                  credit_arrived;
   logic [7:0][CREDIT_BITS-1:0] credits;
+  logic                        credits_home;
 
   // Decode each lane
   always_comb begin
@@ -133,6 +140,26 @@ module clc_dispatch
       end else begin
         credits[target] <= credits[target] + CREDIT_BITS'(credit_arrived[target]);
       end
+    end
+  end
+
+  // Close the ports while messages wait for planes or grants wait for
+  // return places, and keep them closed until every bank queue has
+  // emptied. A bank fed at every edge can never work off a backlog of its
+  // own, so later grants would stay late. With no eligible plane the hold
+  // lets go, so that status messages still pass.
+  always_comb begin
+    credits_home = 1'b1;
+    for (int target = 0; target < 8; target++) begin
+      credits_home = credits_home & (credits[target] == CREDIT_BITS'(CONFLICT_DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_hold <= 1'b0;
+    end else begin
+      drain_hold <= collector_backlog | (planes_open & ((|place_wait) | (drain_hold & ~credits_home)));
     end
   end
 

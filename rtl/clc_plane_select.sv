@@ -15,9 +15,9 @@ module clc_plane_select (
   input  logic [3:0]       plane_sent,
 
   // collector handshake
-  output logic [1:0]       take_limit,
-  input  logic [1:0]       pick_valid,
-  input  logic [1:0][47:0] pick_message,
+  output logic [2:0]       take_limit,
+  input  logic [3:0]       pick_valid,
+  input  logic [3:0][47:0] pick_message,
 
   // enqueue registers at the plane queues
   output logic [3:0]       queue_valid,
@@ -30,23 +30,18 @@ module clc_plane_select (
 
   logic [3:0][3:0] level;
   logic [3:0][6:0] depth;
-  logic [1:0]      first_plane;
-  logic [1:0]      second_plane;
+  logic [3:0][1:0] plane_order;
+  logic [3:0]      plane_chosen;
   logic [3:0][4:0] sequence_number;
   logic [3:0][61:0] queue_fields;
 
-  logic [3:0]      given_first;
   logic [3:0]      given;
   logic [3:0][6:0] depth_now;
   logic [3:0]      closed;
   logic [3:0]      eligible;
   logic [3:0][8:0] cost;
   logic [3:0][3:0] beaten_by;
-  logic [3:0]      first;
-  logic [3:0]      second;
-  logic [2:0]      eligible_count;
-  logic [1:0]      first_next;
-  logic [1:0]      second_next;
+  logic [3:0][1:0] order;
 
   // Register the congestion pins
   always_ff @(posedge clk) begin
@@ -63,8 +58,7 @@ module clc_plane_select (
   // the highest, is closed and takes no new message, as if disabled.
   always_comb begin
     for (int plane = 0; plane < 4; plane++) begin
-      given_first[plane] = pick_valid[0] & (first_plane == 2'(plane));
-      given[plane]       = given_first[plane] | (pick_valid[1] & (second_plane == 2'(plane)));
+      given[plane]       = plane_chosen[plane] & pick_valid[plane_order[plane]];
       depth_now[plane]   = depth[plane] + 7'(given[plane]) - 7'(plane_sent[plane]);
       closed[plane]      = &level[plane];
       eligible[plane]    = plane_enable[plane] & ~closed[plane] & (depth_now[plane] < PLANE_PLACES);
@@ -80,7 +74,8 @@ module clc_plane_select (
     end
   end
 
-  // Rank the eligible planes by cost, the lower number first on a tie
+  // Rank the eligible planes by cost, the lower number first on a tie. The
+  // collector's messages of the cycle go to the planes in rank order.
   always_comb begin
     for (int plane = 0; plane < 4; plane++) begin
       for (int other = 0; other < 4; other++) begin
@@ -92,34 +87,19 @@ module clc_plane_select (
           beaten_by[plane][other] = 1'b0;
         end
       end
-      first[plane]  = eligible[plane] & (beaten_by[plane] == 4'd0);
-      second[plane] = eligible[plane] & ($countones(beaten_by[plane]) == 1);
+      order[plane] = 2'($countones(beaten_by[plane]));
     end
   end
 
-  assign eligible_count = 3'($countones(eligible));
-  assign take_limit     = (eligible_count >= 3'd2) ? 2'd2 : eligible_count[1:0];
-
-  always_comb begin
-    first_next  = 2'd0;
-    second_next = 2'd0;
-    for (int plane = 3; plane >= 0; plane--) begin
-      if (first[plane]) begin
-        first_next = 2'(plane);
-      end
-      if (second[plane]) begin
-        second_next = 2'(plane);
-      end
-    end
-  end
+  assign take_limit = 3'($countones(eligible));
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      first_plane  <= 2'd0;
-      second_plane <= 2'd0;
+      plane_order  <= '0;
+      plane_chosen <= '0;
     end else begin
-      first_plane  <= first_next;
-      second_plane <= second_next;
+      plane_order  <= order;
+      plane_chosen <= eligible;
     end
   end
 
@@ -140,8 +120,7 @@ module clc_plane_select (
   // the register.
   always_ff @(posedge clk) begin
     for (int plane = 0; plane < 4; plane++) begin
-      queue_fields[plane] <= {given_first[plane] ? pick_message[0] : pick_message[1],
-                              device_id, pipeline_id, sequence_number[plane]};
+      queue_fields[plane] <= {pick_message[plane_order[plane]], device_id, pipeline_id, sequence_number[plane]};
     end
   end
 

@@ -103,9 +103,13 @@ module westport_clc
   logic [7:0]       saturations_low;
 
   // collector, selection and plane queues
-  logic [1:0]       take_limit;
-  logic [1:0]       pick_valid;
-  logic [1:0][47:0] pick_message;
+  logic [2:0]       take_limit;
+  logic [3:0]       pick_valid;
+  logic [3:0][47:0] pick_message;
+  logic             collector_backlog;
+  logic             planes_open;
+  logic [7:0]       place_wait;
+  logic             drain_hold;
   logic [3:0]       queue_valid;
   logic [3:0][63:0] queue_message;
   logic [3:0]       credit_valid;
@@ -192,7 +196,7 @@ module westport_clc
     .status1_valid   (status1_valid),
     .status1_data    (status1_data),
     .ready           (ready),
-    .close           (clear_active | hold_ports),
+    .close           (clear_active | hold_ports | drain_hold),
     .head_valid      (head_valid),
     .head_lane_valid (head_lane_valid),
     .head_lane_data  (head_lane_data),
@@ -222,6 +226,10 @@ module westport_clc
     .lane_status      (lane_status),
     .lane_grant       (lane_grant),
     .credit_return    (credit_return),
+    .collector_backlog (collector_backlog),
+    .place_wait       (place_wait),
+    .planes_open      (planes_open),
+    .drain_hold       (drain_hold),
     .clear_request    (clear_request),
     .clear_active     (clear_active),
     .clear_row        (clear_row),
@@ -250,6 +258,7 @@ module westport_clc
       .message_valid   (message_valid[bank]),
       .message         (message[bank]),
       .message_credit  (message_credit[bank]),
+      .place_wait      (place_wait[bank]),
       .grant_passed    (grants_passed[bank]),
       .grant_refused   (grants_refused[bank]),
       .status_applied  (status_applied[bank]),
@@ -272,6 +281,8 @@ module westport_clc
     .take_limit     (take_limit),
     .pick_valid     (pick_valid),
     .pick_message   (pick_message),
+    .backlog        (collector_backlog),
+    .planes_open    (planes_open),
     .idle           (collector_idle)
   );
 
