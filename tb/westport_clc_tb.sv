@@ -10,6 +10,7 @@ module westport_clc_tb;
   clc_stimulus stimulus;
   event        started;
   bit          touched[VOQS];
+  int          latency_worst;
 
   logic        clk;
   logic        rst_n;
@@ -194,6 +195,7 @@ module westport_clc_tb;
   // Run the selected test
   initial begin
     bench_errors = 0;
+    latency_worst = 0;
     foreach (touched[v]) touched[v] = 0;
     seed = 1;
     test_name = "";
@@ -233,6 +235,10 @@ module westport_clc_tb;
       test_latency();
       latency_full_rate();
       latency_no_conflicts();
+      latency_after_closing("latency three planes closed", 0, 4'b1110, 4'b0000);
+      latency_after_closing("latency two planes kept closed", 0, 4'b1110, 4'b1100);
+      latency_after_closing("latency one bank, every plane closed", 1, 4'b1111, 4'b0000);
+      $display("FIGURE grant_latency_cycles %0d", latency_worst);
       finish_bench();
     end
   end
@@ -698,6 +704,11 @@ module westport_clc_tb;
     end
   endfunction
 
+  // Keep the worst latency of the run for its figure
+  function automatic void note_latency(int edges);
+    if (edges > latency_worst) latency_worst = edges;
+  endfunction
+
   task automatic test_latency();
     bit [31:0] holds;
     bit [11:0] voq;
@@ -712,7 +723,8 @@ module westport_clc_tb;
     if (traffic.latency_count != 32) bench_error($sformatf("latency: %0d of 32 grants measured", traffic.latency_count));
     if (traffic.latency_min != 8 || traffic.latency_max != 8)
       bench_error($sformatf("latency: %0d to %0d edges, expected 8", traffic.latency_min, traffic.latency_max));
-    $display("FIGURE grant_latency_cycles %0d", traffic.latency_max);
+    $display("latency: single grants, worst %0d edges", traffic.latency_max);
+    note_latency(traffic.latency_max);
     read_holds(holds);
     if (holds != 0) bench_error($sformatf("latency: %0d dispatch holds without a bank conflict", holds));
     check_registers("latency");
@@ -796,6 +808,8 @@ module westport_clc_tb;
         late++;
       end
     end
+    $display("latency full rate: worst %0d edges over %0d credit messages", slowest, traffic.seen.size());
+    note_latency(slowest);
     if (traffic.seen.size() != grants)
       bench_error($sformatf("latency full rate: %0d credit messages seen, expected %0d", traffic.seen.size(), grants));
     if (late > 0)
@@ -920,6 +934,8 @@ module westport_clc_tb;
     counts = "";
     foreach (histogram[i]) if (histogram[i] > 0) counts = {counts, $sformatf(" %0d edges: %0d,", i, histogram[i])};
     $display("latency no conflicts: %0d messages,%s %0d into empty plane queues", traffic.seen.size(), counts, empty);
+    $display("latency no conflicts: worst %0d edges", slowest);
+    note_latency(slowest);
 
     // Judge the edges
     if (late > 0)
@@ -936,6 +952,188 @@ module westport_clc_tb;
       $display("latency no conflicts: %0d rows accepted at %0d edges in a row, every credit message by edge 10, the %0d into empty plane queues at edge 8",
                rows, rows, empty);
     check_registers("latency no conflicts");
+  endtask
+
+  // Grants after closed planes reopen
+
+  function automatic string plane_list(bit [PLANES-1:0] planes);
+    string text;
+    text = "";
+    for (int p = 0; p < PLANES; p++) if (planes[p]) text = {text, $sformatf(" %0d", p)};
+    return text;
+  endfunction
+
+  // Offer a row at every edge from a core reset, show level 15 on the closed
+  // planes from edge 298 to edge 307, and judge every grant accepted from
+  // edge 348. Planes in kept_closed stay at 15 until the last row. Ready may
+  // fall, and a row that it does not take stays offered until it is taken.
+  // With every plane closed the block may back up into dispatch, which then
+  // holds legally, so dispatch holds must only stop rising once the planes
+  // have reopened. Otherwise there must be none.
+  task automatic latency_after_closing(string where, bit one_bank, bit [PLANES-1:0] closed,
+                                       bit [PLANES-1:0] kept_closed);
+    bit [11:0] voq;
+    longint close_edge;
+    longint reopen_edge;
+    longint judge_edge;
+    longint last_row_edge;
+    int limit;
+    int least_judged;
+    int grants_per_row;
+    int ready_low;
+    int judged;
+    int late;
+    int slowest;
+    int early_slowest;
+    int latency;
+    int histogram[64];
+    longint first_edge;
+    longint rows_before;
+    longint expected;
+    bit [31:0] passed_before;
+    bit [31:0] refused_before;
+    bit [31:0] passed;
+    bit [31:0] holds;
+    clc_ring_access holds_read;
+    longint holds_read_edge;
+    bit backed_up;
+    credit_seen_t message;
+    credit_seen_t first_late;
+    string counts;
+    string kept;
+    voq = 12'h29E;
+    close_edge = 298;
+    reopen_edge = 308;
+    judge_edge = 348;
+    last_row_edge = 1399;
+    limit = 10;
+    least_judged = 1000;
+    grants_per_row = one_bank ? 1 : 2;
+    backed_up = closed == '1;
+
+    // Start from defaults
+    kept = "";
+    if (kept_closed != '0) kept = {", planes", plane_list(kept_closed), " until the last row"};
+    if (one_bank)
+      $display("%s: grant0 offers VOQ %03h at every edge, planes%s closed from edge %0d to %0d%s", where, voq,
+               plane_list(closed), close_edge, reopen_edge - 1, kept);
+    else
+      $display("%s: rows of four requests for four different banks at every edge, planes%s closed from edge %0d to %0d%s",
+               where, plane_list(closed), close_edge, reopen_edge - 1, kept);
+    traffic.congestion_change_percent = 0;
+    for (int p = 0; p < PLANES; p++) traffic.congestion_level[p] = 4'd0;
+    traffic.set_valid(100);
+    traffic.set_ready(100);
+    core_reset(0.5, 5);
+    traffic.wait_ready(1, 0, 200, where);
+    if (one_bank && !traffic.model.grant_passes(grant_word(voq, 12'd0, 8'd0)))
+      bench_error($sformatf("%s: the model refuses a grant of 0 to VOQ %03h", where, voq));
+    traffic.seen.delete();
+    traffic.log_seen = 1;
+    rows_before = traffic.accepted_rows;
+    passed_before = traffic.model.grants_passed;
+    refused_before = traffic.model.grants_refused;
+
+    // Number edges from the coming one, which offers the first row. A level
+    // scheduled for an edge is on the pins from the falling edge before it.
+    @(posedge clk);
+    #(period_ns * 0.25 * 1ns);
+    first_edge = traffic.edge_count + 1;
+    for (int p = 0; p < PLANES; p++) begin
+      if (!closed[p]) continue;
+      traffic.schedule_level(first_edge + close_edge, p, LEVEL_CLOSED);
+      traffic.schedule_level(first_edge + (kept_closed[p] ? last_row_edge + 1 : reopen_edge), p, 4'd0);
+    end
+
+    // Keep one row waiting behind the lanes up to the last row edge, and
+    // start a read of the dispatch holds at the judging edge
+    ready_low = 0;
+    holds_read = null;
+    holds_read_edge = -1;
+    for (longint n = 0; n <= last_row_edge; n++) begin
+      if (stimulus.row_queue.size() == 0) begin
+        if (one_bank) stimulus.push_row(4'b0100, 32'h0, 32'h0, grant_word(voq, 12'd0, 8'(n)), 32'h0);
+        else push_spread_row();
+      end
+      if (n == judge_edge) holds_read = ring.submit(0, REG_DISPATCH_HOLDS, 32'h0);
+      @(posedge clk);
+      #(period_ns * 0.25 * 1ns);
+      if (n >= judge_edge && traffic.ready_low_run > 0) ready_low++;
+      if (holds_read != null && holds_read.done && holds_read_edge < 0) holds_read_edge = n;
+    end
+
+    // Drop the row not yet offered, and keep the offered one until it is taken
+    stimulus.row_queue.delete();
+    traffic.drain(where);
+    traffic.log_seen = 0;
+
+    // Check that every accepted grant passed and left once
+    expected = longint'(grants_per_row) * (traffic.accepted_rows - rows_before);
+    if (traffic.model.grants_refused != refused_before)
+      bench_error($sformatf("%s: %0d grants refused, so not every grant could pass", where,
+                            traffic.model.grants_refused - refused_before));
+    passed = traffic.model.grants_passed - passed_before;
+    if (longint'(passed) != expected)
+      bench_error($sformatf("%s: %0d grants passed, expected %0d", where, passed, expected));
+    if (longint'(traffic.seen.size()) != expected)
+      bench_error($sformatf("%s: %0d credit messages seen, expected %0d", where, traffic.seen.size(), expected));
+
+    // Judge the grants accepted from the judging edge on
+    foreach (histogram[i]) histogram[i] = 0;
+    judged = 0;
+    late = 0;
+    slowest = 0;
+    early_slowest = 0;
+    foreach (traffic.seen[i]) begin
+      message = traffic.seen[i];
+      latency = int'(message.visible_edge - message.accept_edge);
+      if (message.accept_edge - first_edge < judge_edge) begin
+        if (latency > early_slowest) early_slowest = latency;
+        continue;
+      end
+      judged++;
+      histogram[latency < 63 ? latency : 63]++;
+      if (latency > slowest) slowest = latency;
+      if (latency > limit) begin
+        if (late == 0 || message.accept_edge < first_late.accept_edge) first_late = message;
+        late++;
+      end
+    end
+
+    // Report the spread
+    counts = "";
+    foreach (histogram[i]) begin
+      if (histogram[i] == 0) continue;
+      if (i == 63) counts = {counts, $sformatf(" %0d or more edges: %0d,", i, histogram[i])};
+      else counts = {counts, $sformatf(" %0d edges: %0d,", i, histogram[i])};
+    end
+    $display("%s: %0d rows accepted, worst %0d edges for grants accepted before edge %0d", where,
+             traffic.accepted_rows - rows_before, early_slowest, judge_edge);
+    $display("%s: %0d grants judged,%s worst %0d edges, ready low at %0d edges from edge %0d to %0d", where, judged,
+             counts, slowest, ready_low, judge_edge, last_row_edge);
+    note_latency(slowest);
+
+    // Judge the edges and the count
+    if (late > 0)
+      bench_error($sformatf("%s: %0d of %0d judged grants rose after edge %0d (up to edge %0d), first voq %03h tag %02h on plane %0d accepted at edge %0d rose at edge %0d",
+                            where, late, judged, limit, slowest, first_late.voq, first_late.tag, first_late.plane,
+                            first_late.accept_edge - first_edge, first_late.visible_edge - first_late.accept_edge));
+    if (judged < least_judged)
+      bench_error($sformatf("%s: %0d grants judged from edge %0d, fewer than %0d", where, judged, judge_edge,
+                            least_judged));
+
+    // Check the dispatch holds
+    ring.wait_for(holds_read, where);
+    if (holds_read.status != RING_OK) bench_error($sformatf("%s: DISPATCH_HOLDS read failed", where));
+    read_holds(holds);
+    $display("%s: %0d dispatch holds by the read started at edge %0d and answered by edge %0d, %0d at the end", where,
+             holds_read.read_data, judge_edge, holds_read_edge, holds);
+    if (!backed_up && holds != 0)
+      bench_error($sformatf("%s: %0d dispatch holds without a bank conflict", where, holds));
+    if (backed_up && holds != holds_read.read_data)
+      bench_error($sformatf("%s: %0d dispatch holds after edge %0d, with every plane open and no bank conflict", where,
+                            holds - holds_read.read_data, judge_edge));
+    check_registers(where);
   endtask
 
   // A grant to an untouched VOQ of a bank that reaches its class ceiling, or passes it by one
