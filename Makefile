@@ -75,7 +75,7 @@ doc/spares.png: $(BUILD)/pnr/11_final.odb $(BUILD)/pnr/7_place.odb scripts/layou
 
 # The spare cells that a change took, and what the groups nearest the plane
 # selector's registers of level, depth and choice have left
-SPARES_NEAR := u_plane_select\.(level|depth|first_plane|second_plane)\[
+SPARES_NEAR := u_plane_select\.(level|depth|plane_order|plane_chosen)\[
 
 spare_report: $(BUILD)/pnr/11_final.odb scripts/spare_report.py
 	@python3 scripts/spare_report.py $(BUILD)/pnr/11_final.def --near '$(SPARES_NEAR)' --groups 8 --group select

@@ -87,10 +87,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set rows $chosen
 }
 
-# Keep the outline frozen with the RTL, 235 rows or 328.05 x 65.61 um,
-# derived from the netlist with six return places a bank. A later netlist
-# only reports the rows that 52% would give it.
-set frozen_rows 235
+# Keep the outline frozen with the RTL, 236 rows or 329.40 x 65.88 um,
+# derived from the netlist whose collector takes a message for every
+# eligible plane. A later netlist only reports the rows that 52% would give
+# it.
+set frozen_rows 236
 puts "floorplan: 52% starting utilization gives $rows rows, the frozen outline has $frozen_rows"
 lassign [outline $frozen_rows] die_width die_height core_width core_height tap_total
 set rows $frozen_rows

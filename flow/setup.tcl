@@ -110,4 +110,4 @@ lappend spare_units dispatch u_dispatch. select u_plane_select. ring u_ring_node
 # Place the plane selector's group by the registers that its choice reads
 # and writes. Most of its registers hold the queued message fields beside
 # the plane queues, far from the selection logic.
-set spare_centre_registers {select {level depth first_plane second_plane}}
+set spare_centre_registers {select {level depth plane_order plane_chosen}}
