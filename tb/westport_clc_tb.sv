@@ -3,6 +3,7 @@ module westport_clc_tb;
   import clc_tb_pkg::*;
 
   localparam bit [7:0] NODE_ID = 8'h3C;
+  localparam bit [11:0] ONE_BANK_VOQ = 12'h29E;
 
   real         period_ns;
   string       test_name;
@@ -238,6 +239,9 @@ module westport_clc_tb;
       latency_after_closing("latency three planes closed", 0, 4'b1110, 4'b0000);
       latency_after_closing("latency two planes kept closed", 0, 4'b1110, 4'b1100);
       latency_after_closing("latency one bank, every plane closed", 1, 4'b1111, 4'b0000);
+      latency_every_plane_stopped(0);
+      latency_every_plane_stopped(1);
+      latency_single_closed_cycles();
       $display("FIGURE grant_latency_cycles %0d", latency_worst);
       finish_bench();
     end
@@ -965,28 +969,106 @@ module westport_clc_tb;
 
   // Offer a row at every edge from a core reset, show level 15 on the closed
   // planes from edge 298 to edge 307, and judge every grant accepted from
-  // edge 348. Planes in kept_closed stay at 15 until the last row. Ready may
-  // fall, and a row that it does not take stays offered until it is taken.
-  // With every plane closed the block may back up into dispatch, which then
-  // holds legally, so dispatch holds must only stop rising once the planes
-  // have reopened. Otherwise there must be none.
+  // edge 348. Planes in kept_closed stay at 15 until the last row. With every
+  // plane closed the block may back up into dispatch.
   task automatic latency_after_closing(string where, bit one_bank, bit [PLANES-1:0] closed,
                                        bit [PLANES-1:0] kept_closed);
-    bit [11:0] voq;
-    longint close_edge;
-    longint reopen_edge;
+    int close_edge;
+    int reopen_edge;
     longint judge_edge;
+    int last_row_edge;
+    level_change_t levels[$];
+    string kept;
+    close_edge = 298;
+    reopen_edge = 308;
+    judge_edge = 348;
+    last_row_edge = 1399;
+
+    // Describe the case
+    kept = "";
+    if (kept_closed != '0) kept = {", planes", plane_list(kept_closed), " until the last row"};
+    if (one_bank)
+      $display("%s: grant0 offers VOQ %03h at every edge, planes%s closed from edge %0d to %0d%s", where,
+               ONE_BANK_VOQ, plane_list(closed), close_edge, reopen_edge - 1, kept);
+    else
+      $display("%s: rows of four requests for four different banks at every edge, planes%s closed from edge %0d to %0d%s",
+               where, plane_list(closed), close_edge, reopen_edge - 1, kept);
+
+    // Close and reopen the planes
+    for (int p = 0; p < PLANES; p++) begin
+      if (!closed[p]) continue;
+      levels.push_back(change(close_edge, p, LEVEL_CLOSED));
+      levels.push_back(change(kept_closed[p] ? last_row_edge + 1 : reopen_edge, p, 4'd0));
+    end
+    latency_after_stop(where, one_bank, levels, -1, -1, judge_edge, 1000, closed == '1);
+  endtask
+
+  // One bank at every edge while every plane is full or closed, so that the
+  // block backs up behind the planes. With credit ready low from edge 300 to
+  // edge 599 each plane queue fills, and the grants are judged from edge 800,
+  // once the queues have had time to drain. The other variant closes every
+  // plane from edge 298 to edge 337 instead.
+  task automatic latency_every_plane_stopped(bit by_level);
+    string where;
+    level_change_t levels[$];
+    if (by_level) begin
+      where = "latency one bank, every plane closed for 40 cycles";
+      $display("%s: grant0 offers VOQ %03h at every edge, planes%s closed from edge 298 to 337", where, ONE_BANK_VOQ,
+               plane_list('1));
+      for (int p = 0; p < PLANES; p++) begin
+        levels.push_back(change(298, p, LEVEL_CLOSED));
+        levels.push_back(change(338, p, 4'd0));
+      end
+      latency_after_stop(where, 1, levels, -1, -1, 378, 500, 1);
+    end else begin
+      where = "latency one bank, credit ready stopped";
+      $display("%s: grant0 offers VOQ %03h at every edge, every credit ready low from edge 300 to 599", where,
+               ONE_BANK_VOQ);
+      latency_after_stop(where, 1, levels, 300, 599, 800, 500, 1);
+    end
+  endtask
+
+  // One bank at every edge with planes 1 to 3 closed for a single cycle at
+  // edges 300, 400 and 500, leaving plane 0 the only eligible plane then
+  task automatic latency_single_closed_cycles();
+    string where;
+    level_change_t levels[$];
+    where = "latency one bank, single closed cycles";
+    $display("%s: grant0 offers VOQ %03h at every edge, planes 1 2 3 closed for one cycle at edges 300, 400 and 500",
+             where, ONE_BANK_VOQ);
+    for (int closing = 300; closing <= 500; closing += 100) begin
+      for (int p = 1; p < PLANES; p++) begin
+        levels.push_back(change(closing, p, LEVEL_CLOSED));
+        levels.push_back(change(closing + 1, p, 4'd0));
+      end
+    end
+    latency_after_stop(where, 1, levels, -1, -1, 540, 500, 1);
+  endtask
+
+  // Offer a row at every edge from a core reset up to edge 1,399, counting
+  // edges from the first row. Apply the level changes, hold every credit
+  // ready low from stop_from to stop_to when stop_from is not negative, and
+  // judge every grant accepted from judge_edge against the 10-edge limit.
+  // Ready may fall, and a row that it does not take stays offered until it
+  // is taken. With backed_up set the block may back up into dispatch, which
+  // then holds legally, so dispatch holds must only stop rising by the
+  // judging edge. Otherwise there must be none.
+  task automatic latency_after_stop(string where, bit one_bank, level_change_t levels[$], longint stop_from,
+                                    longint stop_to, longint judge_edge, int least_judged, bit backed_up);
+    bit [11:0] voq;
     longint last_row_edge;
     int limit;
-    int least_judged;
     int grants_per_row;
     int ready_low;
+    int stop_ready_low;
+    int waiting_at_stop;
     int judged;
     int late;
     int slowest;
     int early_slowest;
     int latency;
     int histogram[64];
+    bit [15:0] every_edge[PLANES];
     longint first_edge;
     longint rows_before;
     longint expected;
@@ -996,30 +1078,15 @@ module westport_clc_tb;
     bit [31:0] holds;
     clc_ring_access holds_read;
     longint holds_read_edge;
-    bit backed_up;
     credit_seen_t message;
     credit_seen_t first_late;
     string counts;
-    string kept;
-    voq = 12'h29E;
-    close_edge = 298;
-    reopen_edge = 308;
-    judge_edge = 348;
+    voq = ONE_BANK_VOQ;
     last_row_edge = 1399;
     limit = 10;
-    least_judged = 1000;
     grants_per_row = one_bank ? 1 : 2;
-    backed_up = closed == '1;
 
     // Start from defaults
-    kept = "";
-    if (kept_closed != '0) kept = {", planes", plane_list(kept_closed), " until the last row"};
-    if (one_bank)
-      $display("%s: grant0 offers VOQ %03h at every edge, planes%s closed from edge %0d to %0d%s", where, voq,
-               plane_list(closed), close_edge, reopen_edge - 1, kept);
-    else
-      $display("%s: rows of four requests for four different banks at every edge, planes%s closed from edge %0d to %0d%s",
-               where, plane_list(closed), close_edge, reopen_edge - 1, kept);
     traffic.congestion_change_percent = 0;
     for (int p = 0; p < PLANES; p++) traffic.congestion_level[p] = 4'd0;
     traffic.set_valid(100);
@@ -1035,19 +1102,21 @@ module westport_clc_tb;
     refused_before = traffic.model.grants_refused;
 
     // Number edges from the coming one, which offers the first row. A level
-    // scheduled for an edge is on the pins from the falling edge before it.
+    // scheduled for an edge is on the pins from the falling edge before it,
+    // and so is credit ready.
     @(posedge clk);
     #(period_ns * 0.25 * 1ns);
     first_edge = traffic.edge_count + 1;
-    for (int p = 0; p < PLANES; p++) begin
-      if (!closed[p]) continue;
-      traffic.schedule_level(first_edge + close_edge, p, LEVEL_CLOSED);
-      traffic.schedule_level(first_edge + (kept_closed[p] ? last_row_edge + 1 : reopen_edge), p, 4'd0);
-    end
+    foreach (levels[i]) traffic.schedule_level(first_edge + levels[i].edge_number, levels[i].plane, levels[i].level);
+    foreach (every_edge[p]) every_edge[p] = '1;
+    if (stop_from >= 0)
+      traffic.set_ready_pattern(first_edge + stop_from, int'(stop_to - stop_from + 1), 1, every_edge);
 
     // Keep one row waiting behind the lanes up to the last row edge, and
     // start a read of the dispatch holds at the judging edge
     ready_low = 0;
+    stop_ready_low = 0;
+    waiting_at_stop = 0;
     holds_read = null;
     holds_read_edge = -1;
     for (longint n = 0; n <= last_row_edge; n++) begin
@@ -1059,8 +1128,11 @@ module westport_clc_tb;
       @(posedge clk);
       #(period_ns * 0.25 * 1ns);
       if (n >= judge_edge && traffic.ready_low_run > 0) ready_low++;
+      if (n >= stop_from && n <= stop_to && traffic.ready_low_run > 0) stop_ready_low++;
+      if (n == stop_to) waiting_at_stop = traffic.board.outstanding;
       if (holds_read != null && holds_read.done && holds_read_edge < 0) holds_read_edge = n;
     end
+    if (stop_from >= 0) traffic.set_ready_pattern(0, 0, 0, every_edge);
 
     // Drop the row not yet offered, and keep the offered one until it is taken
     stimulus.row_queue.delete();
@@ -1077,6 +1149,16 @@ module westport_clc_tb;
       bench_error($sformatf("%s: %0d grants passed, expected %0d", where, passed, expected));
     if (longint'(traffic.seen.size()) != expected)
       bench_error($sformatf("%s: %0d credit messages seen, expected %0d", where, traffic.seen.size(), expected));
+
+    // Check that the stop filled every plane queue, since a plane takes at
+    // most 67 messages and nothing leaves while ready is low
+    if (stop_from >= 0) begin
+      $display("%s: %0d credit messages waiting at edge %0d, ready low at %0d of the %0d stopped edges", where,
+               waiting_at_stop, stop_to, stop_ready_low, stop_to - stop_from + 1);
+      if (waiting_at_stop < PLANES * PLANE_PLACES)
+        bench_error($sformatf("%s: %0d credit messages waiting at edge %0d, fewer than the %0d places of the plane queues",
+                              where, waiting_at_stop, stop_to, PLANES * PLANE_PLACES));
+    end
 
     // Judge the grants accepted from the judging edge on
     foreach (histogram[i]) histogram[i] = 0;
