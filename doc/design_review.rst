@@ -14,7 +14,8 @@ release 1.5, and cases S1 to S3 from the review of its RTL change by one
 reviewer who had no part in it. Cases D1 and D2 are the faults that the six
 return places and the kept bridge answer of release 1.8 mend, and D3 to D8
 came from the review of that change by one reviewer who had no part in
-it. Each fix is now part of the
+it. Cases E1 to E4 came from the review of the change that mends D3 in
+release 1.9, by one reviewer who had no part in it. Each fix is now part of the
 *WESTPORT-CLC design plan* or the *WESTPORT-CLC interface*, and a later
 change to the architecture is reviewed the same way.
 
@@ -378,16 +379,53 @@ change to the architecture is reviewed the same way.
    * - D3
      - The collector takes two messages per cycle, the full grant rate. With
        three planes closed for 10 cycles in traffic without bank
-       conflicts, ten messages wait at the collector and every later grant
-       takes 13 edges for as long as two grants pass in every row, although
-       its plane queue is empty. With random VOQs, grants that meet no
-       other request of their bank exceed 10 edges after earlier conflicts.
+       conflicts, the messages left waiting never drain while two grants
+       pass in every row, and later grants take up to 27 edges although
+       their plane queues are empty (up to 32 with two planes left closed).
      - serious
-     - None in this change: a third message per cycle would need a third
-       selection and is a new feature. The latency rule states its
-       conditions (no message held at the start, two eligible planes,
-       every credit ready high), and the backlog is an open item.
-     - open item in the README
+     - The collector takes one message for each eligible plane, up to four
+       a cycle, and the ports close while a backlog drains (E1, E2).
+     - bench run test=latency (three planes closed, two planes kept
+       closed)
+   * - E1
+     - The ports closed only for messages that waited at the collector.
+       With a grant to one bank at every edge and every plane closed or
+       full for 12 cycles or more, the backlog moves into the bank's
+       conflict queue, the ports reopen while it is still there, and every
+       later grant takes 12 edges.
+     - serious
+     - The ports also close while a bank holds a grant for want of a
+       return place, and stay closed until every bank queue has emptied
+       (dispatch holds all its credits again).
+     - bench run test=latency (one bank with every plane full, and with
+       every plane closed for 40 cycles)
+   * - E2
+     - The plan's rule did not say which messages count as waiting. Counting
+       only messages in their third cycle, a single cycle with one eligible
+       plane costs a bank fed at every edge one issue cycle for good, and
+       three such cycles take its grants to 11 edges without closing the
+       ports.
+     - medium
+     - The grant held for want of a return place closes the ports too, and
+       the plan and interface state the edge at which ready falls.
+     - bench run test=latency (single cycles with one eligible plane)
+   * - E3
+     - Grants accepted before the ports close wait at the collector
+       while their plane queues are empty, so the plan's comparison with a
+       queue that is not empty does not cover them. The change also
+       changes what the ports show (more messages per cycle after a
+       backlog, ready low while it drains), which the testbench must follow.
+     - minor
+     - The interface states the exception for grants accepted before ready
+       falls, and the bench's latency run judges grants from 40 edges after
+       the planes open again.
+     - bench run test=latency
+   * - E4
+     - The selection cycle's budget still read two smallest costs.
+     - minor
+     - The plan's budget names the ranking of four costs and the choice of
+       up to four buffers. Placement and sign-off time the path.
+     - sign-off slack
    * - D4
      - The latency rule as first worded could not be tested: at full rate
        almost no message finds a plane with depth 0, "raises credit valid"

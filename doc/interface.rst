@@ -303,7 +303,14 @@ Ready is low:
 - while the block's own queues are full. That happens only when credit
   messages cannot leave (every enabled plane is full, or no plane is
   enabled), or, for a few cycles at a time, when many requests hit one
-  bank.
+  bank,
+- while the block works off a backlog of credit messages (see
+  `Latency`_). Ready is low at the third edge after a cycle in which at
+  least one plane is eligible and either a credit message starts its third
+  cycle at the collector or a bank holds a grant for want of a return
+  place. It stays low while a plane is eligible until every request
+  already accepted has been applied in its bank. In a cycle with no
+  eligible plane the backlog does not hold ready low.
 
 Nothing that has transferred is ever dropped, except by a core reset.
 
@@ -462,26 +469,28 @@ every cycle while it has any.
 Latency
 ~~~~~~~
 
-Start from a block that holds no credit message. In traffic in which no
-row carries two requests for one bank, while at least two planes are
-eligible in every cycle and every ``creditN_ready`` is high, every grant
-that transfers at edge 0 and passes has its message on its credit port
-at edge 8: credit valid is high and the port's data is that message just
-after the eighth rising edge of ``clk`` after the accepting edge. The
-limit is 10 edges. This holds at the full rate of two grants in every row.
+In traffic in which no row carries two requests for one bank, every grant
+that transfers at edge 0, passes and finds its plane queue empty has its
+message on its credit port within 10 edges: credit valid is high and the
+port's data is that message just after the tenth rising edge of ``clk``
+after the accepting edge at the latest. From a block that holds no credit
+message, with at least two planes eligible in every cycle, the message is
+there at edge 8, also at the full rate of two grants in every row.
 
-The collector takes two messages per cycle, the full rate of the two grant
-lanes, so a backlog at the collector drains only while fewer grants pass.
-Such a backlog is left when a row carries two requests for one bank (the
-second waits in the bank's conflict queue), or when fewer than two planes
-are eligible for some cycles. Later grants of every bank then take longer
-than 8 edges, and more than 10 if the backlog is long, although their
-plane queues are empty.
+A message waits at the collector when fewer planes are eligible in a cycle
+than messages wait there, for example while planes are closed, disabled or
+full. The collector gives a plane to one waiting message for each eligible
+plane in every cycle, and ready falls while the block works off such a
+backlog (see `Acceptance`_), so grants accepted after ready rises again
+find the path empty. The limit does not hold for a grant accepted before
+ready falls while fewer planes are eligible than messages wait: its
+message waits for a plane behind the others and can take longer than 10
+edges.
 
 Plane selection
 ~~~~~~~~~~~~~~~
 
-Each cycle the block gives up to two credit messages a plane each. For
+Each cycle the block gives up to four credit messages a plane each. For
 every plane p it computes the cost depth(p) + level(p) x weight, where
 depth(p) counts every message given to plane p and not yet transferred,
 level(p) is ``plane_congestion[4p+3:4p]`` as registered one edge earlier,
@@ -498,10 +507,12 @@ messages.
   the release of reset closes one cycle later.
 
 - The first message of the cycle goes to the eligible plane of lowest
-  cost, the second to the eligible plane of next-lowest cost. Of equal
-  costs the lower plane number wins.
-- The two messages of one cycle always go to different planes. With one
-  eligible plane, at most one message leaves the collector in that cycle.
+  cost, the second to the eligible plane of next-lowest cost, and so on.
+  Of equal costs the lower plane number wins. In steady traffic a cycle
+  has at most two messages, one for each grant lane. More wait only after
+  cycles in which fewer planes were eligible than messages waited.
+- The messages of one cycle always go to different planes, so no more
+  messages leave the collector in a cycle than there are eligible planes.
 - A message counts in depth(p) from the cycle in which it is given plane
   p, so a plane never receives a message for which it has no place.
 - With no eligible plane, no message is given a plane, the block's queues

@@ -64,8 +64,9 @@ buses have a cycle of their own with registers at both ends.
    * - 6
      - Select
      - ``clc_collector``, ``clc_plane_select``
-     - Up to two messages from the eight return buffers, taken in rotating
-       order, are each given a plane. Plane depths are updated.
+     - Up to one message for each eligible plane from the eight return
+       buffers, taken in rotating order, is given a plane. Plane depths are
+       updated.
    * - 7
      - Enqueue
      - ``clc_plane_queue`` (4)
@@ -76,13 +77,26 @@ buses have a cycle of their own with registers at both ends.
      - An empty queue passes the message straight to the output register.
        Otherwise it is written behind the messages already waiting.
 
-In traffic in which no row carries two requests for one bank, from a
-block that holds no message, while at least two planes are eligible and
-every credit ready is high, every passing grant raises credit valid just
-after edge 8. The limit is 10 edges. The collector takes two messages per
-cycle, which is the full grant rate, so a backlog left by a conflict in a
-bank or by planes that were not eligible drains only while fewer grants
-pass, and delays grants of every bank until then. The
+In traffic in which no row carries two requests for one bank, a passing
+grant whose message finds its plane queue empty raises credit valid just
+after edge 8, and the limit is 10 edges. Two mechanisms keep it there after
+cycles in which fewer planes were eligible than messages waited (planes
+closed, disabled or full). The collector takes one message for each
+eligible plane in a cycle, up to four, so messages left waiting drain at
+up to two per cycle while the two grant lanes run at full rate. Where the
+planes or one bank can take no more than the grants bring, as with two
+eligible planes, or with a grant to one bank at every edge, a backlog
+would never drain: a message that waits at the collector holds its
+return place longer, the bank then misses an issue cycle, and its later
+requests wait in its conflict queue. Dispatch therefore closes the input
+ports, as it does for a table clear, while a plane is eligible and either
+a message is in its third cycle at the collector or a bank holds a grant
+for want of a return place. The ports stay closed until every bank queue
+has emptied (dispatch holds all of its credits again), so grants accepted
+after they reopen find the path empty. With no eligible plane the ports
+are not closed for this, so that status messages still pass. Grants that
+were accepted before the ports closed can take more than 10 edges while
+fewer planes are eligible than messages wait. The
 enqueue register takes the wire to the queue macros and the queue's bypass
 multiplexer out of the selection cycle, which already holds the 600 ps of
 plane selection. Without the empty-queue bypass the SRAM write and read
@@ -259,8 +273,9 @@ place serves one message every six cycles, and six places let a bank send
 a message every cycle. With the buffer at the bank end, a bank would wait for the collector-end
 register to empty and for its free signal to come back, and could send only
 one message every four cycles. The collector serves the eight buffers in a
-rotating order and takes up to two messages per cycle, which matches the
-two grant lanes.
+rotating order and takes up to one message for each eligible plane per
+cycle, four at most. That is twice the rate of the two grant lanes, so
+messages that had to wait drain while grants keep arriving at full rate.
 
 Plane selection and queues
 --------------------------
@@ -268,9 +283,13 @@ Plane selection and queues
 Each cycle ``clc_plane_select`` computes a cost for each plane, its depth
 plus its registered 4-bit congestion level times ``CONGESTION_WEIGHT``. A
 plane that is disabled, closed (its registered congestion level is 15, the
-highest) or holds 67 messages is not eligible. The first
-message goes to the eligible plane of lowest cost and the second to the
-next, and ties go to the lower plane number. A message counts in its plane's
+highest) or holds 67 messages is not eligible. The messages of a cycle
+go to the eligible planes in order of cost, the first to the plane of
+lowest cost, the second to the next, and so on, and ties go to the lower
+plane number. Each plane queue takes at most one message per cycle, so the
+collector takes no more messages than there are eligible planes. In
+steady traffic a cycle has at most two messages, one for each grant lane,
+and they go to the two least-occupied planes. A message counts in its plane's
 depth from the cycle in which it is selected, so the selector always sees
 current depths and does not give a plane a message that it has no place for.
 Each message gets the next 5-bit sequence number of its plane at selection.
@@ -679,8 +698,8 @@ them off the clock tree. They are off the scan chains too, which are
 stitched before the spares are created.
 
 The plane selector's group stands at the centre of the registers that its
-choice reads and writes: the four congestion levels, the four depths and
-the two choices (48 registers). Its other 272 registers are mostly queue
+choice reads and writes: the four congestion levels, the four depths, and
+each plane's rank and eligibility at the last selection (52 registers). Its other 272 registers are mostly queue
 fields beside the plane queues, so the centre of all of them lay 75 um
 from the selection logic in releases 1.2 and 1.3, and the closed-plane
 change of release 1.3 had to take its spares from the grid groups
@@ -888,7 +907,8 @@ below include the 5% derate.
    * - crossbar or return wire, 150 um buffered, with clock to output and
        setup
      - 350 ps
-   * - plane select: four costs, two smallest, depth update
+   * - plane select: four costs ranked, the first waiting buffers up to
+       the number of eligible planes, depth update
      - 600 ps
    * - grant input (500 ps outside) to its pin register
      - 560 ps available
@@ -1091,7 +1111,7 @@ description, so the power workload runs at that period, and a goal on
 ``period_ns`` of at most 1.111, since the limits' 1.25 ns is only the
 longest period allowed. The spare group of the plane selector stands at
 the centre of the registers that its choice reads and writes (level,
-depth and the two choices), not of all its registers, most of which hold
+depth, rank and eligibility), not of all its registers, most of which hold
 queued message fields beside the plane queues.
 
 Revision C: power and area recovery
