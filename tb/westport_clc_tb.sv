@@ -5,6 +5,9 @@ module westport_clc_tb;
   localparam bit [7:0] NODE_ID = 8'h3C;
   localparam bit [11:0] ONE_BANK_VOQ = 12'h29E;
 
+  // Rows offered by the latency cases after closed or stopped planes
+  typedef enum {ROWS_SPREAD, ROWS_ONE_BANK, ROWS_ONE_BANK_AND_OTHERS} latency_rows_t;
+
   real         period_ns;
   string       test_name;
   int unsigned seed;
@@ -241,7 +244,9 @@ module westport_clc_tb;
       latency_after_closing("latency one bank, every plane closed", 1, 4'b1111, 4'b0000);
       latency_every_plane_stopped(0);
       latency_every_plane_stopped(1);
-      latency_single_closed_cycles();
+      latency_single_closed_cycles(0);
+      latency_single_closed_cycles(1);
+      latency_each_bank();
       $display("FIGURE grant_latency_cycles %0d", latency_worst);
       finish_bench();
     end
@@ -1000,7 +1005,7 @@ module westport_clc_tb;
       levels.push_back(change(close_edge, p, LEVEL_CLOSED));
       levels.push_back(change(kept_closed[p] ? last_row_edge + 1 : reopen_edge, p, 4'd0));
     end
-    latency_after_stop(where, one_bank, levels, -1, -1, judge_edge, 1000, closed == '1);
+    latency_after_stop(where, one_bank ? ROWS_ONE_BANK : ROWS_SPREAD, levels, -1, -1, judge_edge, 1000, closed == '1);
   endtask
 
   // One bank at every edge while every plane is full or closed, so that the
@@ -1019,44 +1024,75 @@ module westport_clc_tb;
         levels.push_back(change(298, p, LEVEL_CLOSED));
         levels.push_back(change(338, p, 4'd0));
       end
-      latency_after_stop(where, 1, levels, -1, -1, 378, 500, 1);
+      latency_after_stop(where, ROWS_ONE_BANK, levels, -1, -1, 378, 500, 1);
     end else begin
       where = "latency one bank, credit ready stopped";
       $display("%s: grant0 offers VOQ %03h at every edge, every credit ready low from edge 300 to 599", where,
                ONE_BANK_VOQ);
-      latency_after_stop(where, 1, levels, 300, 599, 800, 500, 1);
+      latency_after_stop(where, ROWS_ONE_BANK, levels, 300, 599, 800, 500, 1);
     end
   endtask
 
   // One bank at every edge with planes 1 to 3 closed for a single cycle at
-  // edges 300, 400 and 500, leaving plane 0 the only eligible plane then
-  task automatic latency_single_closed_cycles();
+  // edges 300, 400 and 500, leaving plane 0 the only eligible plane then.
+  // The second variant adds grant1 to each other bank in turn, so that two
+  // messages reach the collector in every cycle, its full rate.
+  task automatic latency_single_closed_cycles(bit two_grants);
     string where;
     level_change_t levels[$];
-    where = "latency one bank, single closed cycles";
-    $display("%s: grant0 offers VOQ %03h at every edge, planes 1 2 3 closed for one cycle at edges 300, 400 and 500",
-             where, ONE_BANK_VOQ);
+    if (two_grants) begin
+      where = "latency two grants a row, single closed cycles";
+      $display("%s: grant0 offers VOQ %03h and grant1 a VOQ of each other bank in turn at every edge, planes 1 2 3 closed for one cycle at edges 300, 400 and 500",
+               where, ONE_BANK_VOQ);
+    end else begin
+      where = "latency one bank, single closed cycles";
+      $display("%s: grant0 offers VOQ %03h at every edge, planes 1 2 3 closed for one cycle at edges 300, 400 and 500",
+               where, ONE_BANK_VOQ);
+    end
     for (int closing = 300; closing <= 500; closing += 100) begin
       for (int p = 1; p < PLANES; p++) begin
         levels.push_back(change(closing, p, LEVEL_CLOSED));
         levels.push_back(change(closing + 1, p, 4'd0));
       end
     end
-    latency_after_stop(where, 1, levels, -1, -1, 540, 500, 1);
+    if (two_grants) latency_after_stop(where, ROWS_ONE_BANK_AND_OTHERS, levels, -1, -1, 540, 1000, 1);
+    else latency_after_stop(where, ROWS_ONE_BANK, levels, -1, -1, 540, 500, 1);
   endtask
 
-  // Offer a row at every edge from a core reset up to edge 1,399, counting
-  // edges from the first row. Apply the level changes, hold every credit
-  // ready low from stop_from to stop_to when stop_from is not negative, and
-  // judge every grant accepted from judge_edge against the 10-edge limit.
+  // Close every plane from edge 298 to edge 337 with grant0 on a VOQ of each
+  // bank in turn, offering rows up to edge 599 only. Each bank gives about
+  // 220 grants from the judging edge.
+  task automatic latency_each_bank();
+    string where;
+    bit [11:0] voq;
+    level_change_t levels[$];
+    for (int p = 0; p < PLANES; p++) begin
+      levels.push_back(change(298, p, LEVEL_CLOSED));
+      levels.push_back(change(338, p, 4'd0));
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      voq = voq_in_bank(ONE_BANK_VOQ, bank);
+      where = $sformatf("latency bank %0d, every plane closed for 40 cycles", bank);
+      $display("%s: grant0 offers VOQ %03h at every edge up to edge 599, planes%s closed from edge 298 to 337", where,
+               voq, plane_list('1));
+      latency_after_stop(where, ROWS_ONE_BANK, levels, -1, -1, 378, 200, 1, voq, 599);
+    end
+  endtask
+
+  // Offer a row at every edge from a core reset up to the last row edge,
+  // counting edges from the first row. Apply the level changes, hold every
+  // credit ready low from stop_from to stop_to when stop_from is not
+  // negative, and judge every grant accepted from judge_edge against the
+  // 10-edge limit.
   // Ready may fall, and a row that it does not take stays offered until it
   // is taken. With backed_up set the block may back up into dispatch, which
   // then holds legally, so dispatch holds must only stop rising by the
   // judging edge. Otherwise there must be none.
-  task automatic latency_after_stop(string where, bit one_bank, level_change_t levels[$], longint stop_from,
-                                    longint stop_to, longint judge_edge, int least_judged, bit backed_up);
-    bit [11:0] voq;
-    longint last_row_edge;
+  task automatic latency_after_stop(string where, latency_rows_t rows, level_change_t levels[$], longint stop_from,
+                                    longint stop_to, longint judge_edge, int least_judged, bit backed_up,
+                                    bit [11:0] voq = ONE_BANK_VOQ, longint last_row_edge = 1399);
+    int rows_pushed;
+    int other_bank;
     int limit;
     int grants_per_row;
     int ready_low;
@@ -1081,10 +1117,8 @@ module westport_clc_tb;
     credit_seen_t message;
     credit_seen_t first_late;
     string counts;
-    voq = ONE_BANK_VOQ;
-    last_row_edge = 1399;
     limit = 10;
-    grants_per_row = one_bank ? 1 : 2;
+    grants_per_row = rows == ROWS_ONE_BANK ? 1 : 2;
 
     // Start from defaults
     traffic.congestion_change_percent = 0;
@@ -1093,7 +1127,7 @@ module westport_clc_tb;
     traffic.set_ready(100);
     core_reset(0.5, 5);
     traffic.wait_ready(1, 0, 200, where);
-    if (one_bank && !traffic.model.grant_passes(grant_word(voq, 12'd0, 8'd0)))
+    if (rows != ROWS_SPREAD && !traffic.model.grant_passes(grant_word(voq, 12'd0, 8'd0)))
       bench_error($sformatf("%s: the model refuses a grant of 0 to VOQ %03h", where, voq));
     traffic.seen.delete();
     traffic.log_seen = 1;
@@ -1119,10 +1153,19 @@ module westport_clc_tb;
     waiting_at_stop = 0;
     holds_read = null;
     holds_read_edge = -1;
+    rows_pushed = 0;
     for (longint n = 0; n <= last_row_edge; n++) begin
       if (stimulus.row_queue.size() == 0) begin
-        if (one_bank) stimulus.push_row(4'b0100, 32'h0, 32'h0, grant_word(voq, 12'd0, 8'(n)), 32'h0);
-        else push_spread_row();
+        case (rows)
+          ROWS_SPREAD: push_spread_row();
+          ROWS_ONE_BANK: stimulus.push_row(4'b0100, 32'h0, 32'h0, grant_word(voq, 12'd0, 8'(n)), 32'h0);
+          ROWS_ONE_BANK_AND_OTHERS: begin
+            other_bank = (bank_of(voq) + 1 + rows_pushed % (BANKS - 1)) % BANKS;
+            stimulus.push_row(4'b1100, 32'h0, 32'h0, grant_word(voq, 12'd0, 8'(n)),
+                              grant_word(voq_in_bank(stimulus.voq(), other_bank), 12'd0, 8'(n)));
+          end
+        endcase
+        rows_pushed++;
       end
       if (n == judge_edge) holds_read = ring.submit(0, REG_DISPATCH_HOLDS, 32'h0);
       @(posedge clk);
@@ -1227,8 +1270,36 @@ module westport_clc_tb;
     return stimulus.grant(voq, ceilings[voq[2:0]] + over);
   endfunction
 
+  // Draw a VOQ of a bank for a fill. The fills that are compared take only
+  // VOQs whose grant of 1 passes, because a refused grant gives its return
+  // place back and its bank can then take one more request. Step on from the
+  // drawn VOQ rather than draw again, so that the seed's later draws stay.
+  function automatic bit [11:0] fill_voq(int bank, int kind);
+    bit [11:0] drawn;
+    bit [11:0] voq;
+    int steps;
+    drawn = stimulus.voq();
+    voq = voq_in_bank(drawn, bank);
+    steps = 0;
+    while (kind != 1 && !traffic.model.grant_passes(grant_word(voq, 12'd1, 8'd0)) && steps < VOQS) begin
+      steps++;
+      voq = voq_in_bank(drawn + 12'(steps), bank);
+    end
+    if (steps == VOQS) bench_error($sformatf("hotspot: no grant to bank %0d passes", bank));
+    return voq;
+  endfunction
+
+  function automatic string fill_name(int kind);
+    if (kind == 0) return "single grants";
+    if (kind == 1) return "rows of random lanes after 5 grants";
+    return $sformatf("rows of three after %0d grants", 3 + kind);
+  endfunction
+
   task automatic test_hotspot();
     int ceilings[8];
+    int taken[5][BANKS];
+    bit [31:0] refused;
+    string counts;
     bit [31:0] holds;
     bit [11:0] voq;
     bit [9:0] word;
@@ -1263,26 +1334,46 @@ module westport_clc_tb;
       kind = fill / BANKS;
       write_register(REG_PLANE_ENABLE, 32'h0);
       accepted = traffic.accepted_requests;
-      if (kind > 0) repeat (kind < 2 ? 5 : 3 + kind) stimulus.send_grant(voq_in_bank(stimulus.voq(), bank), 1);
+      refused = traffic.model.grants_refused;
+      if (kind > 0) repeat (kind < 2 ? 5 : 3 + kind) stimulus.send_grant(fill_voq(bank, kind), 1);
       while (traffic.ready_low_run < 50) begin
         @(negedge clk);
         lanes = kind == 1 ? 4'(1 + stimulus.random.below(15)) : 4'b1101;
         if (stimulus.queued() == 0 && kind == 0) begin
-          stimulus.send_grant(voq_in_bank(stimulus.voq(), bank), 1, LANE_GRANT0 + bank % 2);
+          stimulus.send_grant(fill_voq(bank, kind), 1, LANE_GRANT0 + bank % 2);
         end else if (stimulus.queued() == 0) begin
-          grant1 = stimulus.grant(voq_in_bank(stimulus.voq(), bank), 1);
-          grant0 = stimulus.grant(voq_in_bank(stimulus.voq(), bank), 1);
+          grant1 = stimulus.grant(fill_voq(bank, kind), 1);
+          grant0 = stimulus.grant(fill_voq(bank, kind), 1);
           status1 = stimulus.status(voq_in_bank(stimulus.voq(), bank), 2);
           status0 = stimulus.status(voq_in_bank(stimulus.voq(), bank), 1);
           stimulus.push_row(lanes, status0, status1, grant0, grant1);
         end
       end
-      $display("hotspot: bank %0d took %0d requests with every plane disabled", bank,
-               traffic.accepted_requests - accepted);
+      taken[kind][bank] = int'(traffic.accepted_requests - accepted);
+      $display("hotspot: bank %0d took %0d requests with every plane disabled", bank, taken[kind][bank]);
+      if (kind != 1 && traffic.model.grants_refused != refused)
+        bench_error($sformatf("hotspot: %0d grants to bank %0d refused while it filled",
+                              traffic.model.grants_refused - refused, bank));
       stimulus.clear_lanes();
       stimulus.row_queue.delete();
       write_register(REG_PLANE_ENABLE, 32'hF);
       traffic.drain("hotspot full bank");
+    end
+
+    // Compare the banks of each fill. The banks are alike, so each must take
+    // the same number of requests, except where the lanes are drawn.
+    for (int kind = 0; kind < 5; kind++) begin
+      counts = "";
+      for (int bank = 0; bank < BANKS; bank++) counts = {counts, $sformatf(" %0d", taken[kind][bank])};
+      $display("hotspot: %s, banks 0 to 7 took%s requests", fill_name(kind), counts);
+      if (kind == 1) continue;
+      for (int bank = 1; bank < BANKS; bank++) begin
+        if (taken[kind][bank] != taken[kind][0]) begin
+          bench_error($sformatf("hotspot: %s, banks 0 to 7 took%s requests, not the same number", fill_name(kind),
+                                counts));
+          break;
+        end
+      end
     end
 
     // Grant exactly to the ceiling and one past it from the queue of each bank.
