@@ -30,7 +30,11 @@ of release 1.7*). Release 1.8 changes the RTL a sixth time, at commit
 six cycles and a write that took effect answered ERROR across a ring
 reset: each bank has six return places, and the register bridge keeps its
 answer through a ring reset (*Return places, ring reset answer and the
-peak workload*).
+peak workload*). Release 1.9 changes the RTL a seventh time, at commit
+bb90c99, because new tests showed grants without bank conflicts taking up
+to 32 edges after planes had closed: the collector takes a message for
+each eligible plane, and the input ports close while a backlog drains
+(*Messages left waiting after closed planes*).
 
 At synthesis, WNS and TNS are timed at the slow corner (SS, 0.63 V, 100 C)
 in functional mode with ideal clocks and wires estimated by fan-out,
@@ -628,6 +632,51 @@ The twelve register files add 3,119 um2 by their Liberty.
      - 0
      - 0
      - 8,348
+     - Releases
+   * - first mend at 237 rows (collector hold alone, RTL not committed)
+     - detailed routing and ECO, the router's own timer after the ECO stage; superseded when the review's cases failed
+     - 53.9
+     - 0
+     - 10.2
+     - 0
+     - 0
+     -
+     - Messages left waiting after closed planes
+   * - trial layout at 236 rows (commits bb90c99, 1247b01)
+     - sign-off slack and electrical alone, both pass
+     - 54.1
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 8,454
+     - Messages left waiting after closed planes
+   * - full sign-off without --record on the same layout
+     - SIGNOFF FAIL on the record item alone (excepted endpoints 3,246 against 3,172), 29 passed, faults 10 of 10; checks pass, 10 of 10
+     - 54.1
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 8,454
+     - Messages left waiting after closed planes
+   * - closure run of release 1.9 (commit 037f0e8)
+     - full sign-off with --record, SIGNOFF PASS; checks pass, 10 of 10
+     - 54.1
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 8,454
+     - Messages left waiting after closed planes
+   * - release 1.9 from a clean clone (commit 122e886)
+     - GDS and full sign-off at the release bars, SIGNOFF PASS with both goals, faults 10 of 10, record 19 of 19, the closure run's final DEF; checks pass, 10 of 10
+     - 54.1
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 8,454
      - Releases
 
 From global routing on, WNS and TNS are those of the functional mode at SS

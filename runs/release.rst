@@ -715,3 +715,84 @@ function step took 267 s.
    * - mutants of the main bench (all, control)
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
+
+Release 1.9
+-----------
+
+Release 1.9 mends the grant latency after cycles in which fewer planes
+were eligible than credit messages waited, and lays the block out again
+from the derived outline (run record *Messages left waiting after closed
+planes*). The closure run at commit 037f0e8 (``make signoff
+SIGNOFF_FLAGS=--record``) wrote ``runs/signoff.csv`` and gave SIGNOFF
+PASS, and ``make checks`` passed 10 of 10 on the closure build.
+
+The release run (commit 122e886, a clean clone into an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release``, 35 minutes with ``make checks``,
+beside a CI run for the first 10) synthesized the RTL, laid it out in full
+and ran sign-off. Its synthesized netlist and final DEF equal the closure
+run's (DEF SHA-256
+3c33c70289f0ca110641aae917531ccd6a47bf5959455234fc720fe4587a5918). The
+commits between the closure run and the release add tests alone (the
+hotspot fills and the latency cases for each bank), which no layout stage
+reads.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1450 s
+   PASS  mutants      2 of 2 items passed, 1648 s
+           note: survivor 6 (all): rtl/clc_clock_gate.sv:9: ... clk inverted at pin CLK of u_collector.g_bank[3].g_entry[1].u_entry_gate.u_icg
+           note: survivor 101 (control): rtl/clc_conflict_queue.sv:122: ... clock_force stuck at 0 ...
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 81 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... bench_grant_latency_cycles=8 synth_cells=41330 die_area_um2=21701 cell_area_um2=8454.2
+     power_mw=73.451 period_ns=1.111 setup_slack_ns=0.054126 hold_slack_ns=0.009358 ...
+   SIGNOFF PASS westport_clc: 31 passed; not applicable: frozen, antenna, levels
+
+``make checks`` then ran on the release build and passed, 10 of 10:
+
+.. code-block:: text
+
+   constant registers: PASS, none of 12127 register bits is constant
+   scan_capture: PASS, 64 patterns, 772160 chain bits and 22144 output bits compared with no mismatch, 0 unknown, 11308 of 12065 scan flops captured both values
+   clk        11840     251.0     266.4     275.7      24.8      40.0  ok
+   checks: PASS, 10 checks on build/westport_clc/pnr/11_final.odb
+
+CI (``.ci/run`` in a clean clone of commit 122e886 with an empty HOME)
+passed, 7 of 7, in 9 minutes 31 seconds beside the release run. Its
+function step took 308 s and read the mutants at 30 of 30 and 19 of 20
+with both benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.8 (17c9c66)
+     - Release 1.9 (122e886)
+   * - layout, final DEF SHA-256
+     - ``660068...bcdf``
+     - ``3c33c7...5918`` (new in all layers)
+   * - messages the collector takes in a cycle
+     - 2
+     - one for each eligible plane, up to 4
+   * - die
+     - 328.05 x 65.61 um
+     - 329.40 x 65.88 um
+   * - setup ``func`` SS, hold FF
+     - +62.3, +9.3 ps
+     - +54.1, +9.4 ps
+   * - power of the sustained run
+     - 73.4 mW
+     - 73.5 mW
+   * - drop at 1.25 times, VDD and VSS
+     - 1.80%, 2.23%
+     - 1.80%, 2.24%
+   * - worst judged grant of the latency run
+     - 8 edges (isolated grants only)
+     - 8 edges (every case)
+   * - sign-off checks passed at the release
+     - 31
+     - 31
+   * - mutants of the main bench (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
