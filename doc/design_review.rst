@@ -377,10 +377,10 @@ change to the architecture is reviewed the same way.
      - bench run test=ring_reset (a ring reset at every nanosecond from 0
        to 60 ns after a write is taken off the ring)
    * - D3
-     - The collector takes two messages per cycle, the full grant rate. With
+     - The collector took two messages per cycle, the full grant rate. With
        three planes closed for 10 cycles in traffic without bank
-       conflicts, the messages left waiting never drain while two grants
-       pass in every row, and later grants take up to 27 edges although
+       conflicts, the messages left waiting never drained while two grants
+       passed in every row, and later grants took up to 27 edges although
        their plane queues are empty (up to 32 with two planes left closed).
      - serious
      - The collector takes one message for each eligible plane, up to four
@@ -398,7 +398,7 @@ change to the architecture is reviewed the same way.
        return place, and stay closed until every bank queue has emptied
        (dispatch holds all its credits again).
      - bench run test=latency (one bank with every plane full, and with
-       every plane closed for 40 cycles)
+       every plane closed for 40 cycles, for each bank)
    * - E2
      - The plan's rule did not say which messages count as waiting. Counting
        only messages in their third cycle, a single cycle with one eligible
@@ -408,7 +408,8 @@ change to the architecture is reviewed the same way.
      - medium
      - The grant held for want of a return place closes the ports too, and
        the plan and interface state the edge at which ready falls.
-     - bench run test=latency (single cycles with one eligible plane)
+     - bench run test=latency (single closed cycles at two grants a row,
+       and the 40-cycle closure repeated for each bank)
    * - E3
      - Grants accepted before the ports close wait at the collector
        while their plane queues are empty, so the plan's comparison with a

@@ -1,17 +1,21 @@
 WESTPORT-CLC integration notes
 ==============================
 
-WESTPORT-CLC is a flat hard block in ASAP7 with an outline of 328.05 x
-65.61 um (21,524 um² die, 20,678 um² core, 51.99% starting utilization),
+WESTPORT-CLC is a flat hard block in ASAP7 with an outline of 329.40 x
+65.88 um (21,701 um² die, 20,852 um² core, 52.18% starting utilization),
 which you place between the egress schedulers to the north and the fabric
 interface to the south. The chip carries two of them, one for each egress
 pipeline. Each serves 16 egress ports, takes two grants and two flow status
 messages per cycle at 900 MHz, and sends credit messages on four planes.
+The four input ports share one ready. Besides resets and MBIST, it falls
+while the block works off a backlog of credit messages, for example after
+cycles in which planes were closed or full (*WESTPORT-CLC interface*,
+section Acceptance).
 Fields, registers, the ring protocol and the test access port are specified
 in *WESTPORT-CLC interface*, which governs where these notes are shorter.
-The layout figures below are those of the closure run of release 1.8 (run
-record *Return places, ring reset answer and the peak workload*, commit
-f64aee5) unless another run is named.
+The layout figures below are those of the closure run of release 1.9 (run
+record *Messages left waiting after closed planes*, commit 037f0e8) unless
+another run is named.
 
 Clocks
 ------
@@ -140,8 +144,8 @@ Power
 The package places one row of bumps along the block's horizontal centre
 line at a 50 um pitch, alternating VDD and VSS, centred so
 that the outer columns lie the same distance from each end. On the
-328.05 um die VDD lands at x = 14.025, 114.025, 214.025 and 314.025 um and
-VSS at x = 64.025, 164.025 and 264.025 um (y = 32.805 um), each on a 16 um
+329.40 um die VDD lands at x = 14.7, 114.7, 214.7 and 314.7 um and VSS at
+x = 64.7, 164.7 and 264.7 um (y = 32.94 um), each on a 16 um
 square over the block's M9 straps. The block's grid is fed only there.
 
 M8 and M9 carry only power, and the block's signals use M1 to M7. No chip
@@ -149,9 +153,9 @@ signal can pass over the block, so route to its pins at the edges.
 
 Static drop within the block is at most 3% per rail at 1.25 times the peak
 workload's power (16.8 mV at the workload's power), measured from the bump
-landings. The closure run of release 1.8 (commit f64aee5) measured
-12.5 mV on VSS and 10.1 mV on VDD at the peak workload's 73.4 mW at
-900 MHz, of which the register files take 58.6 mW by the specification's
+landings. The closure run of release 1.9 (commit 037f0e8) measured
+12.6 mV on VSS and 10.1 mV on VDD at the peak workload's 73.5 mW at
+900 MHz, of which the register files take 58.7 mW by the specification's
 figures.
 The drop is therefore an estimate (*WESTPORT-CLC power grid*).
 The drop in the package and bumps above the landings adds to it, so the
@@ -243,14 +247,14 @@ of the block's constraints, but their clock-to-output arcs and clock tree
 arcs do not. Apply the 5% early and late derates on cells and nets in the
 chip's constraints, as sign-off requires. Derates set with ``-cell_delay``
 and ``-net_delay`` then scale the clock-to-output arcs and leave the setup
-and hold arcs as they are. Without them the model gives the outputs 16.9
-to 33.9 ps more setup slack than the routed block at SS and 10.2 to
-17.1 ps more at FF, and 15.8 to 33.1 and 9.5 to 16.5 ps more hold slack,
+and hold arcs as they are. Without them the model gives the outputs 17.7
+to 34.5 ps more setup slack than the routed block at SS and 10.8 to
+17.2 ps more at FF, and 16.3 to 32.5 and 9.9 to 16.2 ps more hold slack,
 as ``make model_compare`` reports (next section).
 Each clock pin gives its tree's least and greatest delay, without
 derates, as ``min_clock_tree_path`` and ``max_clock_tree_path``. For
-``clk`` at a 30 ps transition these are 207.3 and 246.4 ps at SS and
-132.1 and 157.2 ps at FF in both modes.
+``clk`` at a 30 ps transition these are 217.3 and 257.6 ps at SS and
+132.4 and 157.6 ps at FF in both modes.
 
 Models against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,7 +281,7 @@ missing, cut short or can't be read. It prints one line for each port
 group, mode, corner and check at the bit with the largest difference, and
 ``build/westport_clc/views/model_compare.rpt`` lists every check.
 
-On the views of the closure run of release 1.8 (commit f64aee5), ``make
+On the views of the closure run of release 1.9 (commit 037f0e8), ``make
 model_compare`` passed with 4,656 checks on 582 ports:
 
 .. list-table::
@@ -290,7 +294,7 @@ model_compare`` passed with 4,656 checks on 582 ports:
    * - functional
      - SS
      - 1,162
-     - -0.9 to +0.3
+     - -0.7 to +0.3
    * - functional
      - FF
      - 1,162
@@ -298,15 +302,15 @@ model_compare`` passed with 4,656 checks on 582 ports:
    * - scan shift
      - SS
      - 1,166
-     - -0.9 to +0.4
+     - -0.7 to +0.3
    * - scan shift
      - FF
      - 1,166
-     - -0.4 to +0.4
+     - -0.4 to +0.3
 
-The largest difference is on the hold check of ``grant1_ready`` at SS. A
+The largest difference is on the hold check of ``grant0_ready`` at SS. A
 model at SS with 50 ps added to the setup arc of ``credit3_ready`` failed
-the step on that port alone (block 949.6 ps, model 899.4 ps), and so did
+the step on that port alone (block 963.1 ps, model 912.9 ps), and so did
 the unchanged views with the tolerance set to 0.01 ps.
 
 Exceptions left out of the models
@@ -335,39 +339,39 @@ bounded input from each of its clocks alone.
    * - 1,111 ps bound from ``rst_n`` to every register and clock gate
        enable, clock latency ignored
      - functional, shift
-     - slack 1,034.3 and 302.4 ps
-     - setup arc to ``clk``, slack 1,225.3 and 9,394.5 ps
+     - slack 994.9 and 328.6 ps
+     - setup arc to ``clk``, slack 1,177.8 and 9,337.9 ps
      - optimistic
    * - the same bound from ``ring_rst_n``
      - functional, shift
-     - slack 1,030.8 and 621.4 ps
-     - setup arcs to ``clk`` and ``ring_clk``, slack on ``clk`` 1,222.4 and
-       9,701.2 ps
+     - slack 1,039.3 and 701.7 ps
+     - setup arcs to ``clk`` and ``ring_clk``, slack on ``clk`` 1,217.9 and
+       9,770.0 ps
      - optimistic
    * - the same bound from ``trst_n``
      - functional, shift
-     - slack 1,004.9 and 517.5 ps
-     - setup arcs to ``clk`` and ``tck``, slack on ``clk`` 1,194.0 and
-       9,594.9 ps
+     - slack 902.9 and 466.0 ps
+     - setup arcs to ``clk`` and ``tck``, slack on ``clk`` 1,087.1 and
+       9,540.2 ps
      - optimistic
    * - 1,111 ps bound from ``ring_node_id`` to the node number register
      - both
-     - slack 1,049.9 ps
-     - setup arc to ``ring_clk``, slack 9,979.6 ps
+     - slack 1,049.7 ps
+     - setup arc to ``ring_clk``, slack 9,977.8 ps
      - optimistic
    * - hold cut on each of these four inputs
      - both
      - no hold check
-     - hold slack of -245.3 ps (``rst_n``), -248.5 ps (``ring_rst_n``),
-       -218.1 ps (``trst_n``) on ``clk`` and -82.3 ps (``ring_node_id``)
+     - hold slack of -206.2 ps (``rst_n``), -242.8 ps (``ring_rst_n``),
+       -128.1 ps (``trst_n``) on ``clk`` and -80.0 ps (``ring_node_id``)
        on ``ring_clk``, so the pin must be held that long after the edge
      - pessimistic
    * - false path from ``rst_n`` to ``grant*_ready``, ``status*_ready`` and
        ``credit*_valid``
      - shift
      - no path
-     - combinational arcs of 254.8 to 417.5 ps (setup at SS) and 107.6
-       to 179.2 ps (hold at FF)
+     - combinational arcs of 318.3 to 468.2 ps (setup at SS) and 136.2
+       to 200.1 ps (hold at FF)
      - pessimistic
 
 The slacks are those of an input that switches at the clock edge, at a
@@ -389,17 +393,17 @@ which is the bound less the block's slack:
      - Share inside the block, functional (ps)
      - Share inside the block, scan shift (ps)
    * - ``rst_n``
-     - 76.7
-     - 808.6
+     - 116.1
+     - 782.4
    * - ``ring_rst_n``
-     - 80.2
-     - 489.6
+     - 71.7
+     - 409.3
    * - ``trst_n``
-     - 106.1
-     - 593.5
+     - 208.1
+     - 645.0
    * - ``ring_node_id``
-     - 61.1
-     - 61.1
+     - 61.3
+     - 61.3
 
 In scan shift, cut the paths from ``rst_n`` to the ready and valid outputs
 too, because the tester holds the reset as a level there. Otherwise the
@@ -446,11 +450,11 @@ files rest on their typical-only views and are estimates. The router's
 extraction reads about 9% more wire capacitance than sign-off's, and its
 timer differs from sign-off's on some cells, so these reports give setup
 slack a few ps below sign-off's (see the run record *Timing reports
-against sign-off*). On the layout of the closure run of release 1.8
-(commit f64aee5) they read +54.5 ps of setup at SS and +10.1 ps of hold
-at FF, where sign-off reads +62.3 and +9.3 ps, so neither shows a
+against sign-off*). On the layout of the closure run of release 1.9
+(commit 037f0e8) they read +50.4 ps of setup at SS and +10.4 ps of hold
+at FF, where sign-off reads +54.1 and +9.4 ps, so neither shows a
 violation. The ``spec_SS`` and ``spec_FF`` sessions time the functional
-mode at the specification's 1.25 ns, with +193.5 ps of setup at SS.
+mode at the specification's 1.25 ns, with +189.4 ps of setup at SS.
 
 Port timing of the views
 ------------------------
@@ -482,7 +486,7 @@ at SS, and at a 5 fF load on each output. The check prints, for each port
 group, the time that the block takes inside and the time that it leaves
 outside (the period less the uncertainty and the inside time), which must
 be at least the budget. The table below comes from the functional views
-of the closure run of release 1.8 (commit f64aee5), with ``clk`` at
+of the closure run of release 1.9 (commit 037f0e8), with ``clk`` at
 1.111 ns.
 
 .. list-table::
@@ -495,71 +499,71 @@ of the closure run of release 1.8 (commit f64aee5), with ``clk`` at
      - Hold margin at FF (ps)
    * - grant inputs
      - 500
-     - 837.2
-     - 337.2
-     - 18.1
+     - 822.7
+     - 322.7
+     - 13.3
    * - grant ready
      - 500
-     - 616.8
-     - 116.8
-     - 102.6
+     - 626.9
+     - 126.9
+     - 109.5
    * - status inputs
      - 560
-     - 852.0
-     - 292.0
-     - 16.9
+     - 818.7
+     - 258.7
+     - 13.2
    * - status ready
      - 560
-     - 697.1
-     - 137.1
-     - 78.2
+     - 674.2
+     - 114.2
+     - 101.0
    * - ``plane_congestion``
      - 680
-     - 862.0
-     - 182.0
-     - 20.6
+     - 863.7
+     - 183.7
+     - 26.4
    * - credit outputs
      - 625
-     - 715.6
-     - 90.6
-     - 26.4
+     - 701.5
+     - 76.5
+     - 31.5
    * - credit ready
      - 625
-     - 689.2
-     - 64.2
-     - 19.7
+     - 681.4
+     - 56.4
+     - 25.6
    * - ring inputs
      - 4,000
-     - 9,825.5
-     - 5,825.5
-     - 16.3
+     - 9,831.7
+     - 5,831.7
+     - 16.8
    * - ring outputs
      - 4,000
-     - 9,280.4
-     - 5,280.4
-     - 168.6
+     - 9,309.4
+     - 5,309.4
+     - 182.1
 
 The check holds the test access port and scan pins to 40% of their clock
-period in the same way. Their smallest margin at SS is 333.1 ps
-(``scan_out`` on ``clk``) and their smallest hold margin at FF 17.7 ps
+period in the same way. Their smallest margin at SS is 184.4 ps
+(``scan_out`` on ``clk``) and their smallest hold margin at FF 17.1 ps
 (``scan_in`` on ``clk``). The credit ready inputs have the least
 margin, because each must steer its plane queue's output buffer within the
 cycle. The check takes the greatest tree delay of the model where
 sign-off takes the mean clock arrival, and it can't credit the common part
 of the clock paths, so it gives less than flat timing on the outputs. On
-the views of release 1.5 its margins at SS for the grant, status, congestion and credit
-ports lie 7.5 to 8.0 ps below the slacks of the timing reports on the
-outputs and 1.7 to 2.6 ps above them on the inputs, where the constraints'
-driver adds a delay that the check leaves out.
+the views of release 1.9 its margins at SS for the grant, status,
+congestion and credit ports lie 11.9 to 12.4 ps below the slacks of the
+timing reports on the outputs and 5.8 to 6.9 ps above them on the inputs,
+where the constraints' driver adds a delay that the check leaves out.
 
 The scan shift models are held to the budgets of scan shift, which give
 every port 40% of its clock's period (4,000 ps on ``clk`` and ``ring_clk``,
 8,000 ps on ``tck``). ``scan_en`` is held there as an input of both scan
 clocks, and ``test_mode`` has no arc. In the shift models at SS every port
-group keeps at least 1,415.4 ps of margin (``tdo``, whose falling-edge
-path is the same in both modes), ``scan_en`` takes 1,488.3 ps inside on
-``clk`` and leaves a margin of 4,471.7 ps, and the smallest hold margin at
-FF is 11.8 ps (``scan_en`` on ``ring_clk``). The check lists the paths from
+group keeps at least 1,670.4 ps of margin (``tdo``, whose falling-edge
+path is the same in both modes), ``scan_en`` takes 1,621.9 ps inside on
+``clk`` and leaves a margin of 4,338.1 ps, and the smallest hold margin at
+FF is 13.2 ps (the status inputs). The check lists the paths from
 ``rst_n`` to the eight ready and valid outputs that the shift models carry
 as combinational arcs, and it fails on any other path from an input to an
 output.
@@ -578,14 +582,15 @@ the check.
 
 On the views of the closure runs of releases 1.0, 1.2, 1.3, 1.4 and 1.5
 ``make check_views`` passed, and it passed on the four models of the views
-written again from release 1.5's layout and on those of release 1.8. A LEF with one grant pin moved to
-the south edge, and a Liberty with 200 ps added to the setup time of
-``credit1_ready``, each failed it (run record *Hand-off views and their
-check*). So did a shift model without the pin ``scan_in[3]``, one with a
-combinational arc from ``scan_en`` to ``grant0_ready``, one with 6,000 ps
-added to the setup time of ``scan_en``, a functional model given as a
-shift model and a shift model under another file name. No timing run of
-the chip has read the models yet.
+written again from release 1.5's layout and on those of releases 1.8 and
+1.9. A LEF with one grant pin moved to the south edge, and a Liberty with
+200 ps added to the setup time of ``credit1_ready``, each failed it (run
+record *Hand-off views and their check*). So did a shift model without the
+pin ``scan_in[3]``, one with a combinational arc from ``scan_en`` to
+``grant0_ready``, one with 6,000 ps added to the setup time of
+``scan_en``, a functional model given as a shift model and a shift model
+under another file name. No timing run of the chip has read the models
+yet.
 
 Scan and test access
 --------------------
@@ -613,20 +618,20 @@ clock and data inputs are tied low.
      - Clock
      - Flops
      - Polarity
-   * - 0, 2, 6, 12
+   * - 0, 2
      - ``clk``
-     - 780
-     - non-inverting
-   * - 1, 3 to 5, 7 to 11, 13, 14
-     - ``clk``
-     - 779
+     - 789
      - inverting
+   * - 1, 3 to 14
+     - ``clk``
+     - 788
+     - non-inverting
    * - 15
      - ``ring_clk``
      - 243
      - inverting
 
-The figures are those of the closure run of release 1.8 (commit f64aee5).
+The figures are those of the closure run of release 1.9 (commit 037f0e8).
 Take them from the chain list of the netlist that you test, because a new
 layout can move a flop from one chain to another.
 
@@ -653,9 +658,9 @@ next to ``scan_in`` and let L be the chain's length. A value v that the
 flop at position k must hold (the inverse of its ``QN``) is shifted in as v
 XOR (k mod 2). The value that it captures leaves ``scan_out`` as v XOR
 ((L - k) mod 2), in cycle L - 1 - k of the unload. The unload of the
-last pattern needs one more load of 780 cycles, so n patterns take (n + 1)
-x 780 shift cycles and a capture of three cycles each. At 100 MHz a pattern
-takes 7.8 us, and 64 patterns take 0.51 ms.
+last pattern needs one more load of 789 cycles, so n patterns take (n + 1)
+x 789 shift cycles and a capture of three cycles each. At 100 MHz a pattern
+takes 7.9 us, and 64 patterns take 0.51 ms.
 
 Rising both clocks together in the shift is safe because no chain crosses
 between ``clk`` and ``ring_clk``. Keep the two capture pulses apart, as in
@@ -674,18 +679,18 @@ simulation and in the evaluation alike, so that their read data is known.
 It shows that the chains load and unload every flop, that the capture
 clocks reach each flop through its clock gate, and that the logic between
 the flops computes what the cells' functions say. On the final netlist of
-release 1.8 the test compared 763,648 chain bits and 22,144 output bits
-with no mismatch and no unknown bit, and 11,193 of the 11,932 scan flops
+release 1.9 the test compared 772,160 chain bits and 22,144 output bits
+with no mismatch and no unknown bit, and 11,308 of the 12,065 scan flops
 captured both a 0 and a 1. No scan flop's data input is tied to a
 constant (run records *Scan capture test* and *Constant registers
 removed*).
 
-Of the 739 flops that capture one value only, 708 return buffer, conflict
+Of the 757 flops that capture one value only, 723 return buffer, conflict
 queue entry and update flops sit behind clock gates that stay closed in
-the patterns that would give the other value (523 of them in the return
+the patterns that would give the other value (544 of them in the return
 buffers, whose gates open only for a message at the entry next to be
 written), 23 MBIST and run synchronizer flops are held by ``trst_n``, and
-8 never got the other value from the random patterns.
+11 never got the other value from the random patterns.
 
 No ATPG was run, so there is no fault coverage figure, and these patterns
 are no production test set. The simulation has no delays, so it tests no
@@ -708,9 +713,9 @@ masks. Each group has two INVx1, two INVx2, a BUFx4, two NAND2x1, two
 NOR2x1, an AOI22x1, an OAI21x1, an XOR2x2, two DFFHQNx1 and two TIELOx1,
 all RVT. Every input of an unused spare is tied low, the gates' inputs to
 the tie cell ``tie_1`` and the flops' D and CLK to ``tie_2``, and every
-output is open. Release 1.8 is a new layout of all layers, so all 1,088
-spares are free. They are 2.51% of the 43,407 standard cells at the spares
-stage and 2.2% of the 50,305 placed cells. The closed-plane change that
+output is open. Release 1.9 is a new layout of all layers, so all 1,088
+spares are free. They are 2.45% of the 44,354 standard cells at the spares
+stage and 2.1% of the 50,648 placed cells. The closed-plane change that
 release 1.3 made on 12 of them (`Using spares in a change after masks`_)
 is part of the RTL now. The spares are on no scan chain and off the clock
 tree. Their leakage is part of the power and IR figures. The plan gives the mix and the spacing
@@ -718,7 +723,7 @@ tree. Their leakage is part of the power and IR figures. The plan gives the mix 
 
 .. figure:: spares.png
 
-   Spare groups on the routed layout of release 1.8, drawn larger than
+   Spare groups on the routed layout of release 1.9, drawn larger than
    their cells. Those beside a unit are red.
 
 The cells are named ``spare_<group>_<cell>``, for example
@@ -738,41 +743,41 @@ control logic of the units:
      - Centre (um)
      - Beside
    * - ``bank0``
-     - 128.3, 45.6
+     - 45.5, 40.5
      - ``g_bank[0].u_bank``
    * - ``bank1``
-     - 61.8, 28.1
+     - 82.2, 41.9
      - ``g_bank[1].u_bank``
    * - ``bank2``
-     - 79.3, 41.2
+     - 78.2, 23.8
      - ``g_bank[2].u_bank``
    * - ``bank3``
-     - 119.7, 39.1
+     - 138.3, 47.5
      - ``g_bank[3].u_bank``
    * - ``bank4``
-     - 242.0, 21.2
+     - 244.4, 36.7
      - ``g_bank[4].u_bank``
    * - ``bank5``
-     - 237.4, 38.1
+     - 258.2, 21.6
      - ``g_bank[5].u_bank``
    * - ``bank6``
-     - 284.8, 24.3
+     - 247.5, 41.9
      - ``g_bank[6].u_bank``
    * - ``bank7``
-     - 289.5, 41.5
+     - 301.5, 30.0
      - ``g_bank[7].u_bank``
    * - ``dispatch``
-     - 99.5, 27.8
+     - 102.1, 25.2
      - ``u_dispatch``
    * - ``select``
-     - 89.5, 7.2
+     - 130.2, 25.4
      - ``u_plane_select``
    * - ``ring``
-     - 22.7, 5.4
+     - 22.7, 4.9
      - ``u_ring_node``
 
 The centres are those that the spares stage placed in the closure run of
-release 1.8 (commit f64aee5). A new layout moves them, so take them from
+release 1.9 (commit 037f0e8). A new layout moves them, so take them from
 its DEF.
 
 Using spares in a change after masks
@@ -784,7 +789,7 @@ grid stay as they are. Release 1.3 made such a change (closed planes, see
 *WESTPORT-CLC interface*, section Plane selection) on the layout of
 release 1.2, and these are the steps that it ran (run record *Closed planes
 in metal alone*). No change has been patched on the layouts of releases
-1.4, 1.5 and 1.7 yet. On the release layout you run the same steps with
+1.4 to 1.9 yet. On the release layout you run the same steps with
 ``LAYOUT=patch`` and the release's commit and final DEF checksum on the
 command line (the README gives both):
 

@@ -308,8 +308,8 @@ Ready is low:
   `Latency`_). Ready is low at the third edge after a cycle in which at
   least one plane is eligible and either a credit message starts its third
   cycle at the collector or a bank holds a grant for want of a return
-  place. It stays low while a plane is eligible until every request
-  already accepted has been applied in its bank. In a cycle with no
+  place. It stays low while a plane is eligible until every bank's
+  conflict queue has emptied. In a cycle with no
   eligible plane the backlog does not hold ready low.
 
 Nothing that has transferred is ever dropped, except by a core reset.

@@ -10,8 +10,8 @@ status messages on the south edge, so the block applies four updates per
 cycle at 900 MHz (800 MHz at the specification's longest period). Credit messages leave on the south edge through four
 plane queues, one for each fabric plane.
 
-The block is one flat level, ``westport_clc``, built in ASAP7 as a strip of
-334.80 x 66.96 um with twelve SRAM macros. What you see at its ports and in
+The block is one flat level, ``westport_clc``, built in ASAP7 as a 5:1 strip of
+at most 334.80 x 66.96 um with twelve SRAM macros. What you see at its ports and in
 its registers is specified in *WESTPORT-CLC interface*, which governs
 wherever it is more precise than this plan.
 
@@ -990,7 +990,8 @@ these.
        and constraints of the closure run (commit 54a25fc); 47,913 at depth
        11 on the RTL of release 1.2, without the constant registers;
        39,527 in release 1.5, whose clock gates took the hold selects out;
-       40,555 in release 1.8, with six return places a bank
+       40,555 in release 1.8, with six return places a bank; 41,330 in
+       release 1.9, with a message for each eligible plane
      - first synthesis, counted by unit (``make cells``), the closure
        run, *Constant registers removed* and *Power and area recovery*
    * - cell area after scan insertion, with taps
@@ -1001,7 +1002,8 @@ these.
      - 318 x 64 um
      - 334.80 x 66.96 um (22,418 um²), 52.1% starting utilization;
        322.65 x 64.53 um (20,821 um²), 52.18%, in release 1.5;
-       328.05 x 65.61 um (21,524 um²), 51.99%, in release 1.8
+       328.05 x 65.61 um (21,524 um²), 51.99%, in release 1.8;
+       329.40 x 65.88 um (21,701 um²), 52.18%, in release 1.9
      - floorplan stage of the first full layout and of the release 1.5
        closure run
    * - CONFLICT_DEPTH
@@ -1016,7 +1018,8 @@ these.
        (58.6 mW, 24.9 mW) in release 1.4 and 72.7 mW (58.6 mW, 14.1 mW) in
        release 1.5 on runs with about 8% of grants refused and no plane
        queue register file in use; 73.4 mW (58.6 mW, 14.7 mW) in release
-       1.8 on the peak workload; all estimates
+       1.8 and 73.5 mW (58.7 mW, 14.8 mW) in release 1.9 on the peak
+       workload; all estimates
      - sign-off power of each release's closure run on the sustained run's
        activity
 

@@ -4,8 +4,8 @@ WESTPORT-CLC power grid
 The block is fed from one row of bumps along the die's horizontal centre
 line, at a 50 um pitch and alternating VDD and VSS. The row is centred on
 the die, so the outer columns stand the same distance from each end. On
-the 328.05 um die that distance is 14.0 um. Each bump lands on a 16 um
-square at y = 32.81 um, and the grid is fed nowhere else.
+the 329.40 um die that distance is 14.7 um. Each bump lands on a 16 um
+square at y = 32.94 um, and the grid is fed nowhere else.
 Sign-off feeds VDD at 28 points and VSS at 28 points on the M9 straps under
 each of their landings (``signoff/power_sources.toml``, which
 ``scripts/power_sources.py`` writes from the layout).
@@ -14,13 +14,13 @@ each of their landings (``signoff/power_sources.toml``, which
    :header-rows: 1
 
    * - Column x (um)
-     - 14.0
-     - 64.0
-     - 114.0
-     - 164.0
-     - 214.0
-     - 264.0
-     - 314.0
+     - 14.7
+     - 64.7
+     - 114.7
+     - 164.7
+     - 214.7
+     - 264.7
+     - 314.7
    * - Rail
      - VDD
      - VSS
@@ -30,19 +30,19 @@ each of their landings (``signoff/power_sources.toml``, which
      - VSS
      - VDD
 
-The strip is 65.61 um high, about one bump pitch, so current runs along it
-rather than across it. VDD has a landing within 14 um of each end of the
-core. VSS has none beyond its outer landings at x = 64.0 and 264.0 um, so
-the last 63 um at each end is fed from one side only. These two open ends
+The strip is 65.88 um high, about one bump pitch, so current runs along it
+rather than across it. VDD has a landing within 15 um of each end of the
+core. VSS has none beyond its outer landings at x = 64.7 and 264.7 um, so
+the last 64 um at each end is fed from one side only. These two open ends
 set the grid, and the register files at their far ends (banks 0 and 7)
 draw the most current there.
 
 The straps, the register files' connection and the drop budget below were
 derived on the 334.80 x 66.96 um die of release 1.4, whose columns stood at
-17.4 um from each end, at that release's 83.4 mW. Release 1.8 keeps the
-grid's structure on a 328.05 x 65.61 um die, and its peak workload takes
-73.4 mW, of which the logic takes 14.7 mW. The drop at 1.25 times that
-power is 12.6 mV on VDD and 15.6 mV on VSS, with 8.4 and 5.4 mV of margin
+17.4 um from each end, at that release's 83.4 mW. Release 1.9 keeps the
+grid's structure on a 329.40 x 65.88 um die, and its peak workload takes
+73.5 mW, of which the logic takes 14.8 mW. The drop at 1.25 times that
+power is 12.6 mV on VDD and 15.7 mV on VSS, with 8.4 and 5.3 mV of margin
 (table below). The worst VSS point is at the west end, at the clock buffer
 of bank 0's register file.
 
@@ -226,8 +226,8 @@ on the high side.
 
 .. Table written by scripts/ir_map.py (make ir_maps). Edit the script, not the table.
 
-``make ir_maps`` wrote this table from closure run of release 1.8 (commit
-f64aee5).
+``make ir_maps`` wrote this table from closure run of release 1.9 (commit
+037f0e8).
 
 .. list-table::
    :header-rows: 1
@@ -237,25 +237,25 @@ f64aee5).
      - VSS
    * - Drop at the workload's power (sign-off)
      - 10.1 mV (1.44%)
-     - 12.5 mV (1.78%)
+     - 12.6 mV (1.79%)
    * - Drop at 1.25 times that power
      - 12.6 mV (1.80%)
-     - 15.6 mV (2.23%)
+     - 15.7 mV (2.24%)
    * - Limit
      - 21.0 mV (3%)
      - 21.0 mV (3%)
    * - Margin
      - 8.4 mV
-     - 5.4 mV
+     - 5.3 mV
    * - Worst point
-     - ``g_bank[2].u_bank.u_sram.u_macro`` at (71.3, 47.8) um
-     - ``macro_clock_buffer_0`` at (11.2, 62.6) um
+     - ``clone_1_macro_clock_buffer_8`` at (144.8, 26.7) um
+     - ``clone_1_macro_clock_buffer_0`` at (11.2, 62.6) um
    * - Nearest feed point of the rail
-     - x = 106.2 um, 34.9 um away
-     - x = 56.2 um, 45.0 um away, beyond the outer landings
+     - x = 122.0 um, 22.8 um away
+     - x = 56.9 um, 45.7 um away, beyond the outer landings
    * - Other pins within 5 um in x, at 1.25 times
-     - 6.2 to 9.0 mV
-     - 7.8 to 15.6 mV
+     - 5.3 to 12.6 mV
+     - 8.2 to 15.7 mV
 
 .. End of the table written by scripts/ir_map.py.
 

@@ -18,6 +18,12 @@ what is still open are given in the `README <../README.md>`__.
      - Closure run
      - Layout
      - ``clk`` in ``func``
+   * - 1.9
+     - 122e886
+     - 037f0e8
+     - new in all layers, a message for each eligible plane, final DEF
+       ``3c33c7...5918``
+     - 1.111 ns
    * - 1.8
      - 17c9c66
      - f64aee5
@@ -64,6 +70,57 @@ what is still open are given in the `README <../README.md>`__.
      - 18b4b80
      - the first
      - 1.25 ns
+
+Release 1.9
+-----------
+
+Release 1.9 is commit 122e886, built from a clean clone into an empty
+build folder by ``make signoff SIGNOFF_FLAGS=--release``. That run gives
+**SIGNOFF PASS** at ``westport_clc`` with both goals met, 31 passed with
+the ``faults`` item catching 10 of 10, and record 19 of 19, and ``make
+checks`` passes, 10 of 10, on its own build. Its final DEF equals the
+closure run's. The figures come from the closure run at commit 037f0e8
+(``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS, ``make checks``
+10 of 10). CI passed in a clean clone of commit 122e886, 7 of 7, in
+10 minutes. Release 1.9 is declared in a later commit, and the commits
+between add only records and documents.
+
+Release 1.9 mends the grant latency after cycles in which fewer planes
+were eligible than credit messages waited, and lays the block out again
+(run record `Messages left waiting after closed planes
+<../runs/backlog_drain.rst>`__):
+
+- The collector took two messages per cycle, the full rate of the two
+  grant lanes, so messages left waiting after planes closed never drained
+  at full rate, and later grants took up to 32 edges. It now takes one
+  message for each eligible plane, up to four a cycle, and the selector
+  gives them the eligible planes in order of cost.
+- Where the planes or one bank take no more than the grants bring, the
+  input ports now close while a plane is eligible and a message starts its
+  third cycle at the collector or a bank holds a grant for want of a
+  return place, and they reopen once every bank queue has emptied. Every
+  judged grant of the latency run now takes 8 edges, and the latency
+  figure takes the worst judged grant of every case. The interface states
+  the rule with the requirements' conditions and the one exception, grants
+  accepted before ready falls.
+- The latency run gained cases after closed, full and single closed planes,
+  for one bank and for each bank, each seen to fail on the release 1.8 RTL
+  but for the single closed cycles at one grant a row. The hotspot run
+  compares the banks' fills. The review of the change added cases E1 to E4
+  to *WESTPORT-CLC design review*.
+- The outline is derived again from the new netlist at 52% and 5:1 (236
+  rows, 329.40 x 65.88 um). Setup at SS reads +54.1 ps and hold at FF
+  +9.4 ps, power is 73.5 mW, and the drop at 1.25 times that power 1.80%
+  on VDD and 2.24% on VSS (estimates).
+
+Building release 1.9
+~~~~~~~~~~~~~~~~~~~~
+
+The patch base of release 1.9 is the closure run's layout::
+
+   make LAYOUT=patch BASE_COMMIT=037f0e8 \
+     BASE_DEF_SHA256=3c33c70289f0ca110641aae917531ccd6a47bf5959455234fc720fe4587a5918 \
+     ECO_CHANGE=<change file> signoff
 
 Release 1.8
 -----------
